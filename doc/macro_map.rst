@@ -1,0 +1,61 @@
+Macro map: withdrawn 512x32 banks to 256x32 banks
+=================================================
+
+The new SRAM release withdraws ``sky130_sram_2kbyte_1rw1r_32x512_8``. The engine was
+planned on six macros, four of them of that shape. We rebanked every 512-word
+memory into two 256-word banks of ``sky130_sram_1kbyte_1rw1r_32x256_8`` and chose
+the bank split so that every access of the old plan touches exactly one new bank
+in the same cycle. No cycle count changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Old macro and address
+     - New bank
+     - New address
+     - Instance
+   * - Heap root payloads
+     - 256x32, ``neuron``
+     - root bank (unchanged shape)
+     - ``neuron``
+     - ``u_heap.u_root_bank``
+   * - Heap level 1
+     - one 512x32, ``{neuron, child}``
+     - level 1 bank ``child``
+     - ``neuron``
+     - ``u_heap.u_level1_bank0``, ``u_heap.u_level1_bank1``
+   * - Heap level 2
+     - two 512x32, macro ``grandchild[1]``, ``{neuron, grandchild[0]}``
+     - level 2 bank ``grandchild``
+     - ``neuron``
+     - ``u_heap.u_level2_bank0`` to ``u_heap.u_level2_bank3``
+   * - Synapse table
+     - one 512x32, ``{axon, entry}``
+     - synapse bank ``entry[0]``
+     - ``{axon, entry[2:1]}``
+     - ``u_frontend.u_synapse_bank0``, ``u_frontend.u_synapse_bank1``
+   * - Dendritic delays
+     - 1024x8, ``{neuron, compartment}``
+     - dendritic table (unchanged shape)
+     - ``{neuron, compartment}``
+     - ``u_frontend.u_dendrite_table``
+
+Why the splits keep the timing
+------------------------------
+
+* Level 1: an extract at stage 0 reads both children of the root in one cycle.
+  With the child index as the bank select, the two reads go to different banks,
+  so both use port 1 at the same edge.
+* Level 2: an extract at stage 1 reads both children of one level 1 node, which
+  are grandchildren ``2c`` and ``2c+1``. They sit in different banks for either
+  ``c``.
+* Synapse table: entries of one axon are read one every two cycles, and
+  consecutive entries alternate between the two banks. Each bank is therefore read
+  at most once every four cycles, which leaves port 0 free for register-port
+  access in every other cycle.
+
+Every bank is written on port 0 and read on port 1. The register port reaches the
+synapse banks and the dendritic table on port 0 only. The flow's setup step builds
+its macro list from the kit without the withdrawn shape and stops on any instance
+of it.

@@ -1,0 +1,16 @@
+// Latch-based clock gate with a scan test enable.
+module rt_clock_gate (
+    input  clk,
+    input  enable,
+    input  test_enable,
+    output gated_clk
+);
+
+    sky130_fd_sc_hd__sdlclkp_1 u_cell (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule
