@@ -1,0 +1,738 @@
+Rubythroat-DPE specification
+============================
+
+Rubythroat-DPE is the dendritic delay and spike-ordering engine of one group of
+256 neurons on the neuromorphic emulation chip. It takes spikes from the on-chip
+router, expands each one through an eight-entry synapse table, adds synaptic and
+dendritic delay to form an arrival stamp, and keeps the pending events of each
+neuron in a seven-entry min-heap. A due arbiter compares the heap roots with the
+engine timestep and sends due events to the neuron accumulation block, in stamp
+order for each neuron. The event model is the one of the event-driven SNN
+simulation paper, section 2.3 (Algorithm 2): an event is scheduled at firing
+time plus delay and processed in timestamp order. Its neuron update and its
+queue are outside this block.
+
+The block is closed on sky130hd at 75 MHz with the new SRAM release, in which
+the 512x32 macro is withdrawn. Every cycle count of the six-macro plan is kept.
+What the block shows at its pins and registers is specified in
+Rubythroat-DPE interface. This document covers how it works and why it is sized as
+it is.
+
+Data flow
+---------
+
+A spike passes through these units, west to east across the die:
+
+* ``u_frontend``: the two-entry ingress buffer, the expansion sequencer, the two
+  synapse banks, the dendritic delay table and the delay adder.
+* ``u_heap`` (``rt_heap_engine``): the seven heap banks, the root-stamp cache,
+  the subtree counts, the due vector and round-robin arbiter, and the four-entry
+  egress buffer.
+* ``u_timestep`` (``rt_timestep``): the engine timestep T, its target and the
+  step timer.
+* ``u_reg_port`` (``rt_reg_port``): the register port, with its reg_clk side and
+  its core_clk side.
+* ``u_core_reset_sync`` and ``u_reg_reset_sync``: one reset synchronizer per
+  clock.
+
+The number of neurons is the parameter ``NEURONS``. We plan 256, and any value
+from 192 to 256 is legal. Every per-neuron structure, the arbiter included, is
+sized from it. A synapse entry whose neuron is ``NEURONS`` or above is dropped at
+expansion and counted in DROPPED, so a smaller build never indexes a missing
+heap. Event throughput does not depend on ``NEURONS``.
+
+Memories
+--------
+
+Every memory is a kit macro behind a wrapper (``rt_sram_256x32`` or
+``rt_sram_1024x8``). Port 1 (read only) carries every functional read. Port 0
+carries every heap write, and on the two tables it also carries the register
+port's reads and writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Banks
+     - Address
+     - Word
+     - Instance
+   * - Heap root payloads
+     - 1 x 256x32
+     - neuron
+     - heap entry
+     - ``u_heap.u_root_bank``
+   * - Heap level 1
+     - 2 x 256x32, bank = child
+     - neuron
+     - heap entry with its children's valid bits
+     - ``u_heap.u_level1_bank0``, ``u_heap.u_level1_bank1``
+   * - Heap level 2
+     - 4 x 256x32, bank = grandchild
+     - neuron
+     - heap entry
+     - ``u_heap.u_level2_bank0`` to ``u_heap.u_level2_bank3``
+   * - Synapse table
+     - 2 x 256x32, bank = entry bit 0
+     - {axon, entry[2:1]}
+     - synapse word
+     - ``u_frontend.u_synapse_bank0``, ``u_frontend.u_synapse_bank1``
+   * - Dendritic delays
+     - 1 x 1024x8
+     - {neuron, compartment}
+     - delay, 4.4 fixed point
+     - ``u_frontend.u_dendrite_table``
+
+The 256x32 banks are ``sky130_sram_1kbyte_1rw1r_32x256_8`` and the delay table
+is ``sky130_sram_1kbyte_1rw1r_8x1024_8``. The flow's setup step builds its macro
+list from the kit without the 32x512 shape and stops on any instance of it.
+
+A heap entry is {stamp[15:0], weight[11:0], compartment[1:0], two bits}. The two
+bits are the children's valid bits in level 1 and zero elsewhere. The synapse
+word is {neuron[7:0], compartment[1:0], weight[11:0], delay[9:0]}, where the
+delay is 6.4 fixed point.
+
+Withdrawn macros and their replacement banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each 512-word memory of the old plan became two 256-word banks. We chose the
+bank split so that every access of the old plan touches exactly one new bank in
+the same cycle, so no cycle count changes. The macro map (Macro map: withdrawn
+512x32 banks to 256x32 banks) is the one-page version for hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Old macro
+     - Old address
+     - New banks
+     - Why the split keeps the timing
+   * - heap level 1, one 512x32
+     - {neuron, child}
+     - level 1 bank ``child``
+     - an extract reads both children of the root in one cycle, now one per bank
+   * - heap level 2, two 512x32
+     - macro ``grandchild[1]``, address {neuron, grandchild[0]}
+     - level 2 bank ``grandchild``
+     - an extract reads grandchildren 2c and 2c+1 in one cycle, which sit in
+       different banks for either c
+   * - synapse table, one 512x32
+     - {axon, entry}
+     - synapse bank ``entry[0]``
+     - consecutive entries alternate banks, so each bank is read at most once
+       every four cycles
+
+The root bank (256x32) and the delay table (1024x8) keep their shape.
+
+Read capture
+~~~~~~~~~~~~
+
+Port 1 data is valid from the falling edge plus 0.34 to 0.48 ns until a short
+hold time after the next rising edge, when the macro precharges. The Liberty
+view has only the falling-edge arc, so it does not show that hold. Every wrapper
+captures its read data at the rising edge after the read edge and holds it until
+the next read. Each capture register is clocked from the same clock-tree leaf as
+its macro, and the skew script bounds the difference at both corners.
+
+Pipeline
+--------
+
+Edges are counted from the rising edge of core_clk named in each table. A free
+running phase flop, cleared by the core reset, marks insert edges and extract
+edges, which alternate. Every port-1 table read is issued at an extract edge, so
+the register port uses port 0 of a table only at insert edges.
+
+Front end
+~~~~~~~~~
+
+Edge 0 is the edge at which the spike is accepted. The first synapse read waits
+w = 0 or 1 cycle, so that the insert lands on an insert edge.
+
+===== =========================================================================
+Edge  Action
+===== =========================================================================
+0     spike accepted into the ingress buffer
+1 + w synapse read of entry 0 issued (bank k[0], address {axon, k[2:1]})
+2 + w synapse word registered
+3 + w dendritic read issued, stamp + (synaptic delay << 4) registered
+4 + w dendritic delay registered
+5 + w arrival registered, heap occupancy looked up
+6 + w insert issued to heap stage 0
+===== =========================================================================
+
+Entry k follows entry 0 by 2k edges, so an uncontended spike issues its eighth
+insert at 20 + w and the next spike can start 16 cycles after the first. The
+arrival is stamp + (synaptic delay << 4) + (dendritic delay << 4) modulo 2^16.
+The largest total delay is 63.9375 + 15.9375 = 79.875 timesteps.
+
+The occupancy check uses counts that already include every insert issued before
+it, because places are reserved at issue. An insert to a full heap waits in
+place, expansion stops, the ingress buffer fills and ``spike_ready`` falls. Stamp
+compares and the delay adder use parallel-prefix logic, because a ripple 16-bit
+compare takes about 19 ns at the slow corner.
+
+Heap insert
+~~~~~~~~~~~
+
+An insert issues at an insert edge i. At each stage it reads one level, the data
+is registered one edge later, the next cycle computes, and the stage writes its
+level two edges after the read.
+
+===== =========================================================================
+Edge  Action
+===== =========================================================================
+i     place reserved (root reserved bit, or the count of the chosen subtree),
+      root payload read
+i + 1 root payload registered
+i + 2 root written (payload bank and cache entry) when the new entry is smaller
+      or the heap was empty, and level 1 node of the chosen subtree read
+i + 3 level 1 word registered
+i + 4 level 1 word written (smaller entry kept, child valid bit set) and the
+      carried entry written into the empty level 2 child
+===== =========================================================================
+
+Heap extract
+~~~~~~~~~~~~
+
+An extract issues at an extract edge x, one edge after its request p (x = p + 1).
+
+===== =========================================================================
+Edge  Action
+===== =========================================================================
+x     root payload and both level 1 words read
+x + 1 read data registered, live cache checked, compute starts (event, late
+      flag against the live T, smaller valid level 1 node)
+x + 2 stage 0 result registered, root written with the promoted node (payload
+      bank and cache entry), counts and valid bits updated, both level 2
+      children of the promoted side read
+x + 3 event loaded into the egress register, level 2 data registered
+x + 4 promoted node refilled from the smaller valid child, or marked empty
+===== =========================================================================
+
+Every bank therefore sees at most one read on port 1 and one write on port 0 at
+any edge, and each level is a two-cycle slot. An extract that finds its pick no
+longer due in the live cache at x + 1 becomes an empty slot.
+
+Due path and egress
+~~~~~~~~~~~~~~~~~~~
+
+===== =========================================================================
+Edge  Action
+===== =========================================================================
+i + 2 cache entry written with the new root stamp
+i + 3 due vector registered
+i + 4 round-robin pick registered, which is the extract request p
+p + 1 extract stage 0 issued
+p + 4 event loaded into the egress register
+===== =========================================================================
+
+For an uncontended spike whose entry is already due on arrival this gives
+acceptance at 0, insert at 6 + w, request at 10 + w and the egress register at
+14 + w, with ``event_valid`` high in the cycle after that edge. The testbench
+reports these counts against the reference model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Bound
+   * - ``ingress_latency`` (acceptance to insert issue)
+     - 6 + w, at most 7
+     - 7
+   * - ``extract_latency`` (request to egress register)
+     - 4
+     - 4
+   * - ``heap_slot``
+     - 2
+     - exactly 2
+   * - ``cycles_per_spike``
+     - 16
+     - 16
+   * - ``cycles_per_event``
+     - 2
+     - 2
+
+An extract issues only with an egress credit. The egress buffer holds four
+events, counting the extracts in flight, so no extract is lost while
+``event_ready`` is low. ``event_valid`` and ``event_data`` come from flops, and
+``event_data`` stays stable until it is accepted.
+
+Heap algorithm
+--------------
+
+Each neuron has a min-heap of seven entries: the root, two level 1 nodes and four
+level 2 nodes. Node c of level 1 has the level 2 children 2c and 2c + 1. The
+heap stays a valid heap but need not be complete. Per-neuron state in flops:
+
+* The root-stamp cache entry, 16 bits of stamp and a valid bit, which feeds the
+  due compare.
+* A root reserved bit, which counts the root for occupancy from the issue edge
+  of the insert that fills it.
+* A count of 0 to 3 for each level 1 subtree.
+
+A stamp a is earlier than b when (a - b) modulo 2^16 has bit 15 set. Equal
+stamps may leave in either order.
+
+**Insert.** At the root, the insert keeps the earlier of the new entry and the
+root and carries the later one into the subtree with the lower count (left on a
+tie). At level 1 it does the same against the node and carries the later one
+into an empty child. At level 2 it writes. The place is reserved at issue,
+because the choice depends only on the counts: the root reserved bit or the
+chosen subtree count changes on the issue edge, and the next occupancy check
+already sees it.
+
+**Extract.** The extract sends the root out, promotes the earlier valid level 1
+node into the root, and refills that node from the earlier of its valid
+children. The emptied position is marked by the counts and valid bits and is
+never written. ``last`` is set when the extract leaves its neuron with no entry,
+counting every insert issued before the extract.
+
+**Release of a reservation.** When an extract takes the entry that an insert is
+carrying, the insert ends there and its reservation is released. When an extract
+empties a neuron while a younger insert of that neuron holds a subtree
+reservation, the insert writes the root instead and releases the subtree count.
+
+Same-neuron forwarding
+~~~~~~~~~~~~~~~~~~~~~~
+
+Operations on one neuron are never stalled. A younger operation that reads a
+node with a write still pending from an older one takes the older one's
+registered result instead of the bank data. The older result is registered in
+time in every case but two:
+
+* An extract two cycles after an extract of the same neuron needs the level 1
+  node that the older one refills in that cycle. It compares directly against
+  the older extract's registered level 1 candidate set, which is its level 2
+  read data after forwarding plus any carried insert entry. With the other
+  level 1 node and a younger insert's carried entry that is at most five
+  candidates, compared pairwise in parallel, so each cycle still holds one
+  compare and one select.
+* An extract one cycle after an insert of the same neuron computes before the
+  insert reaches level 1. It treats the insert's carried entry as a candidate at
+  the root, and at level 1 if the insert goes on. If the extract takes that
+  entry, the insert ends there.
+
+The table below lists every pair and the combinations of three operations
+(an insert, an extract one cycle later and another extract two cycles after
+that), with the source that each read takes.
+
+.. FORWARDING TABLE
+   The exact case table from the heap pipeline model goes here: for each
+   same-neuron pair and triple, the pending write, the stage that reads it and
+   the registered result that replaces the bank data.
+
+Timestep and lateness
+---------------------
+
+The engine keeps its own timestep T (8 bits) with a valid flag. ``ts_strobe`` and
+``ts_count`` are registered at the pins, and on a registered strobe the target
+is loaded from the registered count. The first strobe after a core reset loads T
+directly and sets it valid. After that T never jumps. It steps by one (modulo
+256) toward the target when T differs from the target, no root is stale, and at
+least 8 core_clk cycles have passed since the last step. After a stall T
+therefore catches up at one step per 8 cycles, between strobes. Its clock gate
+is open on a strobe and while T differs from the target.
+
+``spike_ready`` is low while T is not valid or (target - T) modulo 256 is 2 or
+more. A lag of one step right after a strobe is normal and does not stop
+ingress. It is also low while the ingress buffer is full and during a core reset.
+
+Ages
+~~~~
+
+All compares use integer parts. The age of a stamp s is (T - s[15:8]) modulo
+256.
+
+===== =========================================================================
+Term  Rule
+===== =========================================================================
+due   root valid and 1 <= age <= 127, so the stamp's own timestep has ended
+late  2 <= age <= 127 with the live T at the extract's stage 0 compute, fixed
+      at extraction
+stale a valid root with 33 <= age <= 127, and while any root is stale T does
+      not step
+===== =========================================================================
+
+An event is never due during its own timestep. It is due from the next
+timestep on, and it leaves with ``late`` set only if it is still in the heap a
+full timestep after that.
+
+Clamps
+~~~~~~
+
+Lateness is bounded at 32 timesteps. The front end applies these clamps every
+cycle against the live T to every waiting value, and again at the adder output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Clamped when
+     - Becomes
+   * - source stamp in the ingress buffer
+     - 113 <= age <= 239
+     - {T - 112, 8'h00}
+   * - partial sum (source + synaptic delay)
+     - 49 <= age <= 127
+     - {T - 48, 8'h00}
+   * - arrival (adder output and the waiting arrival register)
+     - 33 <= age <= 127
+     - {T - 32, 8'h00}
+
+A clamped arrival sets a flag that increments CLAMPED when its insert issues.
+A clamped source stamp always leads to a clamped arrival, because its partial
+sum is at least 48 timesteps old.
+
+The clamps are applied every cycle, not once. A value waiting behind a full heap
+or in the ingress buffer keeps ageing while T steps, and a value clamped once and
+then left to age would wrap past 127 and look like a future stamp.
+
+Window
+~~~~~~
+
+A spike must be offered within 127 timesteps of its source stamp, and stamped no
+later than ``ts_count``. With these rules every live stamp stays within
+[T - 33, T + 81):
+
+* The latest arrival is at most ts_count + 79.875, and ts_count is at most
+  T + 1 while ``spike_ready`` is high.
+* An arrival older than 32 timesteps is clamped to T - 32, and a root can only
+  reach age 33 because T stepped, after which T stops.
+
+That span of 114 timesteps lies inside the 128 timesteps of the wrap-aware
+compare. The longest stall that the engine's own back-pressure causes is 80
+timesteps.
+
+Register port crossing
+----------------------
+
+The register port is a four-phase level handshake on reg_clk. The request and
+acknowledge cross as levels through two-flop synchronizers (``rt_sync``), and the
+payload and read data are held stable while they cross. The registers that hold
+crossing data have no reset.
+
+Reg side, on reg_clk:
+
+* ``reg_req`` and the payload pins are registered at the pins.
+* A crossing starts when the registered request is high, the synchronized core
+  acknowledge is low and no settle window is running. At that edge the payload
+  is loaded into the held registers and the crossing request rises.
+* When the synchronized acknowledge is seen high, ``reg_rdata`` is loaded from
+  the core's read register, ``reg_ack`` rises, and the crossing request falls at
+  the same edge, without waiting for the master.
+* ``reg_ack`` falls when the registered ``reg_req`` is low and the synchronized
+  acknowledge is low.
+
+Core side, on core_clk:
+
+* When the synchronized request is high and no settle window is running, the
+  core does the access. A table access waits for an insert edge and uses port 0.
+  Read data goes into a register with no reset. Then the acknowledge rises.
+* An access that has started always completes, even if the request falls.
+* The acknowledge falls when the synchronized request is low.
+
+The held payload changes only when a crossing starts, at least two core_clk
+edges before the core can see the request. The core's read register changes
+only at the edge at which its acknowledge rises, at least two reg_clk edges
+before the reg side copies it. Both are therefore stable whenever they are
+sampled.
+
+Dropping the crossing request at the acknowledge, rather than when the master
+drops ``reg_req``, means that a core reset can never find a request that has
+already been answered and serve it again.
+
+Settle windows
+~~~~~~~~~~~~~~
+
+A one-sided reset leaves levels already inside the other side's synchronizer.
+To avoid taking one of them as part of a new handshake, each side waits after
+its own reset before it takes part again:
+
+* The core side takes no request for 16 core_clk cycles (213 ns) after its reset
+  releases. An acknowledge that rose just before the reset can be caught by the
+  reg side up to 3 reg_clk edges later (120 ns), and the reg side's answer, the
+  falling request, needs up to 3 core_clk edges (40 ns) to come back. That is
+  160 ns, and the reset synchronizer adds two more core edges.
+* The reg side starts no crossing for 8 reg_clk cycles (320 ns) after its reset
+  releases. The core sees the falling request within 3 core_clk edges (40 ns),
+  finishes an access already started within 5 more (67 ns), drops its
+  acknowledge one edge later, and that low takes up to 3 reg_clk edges (120 ns)
+  to arrive. That is about 240 ns, and the reset synchronizer adds two more
+  reg edges.
+
+Both windows rest on the clock periods of the requirements (core_clk 13.333 ns,
+reg_clk 40 ns).
+
+Resets
+------
+
+Each clock has its own active-low reset, asserted asynchronously and released
+through ``rt_reset_sync`` (two flops on its own clock). In scan mode
+``scan_mode`` selects the raw reset pin.
+
+**Core reset alone.** Every heap becomes empty (root valid and reserved bits and
+subtree counts cleared), the cache is cleared, the pipelines, ingress buffer and
+egress buffer are emptied, ``event_valid`` and ``spike_ready`` go low, T becomes
+invalid, DROPPED and CLAMPED are cleared and the core side of the register port
+goes idle with its acknowledge low. Table contents survive. After release
+``spike_ready`` stays low and the due vector stays clear until the first strobe
+has loaded T. A register request waits unanswered during the reset and is served
+after the core's settle window.
+
+**Register-port reset alone.** The reg side goes idle. The registered request,
+the crossing request and ``reg_ack`` go low, and the core side drops its
+acknowledge once it sees the request low. The engine itself keeps running. A
+write in flight may be applied, and applied again if the master still holds
+``reg_req`` after the settle window. A read in flight returns its real data if
+it completes.
+
+The interface document lists what each reset shows at the pins.
+
+Clocks and clock gating
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Drives
+   * - ``core_clk``
+     - 13.333 ns (75 MHz)
+     - 0.4 ns, 0.05 ns
+     - everything but the reg side of the register port
+   * - ``reg_clk``
+     - 40 ns (25 MHz)
+     - 0.4 ns, 0.05 ns
+     - the reg side of the register port
+
+The two clocks are asynchronous. They meet only at the register port, through
+``rt_sync``, and at the held payload and read registers, which are stable
+whenever the other side samples them. In the ``shift`` mode both clocks run at
+50 ns (20 MHz).
+
+Every core_clk register sits behind exactly one clock gate (``rt_clock_gate``,
+a ``sky130_fd_sc_hd__sdlclkp_1`` whose test enable is ``scan_en``). Only the
+synchronizer flops (``rt_sync`` and ``rt_reset_sync``) run free. With one gate
+on every other path the gated branches match each other, and the tree builder
+pads the free branches by one gate delay. That delay is 0.4 to 0.5 ns at the
+slow corner, which would otherwise take most of the 0.7 ns skew limit. The gates
+are:
+
+* Near the root, one gate each for the expansion pipeline, the heap datapath,
+  the due vector register, the egress buffer and the core side of the register
+  port.
+* One gate per cache entry and one per count entry, fed straight from the tree
+  and enabled by that entry's write.
+* In the timestep unit, one gate each for the pin capture (open on
+  ``ts_strobe``), for T and its target (open on a strobe or while T differs from
+  the target) and for the step timer.
+
+The reg side of the register port has one gate of its own on reg_clk. With no
+spikes and all heaps empty only the timestep registers and the gate enables
+toggle, which is what keeps idle standard-cell power within 15% of full load.
+
+Scan
+----
+
+The block has full mux-D scan with eight chains, stitched by placement. Seven
+chains are on core_clk and one on reg_clk, and no chain mixes clocks. The scan
+ports stand in the RTL (``scan_in[7:0]``, ``scan_out[7:0]`` tied low), and the
+flow stitches them. ``scan_en`` is the shift enable and the clock gates' test enable, and
+``scan_mode`` bypasses both reset synchronizers. Shift runs at 20 MHz with
+10 ns port budgets.
+
+We expect about 7,000 core_clk flops (the cache alone has 4,352), so the seven
+core chains hold about 1,000 flops each, and the reg_clk chain holds the
+register port's reg side, about 90 flops (estimate).
+
+Floorplan
+---------
+
+The die is a rectangle of 2:1, long side horizontal, as the chip floorplan asks.
+The core is sized for 45% utilization, counting macros, cells with scan flops and
+taps over the core, and the die adds its margin around that.
+
+* North row, west to east: synapse bank 0, synapse bank 1, level 1 bank 0, root
+  bank, level 1 bank 1. These macros are flipped (MX), so that each ``dout1``
+  edge faces the centre band.
+* South row, west to east: dendritic table, level 2 banks 0 to 3, unflipped, so
+  that ``dout1`` faces the centre band.
+* Channels of 60 um separate the macros of a row, and strips of 100 um separate
+  each row from the core edge. Both rows start 100 um from the west core edge.
+* The centre band holds the expansion logic in the west, the heap datapath under
+  the heap banks, the cache and arbiter east of the root bank, and the egress
+  buffer at the east edge.
+* Each macro's lower edge sits 0.15 um above a multiple of 0.68 um in die
+  coordinates, which puts its met3 side pins on the met3 tracks in either
+  orientation.
+
+The channels and strips carry the wiring that faces away from the band: all of
+port 0, and most of port 1's address. On the 32x256 macro ``addr1[7:4]`` is on
+the ``dout0`` edge and ``addr1[3:1]`` on the side, and only ``addr1[0]``,
+``csb1``, ``clk1`` and ``dout1`` are on the ``dout1`` edge. The channel budget
+counts both ports, and the strips leave room for the drivers that the address
+pins' 0.04 ns slew limit needs.
+
+Pins are placed by interface: spike ingress on the west edge, event egress on the
+east edge, timestep, register port, clocks and resets on the south edge, and scan
+on the north edge.
+
+Power grid
+~~~~~~~~~~
+
+* met1 rails run along the standard-cell rows.
+* met4 straps run vertically in the channels and across the band.
+* met5 straps run horizontally across the whole die, with via4 to each macro's
+  met4 supply pins.
+
+Signals stay on met1 to met4. Supply enters only at the west ends of the met5
+straps and at the north and south ends of the met4 straps, and sign-off feeds it
+only there. Nothing is fed from the east edge, where the neuron block abuts.
+
+Sizes and margins
+-----------------
+
+Core and die
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - 9 x 256x32 at 479.78 x 397.5 um (190,713 um2 each)
+     - 1.716 mm2
+   * - 1 x 1024x8 at 455.3 x 446.46 um
+     - 0.203 mm2
+   * - macros
+     - 1.920 mm2
+   * - about 34,000 cells with scan flops (estimate)
+     - 0.40 mm2
+   * - taps, sky130_fd_sc_hd__tapvpwrvgnd_1 every 28 um of row (estimate)
+     - 0.05 mm2
+   * - total placed
+     - 2.37 mm2
+
+At 45% the core needs 2.37 / 0.45 = 5.27 mm2. At 2:1 that is 3,246 x 1,623 um,
+and we take a core of 3,250 x 1,625 um (5.28 mm2, 44.9%). The die adds 40 um
+on the west and east sides and 20 um on the north and south sides, which keeps
+it at 2:1: 3,330 x 1,665 um. The first synthesis corrects the cell figure, and
+the outline is fixed at RTL freeze.
+
+The rows fit the core as follows:
+
+* Height: 100 um strip + 397.5 um north row + 581 um band + 446.46 um south
+  row (its tallest macro, the delay table) + 100 um strip = 1,625 um.
+* North row width: 5 x 479.78 + 4 x 60 = 2,639 um, which leaves 511 um east of
+  it.
+* South row width: 455.3 + 4 x 479.78 + 4 x 60 = 2,614 um, which leaves 536 um
+  east of it.
+
+The taps follow the sign-off rule of at most 15 um from any cell to a tap of the
+same well, so each row has a tap every 28 um, staggered between rows.
+
+IR drop
+~~~~~~~
+
+The requirements allow a static drop of 3% per rail, assuming 3 mW per active
+SRAM macro. The block is one flat level, so the whole 3% (54 mV at 1.8 V) is
+ours, measured from the feed points.
+
+* Ten macros at 3 mW plus about 12 mW of cells (estimate) draw 42 mW, or
+  23.3 mA per rail.
+* met5 has 0.0285 ohm per square. A load spread evenly along a strap of length
+  L fed from one end drops I x R / 2, with R = 0.0285 x L / W.
+* Fed from the west only, over L = 3,300 um, 3% needs W = 23.3 mA x 0.0285 x
+  3,300 / (2 x 54 mV), about 20 um of met5 per net. A feed at both ends would
+  need a quarter of that, but the east edge cannot be counted on.
+* We give met5 about 2% and keep the rest for vias, met4 and met1: ten straps
+  per net, 3.2 um wide at a pitch of 160 um, which is 32 um per net and
+  34 mV (1.9%) along met5 (estimate).
+* met1 rails drop less than 1 mV between met4 straps at the cell current
+  density of this block, so the met4 pitch is set by routing, not by IR.
+
+Timing budgets at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside
+     - Left inside (period - budget - setup uncertainty)
+   * - spike ingress, west
+     - 6.7 ns
+     - 6.2 ns from pin to pin register, or from flop to pin
+   * - event egress, east
+     - 5.3 ns
+     - 7.6 ns
+   * - timestep, south
+     - 6.0 ns
+     - 6.9 ns
+   * - register port, south (reg_clk)
+     - 16 ns
+     - 23.6 ns
+
+Every input but ``ts_count`` is registered at the pins before use, and
+``ts_count`` is captured at the pins with ``ts_strobe``. Every output comes from
+a flop, so each budget covers only buffers and wire.
+
+Model checking
+--------------
+
+Two Murphi models, run by ``model/murphi/run.sh`` (``make model``), checked the
+protocols before their RTL:
+
+* ``heap_pipeline.m``, a cycle model of the heap pipeline at two neurons, with
+  all its banks, capture registers, reservations and forwarding paths.
+* ``reg_handshake.m``, a message model of the register port across the two
+  clocks, with resets of either side at any point. It checks that every request
+  gets exactly one acknowledge, that read data is the real data of that access,
+  that a write is applied once plus at most once per reset inside its
+  handshake, that the payload is never reloaded while the core can use it, and
+  that the handshake returns to idle after the last reset. It explores about
+  1.1 million states in under 30 s on one thread.
+
+The register-port model found three faults in the first version of the
+handshake, each now a directed case in the ``core_reset`` or ``reg_reset`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failing case
+     - Fix
+   * - A register-port reset while the core is doing a read, then a new request
+       in the first reg_clk cycle after release. The core's late acknowledge of
+       the old read answers the new request, so a write is acknowledged but
+       never applied, or a read returns another word.
+     - reg side settle window of 8 reg_clk cycles
+   * - A core reset just after the core raised its acknowledge. The core comes
+       out of reset, sees the request still high and serves it again, and the
+       reg side receives a second acknowledge for one request.
+     - core side settle window of 16 core_clk cycles
+   * - A core reset after the reg side has taken the acknowledge while the master
+       still holds ``reg_req``. The reg side sees the acknowledge fall and rise
+       again for a request that is already answered.
+     - reg side drops the crossing request at the acknowledge
+
+What the register-port model leaves out is written at the top of its file. It
+has no clock periods, so the settle windows above are derived here, not checked
+there. Metastability of the held payload bits is not modelled either. The model
+checks instead that the payload is never reloaded while the core can still use
+it.
+
+Estimates
+---------
+
+These figures rest on estimates or on the typical-only SRAM model and will be
+replaced by measured ones:
+
+* The cell count, cell area, tap area and flop count above.
+* The current per rail and the met5 drop.
+* Every SRAM timing figure (clock to ``dout``, setup and hold), because the kit
+  ships the 32x256 and 8x1024 macros with a typical (tt, 25 C, 1.8 V) Liberty
+  view only, which sign-off derates by 10% at the other corners.
+* The scan chain lengths.
