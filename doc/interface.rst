@@ -166,7 +166,7 @@ engine first samples the new ``reg_req`` level. The master must still wait for
    * - ``reg_req`` low to ``reg_ack`` low
      - 1 to 3
 
-After a core reset the core side takes no request for 16 core_clk cycles, and
+After a core reset the core side takes no request for 32 core_clk cycles, and
 after a register-port reset the reg side starts none for 8 reg_clk cycles. A
 request that arrives in a window waits and is served after it.
 
@@ -251,12 +251,18 @@ unanswered and is served after release and the settle window.
 **Register-port reset alone.** ``reg_ack`` goes low and the reg side forgets the
 access in flight. The engine keeps accepting spikes and sending events.
 
+If ``reg_ack`` falls while the master still holds ``reg_req``, the port was
+reset. The master must then keep ``reg_req`` high until ``reg_ack`` rises again,
+because the port serves that request again after its window. A master that drops
+``reg_req`` at that point and starts a new access can receive the answer of the
+old one.
+
 First cycle after each reset:
 
 * Core: ``spike_ready`` stays low until a ``ts_strobe`` has loaded T, so a spike
   offered in the first cycle waits. A strobe in the first cycle after the
   synchronizer releases is taken. A register request waits for the core's
-  16-cycle window.
+  32-cycle window.
 * Register port: a request raised in the first reg_clk cycle is registered and
   served after the 8-cycle window.
 
@@ -286,7 +292,7 @@ Where requests meet
    * - Several neurons due at once
      - Round-robin, order free across neurons.
    * - A register request while the core is in reset
-     - Waits unanswered, served after release and the 16-cycle window.
+     - Waits unanswered, served after release and the 32-cycle window.
    * - A register request while the reg side is in reset
      - Not taken. If ``reg_req`` is still high after release, it is served after
        the 8-cycle window.

@@ -449,11 +449,13 @@ A one-sided reset leaves levels already inside the other side's synchronizer.
 To avoid taking one of them as part of a new handshake, each side waits after
 its own reset before it takes part again:
 
-* The core side takes no request for 16 core_clk cycles (213 ns) after its reset
+* The core side takes no request for 32 core_clk cycles (427 ns) after its reset
   releases. An acknowledge that rose just before the reset can be caught by the
-  reg side up to 3 reg_clk edges later (120 ns), and the reg side's answer, the
-  falling request, needs up to 3 core_clk edges (40 ns) to come back. That is
-  160 ns, and the reset synchronizer adds two more core edges.
+  reg side up to 3 reg_clk edges later (120 ns). The reg side drops its crossing
+  request at the next reg_clk edge (40 ns), and the falling request needs up to
+  3 core_clk edges (40 ns) to reach the core. That is about 200 ns, which the
+  window covers about twice over, and the reset synchronizer adds two more core
+  edges.
 * The reg side starts no crossing for 8 reg_clk cycles (320 ns) after its reset
   releases. The core sees the falling request within 3 core_clk edges (40 ns),
   finishes an access already started within 5 more (67 ns), drops its
@@ -712,7 +714,7 @@ handshake, each now a directed case in the ``core_reset`` or ``reg_reset`` run:
    * - A core reset just after the core raised its acknowledge. The core comes
        out of reset, sees the request still high and serves it again, and the
        reg side receives a second acknowledge for one request.
-     - core side settle window of 16 core_clk cycles
+     - core side settle window of 32 core_clk cycles
    * - A core reset after the reg side has taken the acknowledge while the master
        still holds ``reg_req``. The reg side sees the acknowledge fall and rise
        again for a request that is already answered.

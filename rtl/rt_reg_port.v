@@ -32,7 +32,8 @@ module rt_reg_port #(
 );
 
     reg         request_pin;
-    reg         request_level;
+    reg         request_level;        // crossing request
+    reg  [3:0]  settle_count;
     reg         write_held;
     reg  [11:0] address_held;
     reg  [31:0] write_data_held;
@@ -40,12 +41,14 @@ module rt_reg_port #(
     wire        acknowledge;
     wire        acknowledge_sync;
     wire [31:0] core_read_data;
+    wire        settled;
     wire        request_start;
+    wire        acknowledge_taken;
 
     // REG_CLK SIDE
     rt_clock_gate u_reg_gate (
         .clk         (reg_clk),
-        .enable      (reg_req | request_pin | request_level | reg_ack | acknowledge_sync),
+        .enable      (reg_req | request_pin | request_level | reg_ack | ~settled),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );
@@ -57,8 +60,25 @@ module rt_reg_port #(
         .data_out (acknowledge_sync)
     );
 
-    // A new request crosses only once the core has dropped the previous acknowledge.
-    assign request_start = request_pin & ~request_level & ~acknowledge_sync;
+    // SETTLE WINDOW
+    // Start nothing for 8 cycles after reset. An access the core began before the
+    // reset may still raise and drop its acknowledge, and that must not be taken
+    // as the answer to a new request.
+    assign settled = settle_count[3];
+
+    always @(posedge gated_clk or negedge reg_rst_n) begin
+        if (!reg_rst_n)
+            settle_count <= 4'd0;
+        else if (!settled)
+            settle_count <= settle_count + 4'd1;
+    end
+
+    // HANDSHAKE
+    // The crossing request falls as soon as the acknowledge arrives, not when the
+    // master drops reg_req, so a core reset never finds an answered request still
+    // raised and serves it twice.
+    assign request_start = settled & request_pin & ~request_level & ~reg_ack & ~acknowledge_sync;
+    assign acknowledge_taken = request_level & acknowledge_sync;
 
     always @(posedge gated_clk or negedge reg_rst_n) begin
         if (!reg_rst_n) begin
@@ -67,8 +87,16 @@ module rt_reg_port #(
             reg_ack <= 1'b0;
         end else begin
             request_pin <= reg_req;
-            request_level <= request_pin & (request_level | ~acknowledge_sync);
-            reg_ack <= acknowledge_sync & (reg_ack | request_level);
+
+            if (request_start)
+                request_level <= 1'b1;
+            else if (acknowledge_taken)
+                request_level <= 1'b0;
+
+            if (acknowledge_taken)
+                reg_ack <= 1'b1;
+            else if (~request_pin & ~acknowledge_sync)
+                reg_ack <= 1'b0;
         end
     end
 
@@ -84,7 +112,7 @@ module rt_reg_port #(
     end
 
     always @(posedge gated_clk) begin
-        if (acknowledge_sync & request_level & ~reg_ack)
+        if (acknowledge_taken)
             reg_rdata <= core_read_data;
     end
 

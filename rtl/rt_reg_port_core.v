@@ -35,9 +35,11 @@ module rt_reg_port_core #(
     localparam COPY = 2'd3;
 
     reg  [1:0]  state;
+    reg  [5:0]  settle_count;
     reg  [31:0] register_value;
     wire        gated_clk;
     wire        request;
+    wire        settled;
     wire        table_access;
     wire        start;
     wire        register_write;
@@ -55,14 +57,27 @@ module rt_reg_port_core #(
 
     rt_clock_gate u_port_gate (
         .clk         (clk),
-        .enable      (request | acknowledge | (state != IDLE) | dropped | clamped),
+        .enable      (request | acknowledge | (state != IDLE) | ~settled | dropped | clamped),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );
 
+    // SETTLE WINDOW
+    // Take no request for 32 cycles after reset. An acknowledge raised just before
+    // the reset may still reach the reg side, which then drops its request, and a
+    // request that is still high at that point must not be served a second time.
+    assign settled = settle_count[5];
+
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n)
+            settle_count <= 6'd0;
+        else if (!settled)
+            settle_count <= settle_count + 6'd1;
+    end
+
     // DECODE
     assign table_access = ~address[11] & (address[10] | ~address[9]);
-    assign start = request & ~acknowledge & (state == IDLE);
+    assign start = settled & request & ~acknowledge & (state == IDLE);
     assign register_write = start & write & ~table_access;
 
     // TABLE ACCESS
