@@ -1,0 +1,1695 @@
+`timescale 1ns/1ps
+
+module rubythroat_tb;
+
+    localparam int NEURONS = 256;
+    localparam int HISTORY = 8192;         // cycles of timestep history kept for the checks
+    localparam int SLACK = 3;              // cycles of doubt on the timestep path
+    localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
+    localparam int PROGRAM_WORDS = 16384;
+    localparam int EXPECT_WORDS = 8192;
+
+    localparam logic [7:0] OP_END = 8'h00;
+    localparam logic [7:0] OP_WAIT = 8'h01;
+    localparam logic [7:0] OP_STROBE = 8'h02;
+    localparam logic [7:0] OP_SPIKE = 8'h03;
+    localparam logic [7:0] OP_SPIKE_NB = 8'h04;
+    localparam logic [7:0] OP_READY = 8'h05;
+    localparam logic [7:0] OP_WAIT_READY = 8'h06;
+    localparam logic [7:0] OP_CHECK_REG = 8'h07;
+    localparam logic [7:0] OP_WRITE_REG = 8'h08;
+
+    localparam logic [11:0] REG_STATUS = 12'h800;
+    localparam logic [11:0] REG_DROPPED = 12'h801;
+    localparam logic [11:0] REG_CLAMPED = 12'h802;
+
+    // CLOCKS AND PORTS
+    real core_period_ns;
+    real reg_period_ns;
+    logic core_clk = 1'b0;
+    logic reg_clk = 1'b0;
+    logic core_rst_n = 1'b1;
+    logic reg_rst_n = 1'b1;
+
+    logic        spike_valid = 1'b0;
+    wire         spike_ready;
+    logic [5:0]  spike_axon = '0;
+    logic [15:0] spike_stamp = '0;
+    wire         event_valid;
+    logic        event_ready = 1'b0;
+    wire  [39:0] event_data;
+    logic        ts_strobe = 1'b0;
+    logic [7:0]  ts_count = '0;
+    logic        reg_req = 1'b0;
+    wire         reg_ack;
+    logic        reg_write = 1'b0;
+    logic [11:0] reg_addr = '0;
+    logic [31:0] reg_wdata = '0;
+    wire  [31:0] reg_rdata;
+    logic        scan_en = 1'b0;
+    logic        scan_mode = 1'b0;
+    logic [7:0]  scan_in = '0;
+    wire  [7:0]  scan_out;
+
+    rubythroat dut (
+        .core_clk    (core_clk),
+        .reg_clk     (reg_clk),
+        .core_rst_n  (core_rst_n),
+        .reg_rst_n   (reg_rst_n),
+        .spike_valid (spike_valid),
+        .spike_ready (spike_ready),
+        .spike_axon  (spike_axon),
+        .spike_stamp (spike_stamp),
+        .event_valid (event_valid),
+        .event_ready (event_ready),
+        .event_data  (event_data),
+        .ts_strobe   (ts_strobe),
+        .ts_count    (ts_count),
+        .reg_req     (reg_req),
+        .reg_ack     (reg_ack),
+        .reg_write   (reg_write),
+        .reg_addr    (reg_addr),
+        .reg_wdata   (reg_wdata),
+        .reg_rdata   (reg_rdata),
+        .scan_en     (scan_en),
+        .scan_mode   (scan_mode),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out)
+    );
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", core_period_ns))
+            core_period_ns = 13.333;
+        forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+    end
+
+    // The register clock starts out of phase so that the two domains drift.
+    initial begin
+        if (!$value$plusargs("reg_period_ns=%f", reg_period_ns))
+            reg_period_ns = 40.0;
+        #7.1;
+        forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+    end
+
+    // RUN STATE
+    string  test_name;
+    int     seed;
+    int     errors = 0;
+    int     max_errors;
+    bit     trace_departures;
+    longint cycle = 0;
+
+    task automatic fail(input string message);
+        errors++;
+        $display("BENCH FAIL at %0.1f ns, core cycle %0d: %s", $realtime, cycle, message);
+        if (errors >= max_errors) begin
+            $display("BENCH FAIL: stopped after %0d errors", errors);
+            $finish;
+        end
+    endtask
+
+    function automatic logic [7:0] age(input logic [7:0] timestep, input logic [15:0] stamp);
+        return timestep - stamp[15:8];
+    endfunction
+
+    function automatic bit earlier(input logic [15:0] a, input logic [15:0] b);
+        logic [15:0] difference;
+        difference = a - b;
+        return difference[15];
+    endfunction
+
+    function automatic longint max2(input longint a, input longint b);
+        return a > b ? a : b;
+    endfunction
+
+    // TABLE MIRRORS
+    logic [31:0] synapse_mirror [512];
+    bit          synapse_loaded [512];
+    logic [7:0]  dendrite_mirror [1024];
+    bit          dendrite_loaded [1024];
+
+    // REGISTER PORT MASTER
+    bit     reg_busy = 1'b0;
+    longint reg_start_cycle;
+    longint reg_end_cycle;
+
+    task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data);
+        int waited;
+        while (reg_busy)
+            @(posedge reg_clk);
+        reg_busy = 1'b1;
+        @(posedge reg_clk);
+        while (reg_ack || !reg_rst_n)
+            @(posedge reg_clk);
+        if (write && address < 12'h200) begin
+            synapse_mirror[address[8:0]] = data;
+            synapse_loaded[address[8:0]] = 1'b1;
+        end
+        if (write && address >= 12'h400 && address < 12'h800) begin
+            dendrite_mirror[address[9:0]] = data[7:0];
+            dendrite_loaded[address[9:0]] = 1'b1;
+        end
+        reg_req <= 1'b1;
+        reg_write <= write;
+        reg_addr <= address;
+        reg_wdata <= data;
+        reg_start_cycle = cycle;
+        waited = 0;
+        do begin
+            @(posedge reg_clk);
+            waited++;
+        end while (!reg_ack && waited < 2000);
+        if (!reg_ack)
+            fail($sformatf("register access to 0x%03h was never acknowledged", address));
+        read_data = reg_rdata;
+        reg_end_cycle = cycle;
+        reg_req <= 1'b0;
+        waited = 0;
+        do begin
+            @(posedge reg_clk);
+            waited++;
+        end while (reg_ack && waited < 2000);
+        if (reg_ack)
+            fail("reg_ack stayed high after reg_req fell");
+        reg_busy = 1'b0;
+    endtask
+
+    task automatic reg_write_word(input logic [11:0] address, input logic [31:0] data);
+        logic [31:0] ignored;
+        reg_access(1'b1, address, data, ignored);
+    endtask
+
+    task automatic reg_read_word(input logic [11:0] address, output logic [31:0] data);
+        reg_access(1'b0, address, 32'h0, data);
+    endtask
+
+    task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+        logic [31:0] data;
+        reg_read_word(address, data);
+        if (data !== expected)
+            fail($sformatf("%s: register 0x%03h read 0x%08h, expected 0x%08h", what, address, data, expected));
+    endtask
+
+    task automatic load_synapse(input int axon, input int k, input int neuron, input int compartment,
+                                input int weight, input int delay);
+        reg_write_word(12'((axon << 3) | k),
+                       {8'(neuron), 2'(compartment), 12'(weight), 10'(delay)});
+    endtask
+
+    task automatic load_dendrite(input int neuron, input int compartment, input int delay);
+        reg_write_word(12'h400 | 12'((neuron << 2) | compartment), {24'h0, 8'(delay)});
+    endtask
+
+    // STIMULUS STATE (driven from the cycle process)
+    logic [21:0] spike_queue [$];
+    int          ready_mode = 0;           // 0 level, 1 one low cycle in 16, 2 random
+    bit          ready_level = 1'b1;
+    int          ready_percent = 90;
+    int          auto_period = 0;
+    int          auto_timer = 0;
+    logic [7:0]  auto_count = 0;
+    bit          strobe_request = 1'b0;
+    logic [7:0]  strobe_request_count;
+    logic [7:0]  last_strobe_count = 0;
+    logic [7:0]  previous_strobe_count = 0;
+    bit          auto_source = 1'b0;
+    int          auto_axons = 32;
+    int          auto_axon_next = 0;
+
+    // SCOREBOARD STATE
+    typedef struct {
+        int unsigned order;
+        int          axon;
+        int          k;
+        logic [7:0]  neuron;
+        logic [1:0]  compartment;
+        logic [11:0] weight;
+        logic [15:0] arrival;
+        logic [15:0] source;
+        logic [15:0] partial;
+        longint      accept;
+        longint      insert_lo;
+        longint      insert_hi;
+    } entry_t;
+    typedef entry_t entry_queue_t [$];
+
+    entry_queue_t pending [NEURONS];
+    int           pending_count [NEURONS];
+    int           pending_total = 0;
+    int           full_neurons = 0;
+    int unsigned  next_order = 0;
+    longint       chain_start = -1000;
+    longint       last_accept = -1000;
+    bit           last_nominal = 1'b1;
+    longint       last_stall_possible = -1000;
+    longint       departure_times [8];
+    longint       departure_count = 0;
+    int unsigned  record_order [$];     // departures whose sequence exceeds every earlier one
+    longint       record_time [$];
+    longint       accepted_spikes = 0;
+    longint       departed_events = 0;
+    int           clamped_seen = 0;
+
+    // timestep model: lo holds whenever a root may be stale, hi only when one must be
+    bit          pin_strobe_q = 1'b0;
+    logic [7:0]  pin_count_q = 0;
+    bit          timestep_valid_model = 1'b0;
+    logic [7:0]  target_model = 0;
+    logic [7:0]  timestep_lo = 0;
+    logic [7:0]  timestep_hi = 0;
+    int          timer_lo = 0;
+    int          timer_hi = 0;
+    logic [7:0]  history_lo [HISTORY];
+    logic [7:0]  history_hi [HISTORY];
+    logic [7:0]  history_target [HISTORY];
+    bit          history_valid [HISTORY];
+    longint      core_active_from = NEVER;
+    bit          core_reset_seen = 1'b0;
+    bit          powered = 1'b0;           // outputs are judged only once a reset has acted
+    int          core_reset_edges = 0;
+    int          reg_reset_edges = 0;
+    bit          reg_powered = 1'b0;
+
+    // egress monitor
+    bit          event_valid_previous = 1'b0;
+    bit          event_ready_previous = 1'b0;
+    bit          departed_previous = 1'b0;
+    logic [39:0] event_data_previous;
+    longint      visible_since = 0;
+    int          idle_cycles = 0;
+
+    // expected events from the reference model
+    logic [63:0] expect_memory [EXPECT_WORDS];
+    int          expect_queue [NEURONS][$];
+    bit          expect_active = 1'b0;
+    int          expect_remaining = 0;
+
+    // latency measurements
+    longint end_to_end_min = NEVER;
+    longint end_to_end_max = 0;
+    longint slot_last = -1;
+    longint slot_max = 0;
+    int     slot_count = 0;
+
+    // program interpreter
+    logic [63:0] program_memory [PROGRAM_WORDS];
+    bit          program_running = 1'b0;
+    int          program_pc = 0;
+    int          program_wait = 0;
+    bit          program_spike_wait = 1'b0;
+    int          program_ready_wait = 0;
+    bit          program_check_pending = 1'b0;
+    bit          program_check_started = 1'b0;
+    logic [11:0] program_check_address;
+    logic [31:0] program_check_value;
+
+    // workload counters
+    bit     window_open = 1'b0;
+    longint window_spikes = 0;
+    longint window_events = 0;
+
+    // SCOREBOARD HELPERS
+    function automatic longint insert_hi_of(input entry_t entry);
+        longint bound;
+        int low;
+        int high;
+        int middle;
+        bound = entry.insert_hi;
+        low = 0;
+        high = record_order.size();
+        while (low < high) begin
+            middle = (low + high) / 2;
+            if (record_order[middle] >= entry.order)
+                high = middle;
+            else
+                low = middle + 1;
+        end
+        if (low < record_order.size() && record_time[low] < bound)
+            bound = record_time[low];
+        return bound;
+    endfunction
+
+    function automatic bit stale_possible(input logic [7:0] timestep);
+        for (int n = 0; n < NEURONS; n++)
+            foreach (pending[n][i])
+                if (pending[n][i].insert_lo <= cycle && clamp_reason(pending[n][i], timestep))
+                    return 1'b1;
+        return 1'b0;
+    endfunction
+
+    // An entry counts only if it was inserted unclamped, so that its stamp is its arrival.
+    function automatic bit stale_certain(input logic [7:0] timestep);
+        int count;
+        longint inserted;
+        count = 0;
+        for (int n = 0; n < NEURONS; n++)
+            foreach (pending[n][i]) begin
+                inserted = insert_hi_of(pending[n][i]);
+                if (inserted + SLACK >= cycle || cycle - inserted >= HISTORY - 16)
+                    continue;
+                if (age(history_hi[(inserted + SLACK) % HISTORY], pending[n][i].arrival) > 8'd32
+                    && age(history_hi[(inserted + SLACK) % HISTORY], pending[n][i].arrival) <= 8'd127)
+                    continue;
+                if (age(timestep, pending[n][i].arrival) >= 8'd34 && age(timestep, pending[n][i].arrival) <= 8'd127)
+                    count++;
+            end
+        return count > 4;
+    endfunction
+
+    task automatic flush_scoreboard();
+        for (int n = 0; n < NEURONS; n++) begin
+            pending[n].delete();
+            pending_count[n] = 0;
+        end
+        pending_total = 0;
+        full_neurons = 0;
+        chain_start = -1000;
+        last_accept = -1000;
+        last_nominal = 1'b1;
+        departure_count = 0;
+        record_order.delete();
+        record_time.delete();
+        clamped_seen = 0;
+    endtask
+
+    // A full heap may hold the expansion from now on, so no insert still to come has a known time.
+    task automatic forget_insert_times();
+        for (int n = 0; n < NEURONS; n++)
+            foreach (pending[n][i])
+                if (pending[n][i].insert_hi >= cycle - 1)
+                    pending[n][i].insert_hi = NEVER;
+    endtask
+
+    task automatic accept_spike(input logic [5:0] axon, input logic [15:0] stamp);
+        longint start;
+        bit nominal;
+        logic [31:0] word;
+        logic [9:0] dendrite_address;
+        entry_t entry;
+        bit became_full;
+        became_full = 1'b0;
+        nominal = (last_stall_possible < cycle - 200) && ((cycle - last_accept >= 64) || last_nominal);
+        start = (chain_start + 16 > cycle) ? chain_start + 16 : cycle;
+        chain_start = start;
+        last_accept = cycle;
+        last_nominal = nominal;
+        accepted_spikes++;
+        if (window_open)
+            window_spikes++;
+        for (int k = 0; k < 8; k++) begin
+            word = synapse_mirror[{axon, 3'(k)}];
+            if (!synapse_loaded[{axon, 3'(k)}])
+                fail($sformatf("testbench: axon %0d entry %0d was never loaded", axon, k));
+            if (int'(word[31:24]) >= NEURONS)
+                continue;
+            dendrite_address = {word[31:24], word[23:22]};
+            if (!dendrite_loaded[dendrite_address])
+                fail($sformatf("testbench: dendritic delay of neuron %0d compartment %0d was never loaded",
+                               word[31:24], word[23:22]));
+            entry.order = next_order++;
+            entry.axon = axon;
+            entry.k = k;
+            entry.neuron = word[31:24];
+            entry.compartment = word[23:22];
+            entry.weight = word[21:10];
+            entry.source = stamp;
+            entry.partial = stamp + {2'b00, word[9:0], 4'b0000};
+            entry.arrival = entry.partial + {4'b0000, dendrite_mirror[dendrite_address], 4'b0000};
+            entry.accept = cycle;
+            entry.insert_lo = start + 5 + 2 * k;
+            entry.insert_hi = nominal ? start + 9 + 2 * k : NEVER;
+            pending[entry.neuron].push_back(entry);
+            pending_count[entry.neuron]++;
+            pending_total++;
+            if (pending_count[entry.neuron] == 8) begin
+                if (full_neurons == 0)
+                    became_full = 1'b1;
+                full_neurons++;
+            end
+        end
+        if (became_full)
+            forget_insert_times();
+    endtask
+
+    // Timestep values that the engine may have held in a window of cycles.
+    task automatic timestep_window(input longint first, input longint last, input logic [15:0] stamp,
+                                   output bit can_due, output bit can_late, output bit can_on_time,
+                                   output bit truncated);
+        logic [7:0] low;
+        logic [7:0] span;
+        logic [7:0] stamp_age;
+        int index;
+        can_due = 1'b0;
+        can_late = 1'b0;
+        can_on_time = 1'b0;
+        truncated = 1'b0;
+        if (last > cycle)
+            last = cycle;
+        if (last - first >= HISTORY - 16) begin
+            first = last - HISTORY + 16;
+            truncated = 1'b1;
+        end
+        if (first < 0)
+            first = 0;
+        for (longint c = first; c <= last; c++) begin
+            index = int'(c % HISTORY);
+            if (!history_valid[index])
+                continue;
+            low = history_lo[index];
+            span = history_hi[index] - history_lo[index];
+            for (int s = 0; s <= int'(span); s++) begin
+                stamp_age = age(low + 8'(s), stamp);
+                if (stamp_age >= 1 && stamp_age <= 127)
+                    can_due = 1'b1;
+                if (stamp_age >= 2 && stamp_age <= 127)
+                    can_late = 1'b1;
+                if (stamp_age == 1)
+                    can_on_time = 1'b1;
+            end
+        end
+    endtask
+
+    // Whether a clamped stamp could have come from this entry.
+    function automatic bit clamp_fits(input entry_t entry, input logic [15:0] stamp);
+        logic [7:0] from;
+        logic [7:0] to;
+        logic [7:0] implied;
+        longint index;
+        if (stamp[7:0] != 8'h00)
+            return 1'b0;
+        index = entry.accept - SLACK;
+        if (index < 0 || cycle - index >= HISTORY - 16)
+            return 1'b1;
+        from = history_lo[index % HISTORY];
+        to = timestep_hi;
+        implied = stamp[15:8] + 8'd32;
+        return 8'(implied - from) <= 8'(to - from) && clamp_reason(entry, implied);
+    endfunction
+
+    // Any of the three front-end clamps at this timestep ends in an arrival of T - 32.
+    function automatic bit clamp_reason(input entry_t entry, input logic [7:0] timestep);
+        return (age(timestep, entry.arrival) >= 8'd33 && age(timestep, entry.arrival) <= 8'd127)
+               || (age(timestep, entry.partial) >= 8'd49 && age(timestep, entry.partial) <= 8'd127)
+               || (age(timestep, entry.source) >= 8'd113 && age(timestep, entry.source) <= 8'd239);
+    endfunction
+
+    task automatic check_expected(input logic [39:0] data);
+        int n;
+        int found;
+        logic [63:0] word;
+        logic [15:0] group;
+        n = data[39:32];
+        if (expect_queue[n].size() == 0) begin
+            fail($sformatf("event %010h is not in the reference model's list", data));
+            return;
+        end
+        group = expect_memory[expect_queue[n][0]][59:44];
+        found = -1;
+        foreach (expect_queue[n][i]) begin
+            word = expect_memory[expect_queue[n][i]];
+            if (word[59:44] != group)
+                break;
+            if (word[39:2] != data[39:2])
+                continue;
+            if (!word[43] && word[1] != data[1])
+                continue;
+            if (!word[42] && word[0] != data[0])
+                continue;
+            found = i;
+            break;
+        end
+        if (found < 0) begin
+            fail($sformatf("neuron %0d: event %010h (stamp %04h late %0d last %0d) is not the model's next; expected %010h",
+                           n, data, data[17:2], data[1], data[0], expect_memory[expect_queue[n][0]][39:0]));
+            foreach (expect_queue[n][i])
+                if (expect_memory[expect_queue[n][i]][39:2] == data[39:2]) begin
+                    found = i;
+                    break;
+                end
+            if (found < 0)
+                return;
+        end
+        expect_queue[n].delete(found);
+        expect_remaining--;
+    endtask
+
+    task automatic depart(input logic [39:0] data);
+        int n;
+        int found;
+        bit clamped;
+        bit can_due;
+        bit can_late;
+        bit can_on_time;
+        bit truncated;
+        bit must_last;
+        bit must_not_last;
+        longint extract_lo;
+        longint extract_hi;
+        longint other_hi;
+        entry_t entry;
+        logic [15:0] stamp;
+        n = data[39:32];
+        stamp = data[17:2];
+        departed_events++;
+        if (window_open)
+            window_events++;
+
+        // MATCH
+        found = -1;
+        clamped = 1'b0;
+        foreach (pending[n][i])
+            if (pending[n][i].compartment == data[31:30] && pending[n][i].weight == data[29:18]
+                && pending[n][i].arrival == stamp) begin
+                found = i;
+                break;
+            end
+        if (found < 0)
+            foreach (pending[n][i])
+                if (pending[n][i].compartment == data[31:30] && pending[n][i].weight == data[29:18]
+                    && clamp_fits(pending[n][i], stamp)) begin
+                    found = i;
+                    clamped = 1'b1;
+                    break;
+                end
+        if (found < 0) begin
+            fail($sformatf("event %010h (neuron %0d compartment %0d weight %03h stamp %04h) matches no pending entry",
+                           data, n, data[31:30], data[29:18], stamp));
+            if (expect_active)
+                check_expected(data);
+            return;
+        end
+        entry = pending[n][found];
+        if (clamped)
+            clamped_seen++;
+        if (!clamped && entry.accept - SLACK >= 0) begin
+            if (age(history_lo[(entry.accept + 2 * SLACK) % HISTORY], entry.arrival) >= 8'd34
+                && age(history_lo[(entry.accept + 2 * SLACK) % HISTORY], entry.arrival) <= 8'd127
+                && history_valid[(entry.accept + 2 * SLACK) % HISTORY])
+                fail($sformatf("neuron %0d: arrival %04h was more than 32 timesteps old but left unclamped",
+                               n, entry.arrival));
+        end
+
+        // EXTRACT WINDOW
+        extract_hi = visible_since - 4;
+        extract_lo = max2(core_active_from, entry.insert_lo + 1);
+        if (departure_count >= 4)
+            extract_lo = max2(extract_lo, departure_times[(departure_count - 4) % 8] - 1);
+        if (extract_lo > extract_hi) begin
+            fail($sformatf("neuron %0d: event %010h left sooner than the pipeline allows (accepted at cycle %0d)",
+                           n, data, entry.accept));
+            extract_lo = extract_hi;
+        end
+
+        // DUE AND LATE
+        timestep_window(extract_lo + 1 - SLACK, extract_hi + 2 + SLACK, stamp, can_due, can_late, can_on_time,
+                        truncated);
+        if (trace_departures)
+            $display("depart cycle %0d event %010h window %0d to %0d T %0d..%0d to %0d..%0d due %0d late %0d on time %0d",
+                     cycle, data, extract_lo, extract_hi, history_lo[(extract_lo + 1 - SLACK) % HISTORY],
+                     history_hi[(extract_lo + 1 - SLACK) % HISTORY], history_lo[(extract_hi + 2) % HISTORY],
+                     history_hi[(extract_hi + 2) % HISTORY], can_due, can_late, can_on_time);
+        if (!can_due)
+            fail($sformatf("neuron %0d: event stamped %04h left before it was due", n, stamp));
+        else if (data[1] && !can_late)
+            fail($sformatf("neuron %0d: event stamped %04h has late set but was extracted on time", n, stamp));
+        else if (!data[1] && !can_on_time)
+            fail($sformatf("neuron %0d: event stamped %04h has late clear but was extracted late", n, stamp));
+
+        // LAST AND ORDER
+        must_last = 1'b1;
+        must_not_last = 1'b0;
+        foreach (pending[n][i]) begin
+            if (i == found)
+                continue;
+            if (pending[n][i].insert_lo <= extract_hi)
+                must_last = 1'b0;
+            other_hi = insert_hi_of(pending[n][i]);
+            if (other_hi < extract_lo) begin
+                must_not_last = 1'b1;
+                if (earlier(pending[n][i].arrival, stamp) && age(timestep_hi, pending[n][i].arrival) <= 8'd32)
+                    fail($sformatf("neuron %0d: event stamped %04h left while %04h (weight %03h) was in the heap",
+                                   n, stamp, pending[n][i].arrival, pending[n][i].weight));
+            end
+        end
+        if (must_last && !data[0])
+            fail($sformatf("neuron %0d: event stamped %04h has last clear but nothing else was queued", n, stamp));
+        if (must_not_last && data[0]) begin
+            fail($sformatf("neuron %0d: event stamped %04h has last set but another entry was in the heap", n, stamp));
+            $display("  extract window %0d to %0d, accepted at %0d", extract_lo, extract_hi, entry.accept);
+            foreach (pending[n][i])
+                $display("  pending stamp %04h accepted %0d insert %0d to %0d", pending[n][i].arrival,
+                         pending[n][i].accept, pending[n][i].insert_lo, insert_hi_of(pending[n][i]));
+        end
+
+        // RETIRE
+        pending[n].delete(found);
+        if (pending_count[n] == 8)
+            full_neurons--;
+        pending_count[n]--;
+        pending_total--;
+        if (record_order.size() == 0 || entry.order > record_order[$]) begin
+            record_order.push_back(entry.order);
+            record_time.push_back(extract_hi - 1);
+        end
+        departure_times[departure_count % 8] = cycle;
+        departure_count++;
+        if (expect_active)
+            check_expected(data);
+
+        // LATENCY FIGURES
+        if (test_name == "latency") begin
+            if (entry.axon == 0 && entry.k == 0) begin
+                if (visible_since - entry.accept < end_to_end_min)
+                    end_to_end_min = visible_since - entry.accept;
+                if (visible_since - entry.accept > end_to_end_max)
+                    end_to_end_max = visible_since - entry.accept;
+            end
+            if (n == 40) begin
+                if (slot_last >= 0 && cycle - slot_last > slot_max)
+                    slot_max = cycle - slot_last;
+                slot_last = cycle;
+                slot_count++;
+            end
+        end
+    endtask
+
+    task automatic check_nothing_due();
+        int index;
+        index = int'((cycle - 32) % HISTORY);
+        if (cycle < 64 || !history_valid[index])
+            return;
+        for (int n = 0; n < NEURONS; n++)
+            foreach (pending[n][i])
+                if (insert_hi_of(pending[n][i]) < cycle - 32 && !clamp_reason(pending[n][i], timestep_hi)
+                    && age(history_lo[index], pending[n][i].arrival) >= 8'd1
+                    && age(history_lo[index], pending[n][i].arrival) <= 8'd127
+                    && age(timestep_hi, pending[n][i].arrival) <= 8'd127) begin
+                    fail($sformatf("neuron %0d: entry stamped %04h was due for 32 cycles but never extracted",
+                                   n, pending[n][i].arrival));
+                    return;
+                end
+    endtask
+
+    // TIMESTEP MODEL
+    task automatic timestep_edge();
+        bit strobe_now;
+        logic [7:0] count_now;
+        if (cycle < core_active_from) begin
+            timestep_valid_model = 1'b0;
+            pin_strobe_q = 1'b0;
+        end else begin
+            strobe_now = pin_strobe_q;
+            count_now = pin_count_q;
+            pin_strobe_q = ts_strobe;
+            pin_count_q = ts_count;
+            if (timestep_valid_model) begin
+                if (timestep_lo != target_model && timer_lo >= 7 && !stale_possible(timestep_hi)) begin
+                    timestep_lo++;
+                    timer_lo = 0;
+                end else if (timer_lo < 1000) begin
+                    timer_lo++;
+                end
+                if (timestep_hi != target_model && timer_hi >= 7 && !stale_certain(timestep_hi)) begin
+                    timestep_hi++;
+                    timer_hi = 0;
+                end else if (timer_hi < 1000) begin
+                    timer_hi++;
+                end
+            end
+            if (strobe_now) begin
+                target_model = count_now;
+                if (!timestep_valid_model) begin
+                    timestep_valid_model = 1'b1;
+                    timestep_lo = count_now;
+                    timestep_hi = count_now;
+                    timer_lo = 0;
+                    timer_hi = 0;
+                end
+            end
+        end
+        history_lo[cycle % HISTORY] = timestep_lo;
+        history_hi[cycle % HISTORY] = timestep_hi;
+        history_target[cycle % HISTORY] = target_model;
+        history_valid[cycle % HISTORY] = timestep_valid_model;
+    endtask
+
+    function automatic bit ingress_must_stop();
+        int index;
+        for (longint c = cycle - SLACK - 1; c < cycle; c++) begin
+            if (c < 0)
+                return 1'b0;
+            index = int'(c % HISTORY);
+            if (history_valid[index] && 8'(history_target[index] - history_hi[index]) < 8'd2)
+                return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
+    // PROGRAM INTERPRETER
+    task automatic program_step(output bit strobe, output logic [7:0] count);
+        logic [63:0] word;
+        strobe = 1'b0;
+        count = 0;
+        while (program_running) begin
+            word = program_memory[program_pc];
+            case (word[63:56])
+                OP_END: begin
+                    program_running = 1'b0;
+                end
+                OP_WAIT: begin
+                    if (program_wait == 0)
+                        program_wait = int'(word[55:32]);
+                    program_wait--;
+                    if (program_wait == 0)
+                        program_pc++;
+                    return;
+                end
+                OP_STROBE: begin
+                    strobe = 1'b1;
+                    count = word[7:0];
+                    program_pc++;
+                    return;
+                end
+                OP_SPIKE: begin
+                    if (!program_spike_wait) begin
+                        spike_queue.push_back({word[37:32], word[15:0]});
+                        program_spike_wait = 1'b1;
+                        return;
+                    end
+                    if (spike_queue.size() != 0)
+                        return;
+                    program_spike_wait = 1'b0;
+                    program_pc++;
+                end
+                OP_SPIKE_NB: begin
+                    spike_queue.push_back({word[37:32], word[15:0]});
+                    program_pc++;
+                end
+                OP_READY: begin
+                    ready_level = word[0];
+                    program_pc++;
+                end
+                OP_WAIT_READY: begin
+                    if (spike_ready && core_rst_n) begin
+                        program_ready_wait = 0;
+                        program_pc++;
+                    end else begin
+                        program_ready_wait++;
+                        if (program_ready_wait > int'(word[55:32])) begin
+                            fail($sformatf("spike_ready did not return within %0d cycles", word[55:32]));
+                            program_ready_wait = 0;
+                            program_pc++;
+                        end
+                        return;
+                    end
+                end
+                OP_CHECK_REG: begin
+                    if (!program_check_started) begin
+                        program_check_address = word[43:32];
+                        program_check_value = word[31:0];
+                        program_check_pending = 1'b1;
+                        program_check_started = 1'b1;
+                        return;
+                    end
+                    if (program_check_pending)
+                        return;
+                    program_check_started = 1'b0;
+                    program_pc++;
+                end
+                default: begin
+                    fail($sformatf("testbench: unknown program word %016h", word));
+                    program_running = 1'b0;
+                end
+            endcase
+        end
+    endtask
+
+    initial begin
+        forever begin
+            wait (program_check_pending);
+            reg_expect(program_check_address, program_check_value, "case program");
+            program_check_pending = 1'b0;
+        end
+    end
+
+    // CYCLE PROCESS
+    always @(posedge core_clk) begin
+        bit accepted;
+        bit strobe;
+        logic [7:0] count;
+        bit program_strobe;
+        logic [7:0] program_count;
+        bit ready_next;
+        cycle = cycle + 1;
+
+        // CORE RESET
+        if (!core_rst_n) begin
+            if (!core_reset_seen)
+                flush_scoreboard();
+            core_reset_seen = 1'b1;
+            core_active_from = NEVER;
+            core_reset_edges++;
+            if (spike_ready && (powered || core_reset_edges > 2))
+                fail("spike_ready high during core reset");
+            if (event_valid && (powered || core_reset_edges > 2))
+                fail("event_valid high during core reset");
+        end else if (core_reset_seen) begin
+            powered = 1'b1;
+            core_reset_edges = 0;
+            core_reset_seen = 1'b0;
+            core_active_from = cycle + 2;
+        end
+
+        timestep_edge();
+        if (full_neurons > 0)
+            last_stall_possible = cycle;
+
+        // INGRESS CHECKS
+        if (core_rst_n && spike_ready && powered) begin
+            if (cycle <= core_active_from)
+                fail("spike_ready high before the core reset was released");
+            else if (ingress_must_stop())
+                fail($sformatf("spike_ready high while T is invalid or lags ts_count by two or more (T %0d, target %0d)",
+                               timestep_hi, target_model));
+        end
+        accepted = spike_valid && spike_ready && core_rst_n && powered;
+        if (accepted) begin
+            accept_spike(spike_axon, spike_stamp);
+            void'(spike_queue.pop_front());
+        end
+
+        // EGRESS CHECKS
+        if (core_rst_n && powered) begin
+            if (event_valid && (!event_valid_previous || departed_previous))
+                visible_since = cycle;
+            if (event_valid_previous && !event_ready_previous && !core_reset_seen) begin
+                if (!event_valid)
+                    fail("event_valid fell without a transfer");
+                else if (event_data !== event_data_previous)
+                    fail($sformatf("event_data changed from %010h to %010h while event_ready was low",
+                                   event_data_previous, event_data));
+            end
+            if (event_valid && event_ready)
+                depart(event_data);
+        end
+        // PROMPT EXTRACTION
+        // With the egress empty for 32 cycles, no entry that was surely in a heap and
+        // surely due all that time may still be waiting.
+        if (core_rst_n && powered && !event_valid) begin
+            idle_cycles++;
+            if (idle_cycles % 32 == 0)
+                check_nothing_due();
+        end else begin
+            idle_cycles = 0;
+        end
+
+        event_valid_previous = event_valid && core_rst_n;
+        event_ready_previous = event_ready;
+        event_data_previous = event_data;
+        departed_previous = event_valid && event_ready && core_rst_n;
+
+        // PROGRAM AND DRIVERS
+        program_strobe = 1'b0;
+        program_count = 0;
+        if (program_running)
+            program_step(program_strobe, program_count);
+        strobe = program_strobe;
+        count = program_count;
+        if (auto_period > 0) begin
+            auto_timer++;
+            if (auto_timer >= auto_period) begin
+                auto_timer = 0;
+                strobe = 1'b1;
+                count = auto_count;
+                auto_count++;
+            end
+        end
+        if (strobe_request) begin
+            strobe = 1'b1;
+            count = strobe_request_count;
+            strobe_request = 1'b0;
+        end
+        if (strobe) begin
+            previous_strobe_count = last_strobe_count;
+            last_strobe_count = count;
+            ts_count <= count;
+        end
+        ts_strobe <= strobe;
+
+        if (auto_source && spike_queue.size() < 2) begin
+            spike_queue.push_back({6'(auto_axon_next), last_strobe_count, 8'($urandom_range(0, 255))});
+            auto_axon_next = (auto_axon_next + 1) % auto_axons;
+        end
+        spike_valid <= spike_queue.size() != 0;
+        if (spike_queue.size() != 0) begin
+            spike_axon <= spike_queue[0][21:16];
+            spike_stamp <= spike_queue[0][15:0];
+        end
+
+        case (ready_mode)
+            1: ready_next = ((cycle + 1) % 16) != 7;
+            2: ready_next = $urandom_range(0, 99) < ready_percent;
+            default: ready_next = ready_level;
+        endcase
+        event_ready <= ready_next;
+    end
+
+    // REGISTER PORT CHECKS
+    bit     reg_req_previous = 1'b0;
+    bit     reg_ack_previous = 1'b0;
+    longint core_reset_time = -1000000;
+
+    always @(negedge core_rst_n)
+        core_reset_time = $time;
+
+    always @(posedge reg_clk) begin
+        if (!reg_rst_n) begin
+            reg_reset_edges++;
+            if (reg_ack && (reg_powered || reg_reset_edges > 2))
+                fail("reg_ack high during register-port reset");
+        end else begin
+            reg_powered = reg_reset_edges != 0 || reg_powered;
+            reg_reset_edges = 0;
+            if (reg_powered && reg_ack && !reg_ack_previous && !reg_req_previous)
+                fail("reg_ack rose without a request");
+            if (reg_powered && !reg_ack && reg_ack_previous && reg_req_previous && $time - core_reset_time > 2000)
+                fail("reg_ack fell while reg_req was still high");
+        end
+        reg_req_previous = reg_req;
+        reg_ack_previous = reg_ack && reg_rst_n;
+    end
+
+    // SCAN OUTPUTS
+    always @(posedge core_clk)
+        if (core_rst_n && powered && scan_out !== 8'h00)
+            fail($sformatf("scan_out is %02h in functional mode", scan_out));
+
+    // WATCHDOG
+    initial begin
+        int limit_us;
+        if (!$value$plusargs("timeout_us=%d", limit_us))
+            limit_us = 4000;
+        #(limit_us * 1000.0);
+        $display("BENCH FAIL: watchdog after %0d us", limit_us);
+        $finish;
+    end
+
+    // COMMON SEQUENCES
+    task automatic wait_cycles(input int count);
+        repeat (count) @(posedge core_clk);
+    endtask
+
+    task automatic wait_drain(input int limit, input string what);
+        int waited;
+        waited = 0;
+        while ((pending_total != 0 || spike_queue.size() != 0 || event_valid) && waited < limit) begin
+            @(posedge core_clk);
+            waited++;
+        end
+        if (pending_total != 0 || spike_queue.size() != 0) begin
+            fail($sformatf("%s: %0d events never left", what, pending_total));
+            for (int n = 0; n < NEURONS; n++)
+                foreach (pending[n][i])
+                    if (i < 2)
+                        $display("  pending neuron %0d compartment %0d weight %03h arrival %04h accepted at cycle %0d",
+                                 n, pending[n][i].compartment, pending[n][i].weight, pending[n][i].arrival,
+                                 pending[n][i].accept);
+        end
+    endtask
+
+    task automatic strobe_now(input logic [7:0] count);
+        @(posedge core_clk);
+        strobe_request_count = count;
+        strobe_request = 1'b1;
+        @(posedge core_clk);
+    endtask
+
+    task automatic push_spike(input int axon, input logic [15:0] stamp);
+        spike_queue.push_back({6'(axon), stamp});
+    endtask
+
+    task automatic run_case(input string name);
+        int pc;
+        int total;
+        $readmemh({"tests/cases/", name, ".prog.hex"}, program_memory);
+        $readmemh({"tests/cases/", name, ".expect.hex"}, expect_memory);
+        pc = 0;
+        while (program_memory[pc][63:56] == OP_WRITE_REG) begin
+            reg_write_word(program_memory[pc][43:32], program_memory[pc][31:0]);
+            pc++;
+        end
+        total = int'(expect_memory[0]);
+        for (int n = 0; n < NEURONS; n++)
+            expect_queue[n].delete();
+        for (int i = 1; i <= total; i++)
+            expect_queue[expect_memory[i][39:32]].push_back(i);
+        expect_remaining = total;
+        expect_active = 1'b1;
+        ready_mode = 0;
+        ready_level = 1'b1;
+        $display("case %s: %0d table writes, %0d expected events", name, pc, total);
+        @(posedge core_clk);
+        program_pc = pc;
+        program_running = 1'b1;
+        wait (!program_running);
+        wait_drain(6000, {"case ", name});
+        wait_cycles(20);
+        if (expect_remaining != 0) begin
+            fail($sformatf("case %s: %0d events of the reference model never left", name, expect_remaining));
+            for (int n = 0; n < NEURONS; n++)
+                if (expect_queue[n].size() != 0)
+                    $display("  neuron %0d still expects %010h", n, expect_memory[expect_queue[n][0]][39:0]);
+        end
+        expect_active = 1'b0;
+    endtask
+
+    task automatic random_tables(input int first_axon, input int axons, input int neurons [$],
+                                 input int max_delay, input int max_dendrite);
+        int neuron;
+        int compartment;
+        for (int a = first_axon; a < first_axon + axons; a++)
+            for (int k = 0; k < 8; k++) begin
+                neuron = neurons[$urandom_range(0, neurons.size() - 1)];
+                compartment = $urandom_range(0, 3);
+                load_synapse(a, k, neuron, compartment, $urandom_range(0, 4095), $urandom_range(0, max_delay));
+                if (!dendrite_loaded[(neuron << 2) | compartment])
+                    load_dendrite(neuron, compartment, $urandom_range(0, max_dendrite));
+            end
+    endtask
+
+    task automatic load_every_neuron(input int max_delay, input int max_dendrite);
+        int compartment;
+        for (int a = 0; a < 32; a++)
+            for (int k = 0; k < 8; k++) begin
+                compartment = (a + k) % 4;
+                load_synapse(a, k, a * 8 + k, compartment, $urandom_range(0, 4095), $urandom_range(0, max_delay));
+                load_dendrite(a * 8 + k, compartment, $urandom_range(0, max_dendrite));
+            end
+    endtask
+
+    // WORKLOAD
+    task automatic run_workload();
+        logic [15:0] sweep_stamp [32];
+        longint window_start;
+        longint window_cycles;
+        real start_ns;
+        real end_ns;
+
+        // Entry k of axon a feeds neuron 8a + k, so a source that cycles over the
+        // 32 axons gives every neuron one event per 512 cycles and no heap fills.
+        load_every_neuron(48, 16);
+
+        auto_count = 8'd10;
+        auto_timer = 0;
+        auto_period = 64;
+        wait_cycles(140);
+
+        // A stall at the start leaves a backlog of due events, so that the
+        // extracts never run dry while the window is measured.
+        ready_mode = 0;
+        ready_level = 1'b0;
+        auto_axons = 32;
+        auto_source = 1'b1;
+        wait_cycles(400);
+        ready_mode = 1;
+        wait_cycles(1200);
+        while ((cycle % 64) != 0)
+            @(posedge core_clk);
+
+        window_start = cycle;
+        start_ns = $realtime;
+        window_spikes = 0;
+        window_events = 0;
+        window_open = 1'b1;
+        wait_cycles(4096);
+        window_open = 1'b0;
+        end_ns = $realtime;
+        window_cycles = cycle - window_start;
+        $display("FIGURE cycles_per_spike %0.3f", real'(window_cycles) / real'(window_spikes));
+        $display("FIGURE cycles_per_event %0.3f", real'(window_cycles) / real'(window_events));
+        $display("FIGURE load_start_ns %0.1f", start_ns);
+        $display("FIGURE load_end_ns %0.1f", end_ns);
+        if (window_spikes * 16 < window_cycles)
+            fail($sformatf("%0d spikes accepted in %0d cycles, fewer than one per 16", window_spikes, window_cycles));
+        if (window_events * 2 < window_cycles)
+            fail($sformatf("%0d events left in %0d cycles, fewer than one per 2", window_events, window_cycles));
+
+        // IDLE
+        auto_source = 1'b0;
+        ready_mode = 0;
+        ready_level = 1'b1;
+        wait_drain(4000, "workload");
+        wait_cycles(200);
+        start_ns = $realtime;
+        wait_cycles(2000);
+        end_ns = $realtime;
+        if (event_valid || pending_total != 0)
+            fail("the idle window was not idle");
+        $display("FIGURE idle_start_ns %0.1f", start_ns);
+        $display("FIGURE idle_end_ns %0.1f", end_ns);
+
+        // ONE SPIKE PER STROBE
+        // Every neuron then gets events with the egress idle in between, so that an
+        // entry that falls due but is not extracted stands out.
+        // The second pass repeats each stamp fraction with the other parity of its
+        // timestep, so that every neuron sees arrivals of both parities.
+        auto_period = 96;
+        for (int pass = 0; pass < 2; pass++)
+            for (int a = 0; a < 32; a++) begin
+                if (pass == 0)
+                    sweep_stamp[a] = {last_strobe_count, 8'($urandom_range(0, 255))};
+                else
+                    sweep_stamp[a] = {last_strobe_count - 8'((last_strobe_count - sweep_stamp[a][15:8] + 1) % 2),
+                                      sweep_stamp[a][7:0]};
+                push_spike(a, sweep_stamp[a]);
+                wait_cycles(96);
+            end
+        wait_drain(2000, "one spike per strobe");
+    endtask
+
+    // LATENCY
+    task automatic run_latency();
+        logic [31:0] model_figures [5];
+        longint ingress_latency;
+        longint extract_latency;
+        $readmemh("tests/cases/latency.figures.hex", model_figures);
+        run_case("latency");
+
+        // The egress register is loaded 4 edges after the extract request, the request
+        // follows the insert by 4 edges and the event is sampled one edge after it is
+        // loaded. The acceptance-to-egress time E is therefore ingress + 4 + extract + 1.
+        // The worst E comes from w = 1, so the ingress figure is E_max - 9 with the
+        // specified extract latency, and the best E has an ingress of 6, so the extract
+        // figure is E_min - 11. The heap slot is the widest spacing of the seven due
+        // events of neuron 40, which leave back to back.
+        ingress_latency = end_to_end_max - 9;
+        extract_latency = end_to_end_min - 11;
+        $display("FIGURE ingress_latency %0d", ingress_latency);
+        $display("FIGURE extract_latency %0d", extract_latency);
+        $display("FIGURE heap_slot %0d", slot_max);
+        $display("end-to-end latency %0d to %0d cycles, model %0d to %0d", end_to_end_min, end_to_end_max,
+                 model_figures[3], model_figures[4]);
+        if (slot_count != 7)
+            fail($sformatf("saw %0d events of neuron 40, expected 7", slot_count));
+        if (ingress_latency != longint'(model_figures[0]))
+            fail($sformatf("ingress_latency %0d differs from the model's %0d", ingress_latency, model_figures[0]));
+        if (extract_latency != longint'(model_figures[1]))
+            fail($sformatf("extract_latency %0d differs from the model's %0d", extract_latency, model_figures[1]));
+        if (slot_max != longint'(model_figures[2]))
+            fail($sformatf("heap_slot %0d differs from the model's %0d", slot_max, model_figures[2]));
+        if (end_to_end_min != longint'(model_figures[3]) || end_to_end_max != longint'(model_figures[4]))
+            fail("end-to-end latency differs from the model's");
+    endtask
+
+    // RANDOM TRAFFIC
+    task automatic random_traffic(input int cycles, input int axon_first, input int axon_count,
+                                  input int old_percent, input int stall_percent, input int jump_percent);
+        longint stop;
+        int gap;
+        int period;
+        int next_strobe;
+        int old_age;
+        logic [7:0] count;
+        stop = cycle + cycles;
+        count = last_strobe_count;
+        period = $urandom_range(12, 48);
+        next_strobe = period;
+        ready_mode = 2;
+        ready_percent = 90;
+        while (cycle < stop) begin
+            if ($urandom_range(0, 99) < 35 && spike_queue.size() < 3) begin
+                old_age = ($urandom_range(0, 99) < old_percent) ? $urandom_range(20, 70) : $urandom_range(0, 2);
+                push_spike($urandom_range(axon_first, axon_first + axon_count - 1),
+                           {8'(last_strobe_count - old_age), 8'($urandom_range(0, 255))});
+            end
+            gap = $urandom_range(1, 12);
+            wait_cycles(gap);
+            next_strobe -= gap;
+            if (next_strobe <= 0) begin
+                count = last_strobe_count + (($urandom_range(0, 99) < jump_percent) ? 2 : 1);
+                strobe_now(count);
+                period = $urandom_range(12, 60);
+                next_strobe = period;
+                if ($urandom_range(0, 99) < stall_percent) begin
+                    ready_mode = 0;
+                    ready_level = 1'b0;
+                end else begin
+                    ready_mode = 2;
+                    ready_percent = $urandom_range(60, 100);
+                end
+            end
+        end
+        ready_mode = 0;
+        ready_level = 1'b1;
+        for (int i = 0; i < 80 && (pending_total != 0 || spike_queue.size() != 0); i++) begin
+            strobe_now(last_strobe_count + 1);
+            wait_cycles(40);
+        end
+    endtask
+
+    // SAME-NEURON BURSTS
+    task automatic run_bursts();
+        int neurons [$];
+        neurons = '{200, 201};
+        random_tables(40, 6, neurons, 24, 8);
+        strobe_now(last_strobe_count + 1);
+        wait_cycles(20);
+        random_traffic(6000, 40, 6, 0, 0, 0);
+        wait_drain(6000, "same-neuron bursts");
+    endtask
+
+    // RANDOM SOAK
+    task automatic run_soak();
+        int neurons [$];
+        neurons = '{3, 17, 64, 130, 200, 255};
+        random_tables(0, 16, neurons, 160, 255);
+        strobe_now(last_strobe_count + 1);
+        wait_cycles(20);
+        random_traffic(14000, 0, 16, 6, 4, 8);
+        wait_drain(8000, "random soak");
+    endtask
+
+    // CORE RESET
+    task automatic run_core_reset();
+        logic [31:0] data;
+        bit read_done;
+
+        // Synaptic delays of 20 to 64 timesteps keep an entry in every heap at the reset.
+        for (int a = 0; a < 32; a++)
+            for (int k = 0; k < 8; k++) begin
+                load_synapse(a, k, a * 8 + k, (a + k) % 4, $urandom_range(0, 4095), $urandom_range(320, 1023));
+                load_dendrite(a * 8 + k, (a + k) % 4, $urandom_range(0, 255));
+            end
+        for (int k = 0; k < 8; k++) begin
+            load_synapse(32, k, 70 + k, 0, 12'h800 + k, 160);
+            load_dendrite(70 + k, 0, 0);
+            load_synapse(33, k, 80 + k, 0, 12'h900 + k, 0);
+            load_dendrite(80 + k, 0, 0);
+        end
+
+        // TRAFFIC BEFORE THE RESET
+        auto_count = 8'd170;
+        auto_period = 24;
+        wait_cycles(40);
+        ready_mode = 2;
+        ready_percent = 80;
+        auto_axons = 32;
+        auto_axon_next = 0;
+        auto_source = 1'b1;
+        while (last_strobe_count != 8'd195)
+            @(posedge core_clk);
+        push_spike(33, {8'd155, 8'h00});
+        while (last_strobe_count != 8'd200)
+            @(posedge core_clk);
+        reg_read_word(REG_CLAMPED, data);
+        if (data == 0)
+            fail("CLAMPED is zero after an old spike was clamped");
+        wait_cycles(11);
+        for (int n = 0; n < NEURONS; n++)
+            if (pending_count[n] == 0)
+                fail($sformatf("testbench: neuron %0d holds nothing at the core reset", n));
+
+        // RESET IN MID-TRAFFIC, WITH A READ WAITING
+        auto_source = 1'b0;
+        auto_period = 0;
+        @(posedge core_clk);
+        #3;
+        core_rst_n = 1'b0;
+        spike_queue.delete();
+        read_done = 1'b0;
+        fork
+            begin
+                reg_read_word(12'(32 << 3), data);
+                if (data !== synapse_mirror[32 << 3])
+                    fail($sformatf("read during core reset returned %08h, expected %08h", data, synapse_mirror[32 << 3]));
+                read_done = 1'b1;
+            end
+        join_none
+        wait_cycles(30);
+        if (read_done || reg_ack)
+            fail("a register access was answered while the core was in reset");
+
+        // RELEASE, WITH A SPIKE AND A REGISTER ACCESS IN THE FIRST CYCLE
+        push_spike(32, {8'd200, 8'h00});
+        @(posedge core_clk);
+        #3;
+        core_rst_n = 1'b1;
+        fork
+            begin
+                logic [31:0] first_data;
+                @(posedge reg_clk);
+                reg_read_word(12'h400 | 12'(70 << 2), first_data);
+                if (first_data !== {24'h0, dendrite_mirror[70 << 2]})
+                    fail($sformatf("first read after core reset returned %08h", first_data));
+            end
+        join_none
+        wait_cycles(60);
+        wait (read_done);
+        reg_expect(REG_CLAMPED, 32'h0, "CLAMPED after core reset");
+        reg_expect(REG_DROPPED, 32'h0, "DROPPED after core reset");
+        reg_read_word(REG_STATUS, data);
+        if (data[0])
+            fail("STATUS says the timestep is loaded before the first strobe after core reset");
+
+        // FIRST STROBE LOADS T, THEN THE SPIKE STAMPED 200.0 ARRIVES AT 210.0
+        strobe_now(8'd201);
+        auto_count = 8'd202;
+        auto_timer = 0;
+        auto_period = 24;
+        wait_cycles(24 * 12);
+
+        // EVERY NEURON AGAIN
+        auto_axon_next = 0;
+        auto_source = 1'b1;
+        wait_cycles(600);
+        auto_source = 1'b0;
+        auto_period = 8;
+        wait_drain(8000, "after core reset");
+
+        // RESET INSIDE THE ACKNOWLEDGE WINDOW OF A READ
+        for (int d = 0; d < 12; d++) begin
+            logic [11:0] address;
+            address = 12'((d % 8) << 3);
+            auto_period = 0;
+            fork
+                begin
+                    reg_read_word(address, data);
+                    if (data !== synapse_mirror[address[8:0]])
+                        fail($sformatf("read with a core reset %0d cycles in returned %08h, expected %08h", d, data,
+                                       synapse_mirror[address[8:0]]));
+                end
+                begin
+                    wait (reg_req);
+                    wait_cycles(d + 3);
+                    #2;
+                    core_rst_n = 1'b0;
+                    #30;
+                    core_rst_n = 1'b1;
+                end
+            join
+            wait_cycles(20);
+        end
+
+        // RESET IN SCAN MODE, WHICH BYPASSES THE SYNCHRONIZER
+        strobe_now(8'd40);
+        auto_count = 8'd41;
+        auto_timer = 0;
+        auto_period = 8;
+        wait_cycles(40);
+        ready_mode = 0;
+        ready_level = 1'b0;
+        auto_axon_next = 0;
+        auto_source = 1'b1;
+        wait_cycles(300);
+        auto_source = 1'b0;
+        auto_period = 0;
+        if (!event_valid)
+            fail("testbench: no event waiting at the scan-mode reset");
+        scan_mode = 1'b1;
+        wait_cycles(2);
+        #3;
+        core_rst_n = 1'b0;
+        spike_queue.delete();
+        wait_cycles(3);
+        #3;
+        core_rst_n = 1'b1;
+        wait_cycles(3);
+        scan_mode = 1'b0;
+        wait_cycles(4);
+        ready_level = 1'b1;
+
+        // TABLES SURVIVE
+        strobe_now(8'd60);
+        auto_count = 8'd61;
+        auto_timer = 0;
+        auto_period = 12;
+        wait_cycles(40);
+        for (int a = 0; a < 34; a += 3)
+            reg_expect(12'(a << 3), synapse_mirror[a << 3], "synapse entry after core resets");
+        auto_axon_next = 0;
+        auto_source = 1'b1;
+        wait_cycles(600);
+        auto_source = 1'b0;
+        auto_period = 8;
+        wait_drain(8000, "after the resets");
+    endtask
+
+    // REGISTER-PORT RESET
+    task automatic run_reg_reset();
+        int neurons [$];
+        logic [31:0] data;
+        logic [11:0] address_a;
+        logic [11:0] address_b;
+        int waited;
+        for (int i = 0; i < 64; i++)
+            neurons.push_back(i);
+        random_tables(0, 8, neurons, 48, 16);
+        for (int a = 20; a < 30; a++)
+            for (int k = 0; k < 2; k++)
+                load_synapse(a, k, a, k, $urandom_range(0, 4095), $urandom_range(0, 1023));
+        auto_count = 8'd50;
+        auto_period = 24;
+        wait_cycles(40);
+        ready_mode = 2;
+        ready_percent = 80;
+        auto_axons = 8;
+        auto_source = 1'b1;
+        wait_cycles(200);
+
+        for (int d = 0; d < 14; d++) begin
+            address_a = 12'((20 + d % 10) << 3);
+            address_b = 12'(((20 + (d + 3) % 10) << 3) | 1);
+            while (reg_busy)
+                @(posedge reg_clk);
+            reg_busy = 1'b1;
+
+            // ACCESS CUT BY THE RESET
+            @(posedge reg_clk);
+            reg_req <= 1'b1;
+            reg_write <= (d % 3 == 2);
+            reg_addr <= address_a;
+            reg_wdata <= synapse_mirror[address_a[8:0]];
+            if (d < 10) begin
+                repeat (d + 1) @(posedge reg_clk);
+            end else begin
+                waited = 0;
+                do begin
+                    @(posedge reg_clk);
+                    waited++;
+                end while (!reg_ack && waited < 100);
+                repeat (d - 10) @(posedge core_clk);
+            end
+            // The last pass resets in scan mode, where the synchronizer is bypassed.
+            if (d == 13)
+                scan_mode = 1'b1;
+            #3;
+            reg_rst_n = 1'b0;
+            reg_req = 1'b0;
+            repeat (2) @(posedge reg_clk);
+            #5;
+            reg_rst_n = 1'b1;
+            if (d == 13) begin
+                @(posedge reg_clk);
+                #5;
+                scan_mode = 1'b0;
+            end
+
+            // ACCESS IN THE FIRST CYCLE AFTER RELEASE
+            @(posedge reg_clk);
+            reg_req <= 1'b1;
+            reg_write <= 1'b0;
+            reg_addr <= address_b;
+            waited = 0;
+            do begin
+                @(posedge reg_clk);
+                waited++;
+            end while (!reg_ack && waited < 200);
+            if (!reg_ack)
+                fail("first access after a register-port reset was not acknowledged");
+            else if (reg_rdata !== synapse_mirror[address_b[8:0]])
+                fail($sformatf("first read after a register-port reset (%0d cycles in) returned %08h, expected %08h",
+                               d, reg_rdata, synapse_mirror[address_b[8:0]]));
+            reg_req <= 1'b0;
+            waited = 0;
+            do begin
+                @(posedge reg_clk);
+                waited++;
+            end while (reg_ack && waited < 200);
+            reg_busy = 1'b0;
+            reg_expect(address_a, synapse_mirror[address_a[8:0]], "entry written across a register-port reset");
+            wait_cycles($urandom_range(5, 40));
+        end
+        auto_source = 1'b0;
+        ready_mode = 0;
+        ready_level = 1'b1;
+        wait_drain(4000, "register-port reset");
+    endtask
+
+    // REGISTERS
+    task automatic run_registers();
+        int neurons [$];
+        logic [31:0] data;
+        logic [31:0] value;
+        logic [11:0] address;
+        logic [7:0] low;
+        logic [7:0] high;
+        for (int i = 0; i < 64; i++)
+            neurons.push_back(i);
+        random_tables(0, 8, neurons, 48, 16);
+        auto_count = 8'd120;
+        auto_period = 24;
+        wait_cycles(40);
+        ready_mode = 2;
+        ready_percent = 85;
+        auto_axons = 8;
+        auto_source = 1'b1;
+
+        // TABLES UNDER TRAFFIC
+        for (int i = 0; i < 120; i++) begin
+            case ($urandom_range(0, 4))
+                0: begin
+                    address = 12'($urandom_range(64, 511));
+                    reg_write_word(address, $urandom());
+                end
+                1: begin
+                    address = 12'($urandom_range(0, 511));
+                    if (synapse_loaded[address[8:0]])
+                        reg_expect(address, synapse_mirror[address[8:0]], "synapse read-back");
+                end
+                2: begin
+                    address = 12'h400 | 12'($urandom_range(512, 1023));
+                    value = $urandom();
+                    reg_write_word(address, value);
+                    reg_expect(address, {24'h0, value[7:0]}, "dendritic read-back");
+                end
+                3: begin
+                    address = 12'($urandom_range(0, 63));
+                    if (synapse_loaded[address[8:0]])
+                        reg_write_word(address, synapse_mirror[address[8:0]]);
+                end
+                default: begin
+                    address = 12'h400 | 12'($urandom_range(0, 255));
+                    if (dendrite_loaded[address[9:0]])
+                        reg_expect(address, {24'h0, dendrite_mirror[address[9:0]]}, "dendritic read of a live entry");
+                end
+            endcase
+        end
+
+        // HOLES IN THE MAP
+        for (int i = 0; i < 6; i++) begin
+            address = 12'h200 | 12'($urandom_range(0, 511));
+            reg_write_word(address, $urandom());
+            reg_expect(address, 32'h0, "unmapped address below the dendritic table");
+            address = 12'h803 + 12'($urandom_range(0, 12'h7fc));
+            reg_write_word(address, $urandom());
+            reg_expect(address, 32'h0, "unmapped address above CLAMPED");
+        end
+        for (int a = 0; a < 64; a++)
+            if (synapse_loaded[a])
+                reg_expect(12'(a), synapse_mirror[a], "synapse entry after writes to the holes");
+
+        // STATUS
+        for (int i = 0; i < 8; i++) begin
+            reg_read_word(REG_STATUS, data);
+            low = history_lo[(reg_start_cycle - SLACK) % HISTORY];
+            high = history_hi[reg_end_cycle % HISTORY];
+            if (!data[0])
+                fail("STATUS says the timestep is not loaded");
+            if (data[2])
+                fail("STATUS reports a stale root in steady traffic");
+            if (8'(data[15:8] - low) > 8'(high - low))
+                fail($sformatf("STATUS T is %0d, outside %0d to %0d", data[15:8], low, high));
+            if (data[23:16] != last_strobe_count && data[23:16] != previous_strobe_count)
+                fail($sformatf("STATUS last ts_count is %0d, expected %0d", data[23:16], last_strobe_count));
+            if (data[31:24] != 0 || data[7:3] != 0)
+                fail($sformatf("STATUS unused bits are set: %08h", data));
+            wait_cycles($urandom_range(1, 30));
+        end
+
+        // DROPPED STAYS ZERO, CLAMPED COUNTS OLD ARRIVALS
+        reg_expect(REG_DROPPED, 32'h0, "DROPPED with every neuron in range");
+        reg_write_word(REG_DROPPED, 32'hffff_ffff);
+        reg_expect(REG_DROPPED, 32'h0, "DROPPED after a write");
+        auto_source = 1'b0;
+        wait_drain(3000, "registers");
+        reg_write_word(REG_CLAMPED, 32'h0);
+        reg_expect(REG_CLAMPED, 32'h0, "CLAMPED after a write");
+        clamped_seen = 0;
+        for (int i = 0; i < 5; i++) begin
+            push_spike($urandom_range(0, 7), {8'(last_strobe_count - 8'($urandom_range(40, 90))), 8'($urandom_range(0, 255))});
+            wait_cycles(60);
+        end
+        wait_drain(3000, "old spikes");
+        reg_expect(REG_CLAMPED, 32'(clamped_seen), "CLAMPED after old spikes");
+        if (clamped_seen == 0)
+            fail("no arrival was clamped");
+        reg_write_word(REG_CLAMPED, 32'h1234);
+        reg_expect(REG_CLAMPED, 32'h0, "CLAMPED after a write");
+    endtask
+
+    // MAIN
+    initial begin
+        int rounds;
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        if (!$value$plusargs("max_errors=%d", max_errors))
+            max_errors = 3;
+        trace_departures = $test$plusargs("trace_departures");
+        void'($urandom(seed));
+        flush_scoreboard();
+        for (int i = 0; i < 512; i++)
+            synapse_loaded[i] = 1'b0;
+        for (int i = 0; i < 1024; i++)
+            dendrite_loaded[i] = 1'b0;
+        for (int i = 0; i < HISTORY; i++)
+            history_valid[i] = 1'b0;
+        $display("run %s, seed %0d", test_name, seed);
+
+        // RESETS
+        // Both resets fall after a few edges rather than at time zero, so that the
+        // reset synchronizers see a falling edge whatever state the design starts in.
+        repeat (3) @(posedge reg_clk);
+        #3;
+        core_rst_n = 1'b0;
+        reg_rst_n = 1'b0;
+        repeat (4) @(posedge reg_clk);
+        #3;
+        reg_rst_n = 1'b1;
+        repeat (6) @(posedge core_clk);
+        #3;
+        core_rst_n = 1'b1;
+        repeat (8) @(posedge core_clk);
+
+        case (test_name)
+            "workload": run_workload();
+            "latency": run_latency();
+            "forwarding": begin
+                run_case("forwarding");
+                run_bursts();
+            end
+            "fullheap": run_case("fullheap");
+            "stall": run_case("stall");
+            "wrap": run_case("wrap");
+            "core_reset": run_core_reset();
+            "reg_reset": run_reg_reset();
+            "registers": run_registers();
+            "soak": begin
+                run_case("equal");
+                run_soak();
+            end
+            default: fail({"unknown test ", test_name});
+        endcase
+
+        $display("FIGURE cycles %0d", cycle);
+        $display("%0d spikes accepted, %0d events checked, %0d clamped", accepted_spikes, departed_events, clamped_seen);
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL: %0d errors", errors);
+        $finish;
+    end
+
+endmodule
