@@ -17,7 +17,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=latency", "+test=forwarding", "+test=fullheap", "+test=stall",
                  "+test=wrap", "+test=core_reset", "+test=reg_reset", "+test=registers", "+test=soak +seed=1",
-                 "+test=soak +seed=2"]
+                 "+test=soak +seed=2", "+test=arbiter"]
   },
   "spec": "doc/spec.rst",
   "model": "model/rubythroat_model.py",

@@ -243,6 +243,11 @@ module rubythroat_tb;
     longint       last_accept = -1000;
     bit           last_nominal = 1'b1;
     longint       last_stall_possible = -1000;
+    longint       recent_starts [$];    // expansion starts of the spikes accepted lately
+    bit           departure_log_on = 1'b0;
+    int           departure_log_neuron [$];
+    longint       departure_log_cycle [$];
+    bit           ready_seen = 1'b0;
     longint       departure_times [8];
     longint       departure_count = 0;
     int unsigned  record_order [$];     // departures whose sequence exceeds every earlier one
@@ -364,6 +369,7 @@ module rubythroat_tb;
         end
         pending_total = 0;
         full_neurons = 0;
+        recent_starts.delete();
         chain_start = -1000;
         last_accept = -1000;
         last_nominal = 1'b1;
@@ -392,6 +398,9 @@ module rubythroat_tb;
         nominal = (last_stall_possible < cycle - 200) && ((cycle - last_accept >= 64) || last_nominal);
         start = (chain_start + 16 > cycle) ? chain_start + 16 : cycle;
         chain_start = start;
+        while (recent_starts.size() != 0 && recent_starts[0] + 64 < cycle)
+            void'(recent_starts.pop_front());
+        recent_starts.push_back(start);
         last_accept = cycle;
         last_nominal = nominal;
         accepted_spikes++;
@@ -653,6 +662,10 @@ module rubythroat_tb;
             record_time.push_back(extract_hi - 1);
         end
         departure_times[departure_count % 8] = cycle;
+        if (departure_log_on) begin
+            departure_log_neuron.push_back(n);
+            departure_log_cycle.push_back(cycle);
+        end
         departure_count++;
         if (expect_active)
             check_expected(data);
@@ -744,6 +757,29 @@ module rubythroat_tb;
                 return 1'b0;
         end
         return 1'b1;
+    endfunction
+
+    // A spike leaves the ingress buffer once its eighth synapse read has issued, at most 18
+    // cycles after its expansion could start. With at most one spike left, the timestep
+    // loaded and at most one step behind ts_count all along, and no heap that could fill,
+    // the engine must accept.
+    function automatic bit must_accept();
+        int index;
+        int busy;
+        if (cycle < core_active_from + 4 || last_stall_possible >= cycle - 200 || !last_nominal)
+            return 1'b0;
+        for (longint c = cycle - SLACK - 2; c <= cycle; c++) begin
+            if (c < 0)
+                return 1'b0;
+            index = int'(c % HISTORY);
+            if (!history_valid[index] || 8'(history_target[index] - history_lo[index]) >= 8'd2)
+                return 1'b0;
+        end
+        busy = 0;
+        foreach (recent_starts[i])
+            if (recent_starts[i] + 22 > cycle)
+                busy++;
+        return busy <= 1;
     endfunction
 
     // PROGRAM INTERPRETER
@@ -873,6 +909,12 @@ module rubythroat_tb;
                 fail($sformatf("spike_ready high while T is invalid or lags ts_count by two or more (T %0d, target %0d)",
                                timestep_hi, target_model));
         end
+        // A cycle that follows one with spike_ready high is left out, because the engine
+        // cannot know yet whether a spike was taken at that edge.
+        if (core_rst_n && powered && !spike_ready && !ready_seen && must_accept())
+            fail($sformatf("spike_ready low with the ingress buffer free and T %0d..%0d against target %0d",
+                           timestep_lo, timestep_hi, target_model));
+        ready_seen = spike_ready && core_rst_n;
         accepted = spike_valid && spike_ready && core_rst_n && powered;
         if (accepted) begin
             accept_spike(spike_axon, spike_stamp);
@@ -978,6 +1020,81 @@ module rubythroat_tb;
         end
         reg_req_previous = reg_req;
         reg_ack_previous = reg_ack && reg_rst_n;
+    end
+
+    // REGISTER HANDSHAKE TIMING
+    // Edges are counted from the reg_clk edge at which the engine samples the new reg_req
+    // level. Levels are taken at the falling edge, between the master's changes and the
+    // engine's. Handshakes that start in a settle window or meet a reset are left out.
+    longint reg_edge = 0;
+    longint reg_low_edge = -1000;          // last reg_clk edge with reg_rst_n low
+    real    core_low_ns = -1.0e9;          // last core_clk edge with core_rst_n low
+    bit     monitor_req = 1'b0;
+    bit     monitor_ack = 1'b0;
+    longint request_edge = -1;
+    real    request_ns;
+    bit     request_table;
+    bit     request_write;
+    bit     request_checked = 1'b1;
+    longint release_edge_seen = -1;
+    longint ack_rise_edge = -1;            // edge at which reg_ack last rose
+    int     register_latency = 0;          // last measured register read, reg_req high to reg_ack high
+
+    always @(posedge core_clk)
+        if (!core_rst_n)
+            core_low_ns = $realtime;
+
+    always @(posedge reg_clk)
+        reg_edge++;
+
+    always @(negedge reg_clk) begin
+        int latency;
+        bit quiet;
+        if (!reg_rst_n)
+            reg_low_edge = reg_edge + 1;
+        quiet = reg_edge - reg_low_edge > 12 && $realtime - core_low_ns > 40 * core_period_ns;
+        if (reg_ack && !monitor_ack)
+            ack_rise_edge = reg_edge;
+        if (reg_rst_n && reg_req && !monitor_req) begin
+            request_edge = reg_edge + 1;
+            request_ns = $realtime;
+            request_table = reg_addr < 12'h800 && (reg_addr < 12'h200 || reg_addr >= 12'h400);
+            request_write = reg_write;
+            request_checked = !quiet;
+        end
+        if (reg_ack && !monitor_ack && !request_checked) begin
+            request_checked = 1'b1;
+            latency = int'(reg_edge - request_edge);
+            if (quiet && request_ns - core_low_ns > 40 * core_period_ns && reg_low_edge < request_edge - 12) begin
+                if (!request_table && reg_addr <= REG_CLAMPED && reg_addr >= REG_STATUS) begin
+                    register_latency = latency;
+                    if (latency < 4 || latency > 6)
+                        fail($sformatf("register 0x%03h: reg_ack rose %0d reg_clk edges after reg_req, expected 4 to 6",
+                                       reg_addr, latency));
+                end else if (request_table && request_write) begin
+                    if (latency < 4 || latency > 6)
+                        fail($sformatf("table write 0x%03h: reg_ack rose %0d reg_clk edges after reg_req, expected 4 to 6",
+                                       reg_addr, latency));
+                end else if (request_table) begin
+                    if (latency < 5 || latency > 7)
+                        fail($sformatf("table read 0x%03h: reg_ack rose %0d reg_clk edges after reg_req, expected 5 to 7",
+                                       reg_addr, latency));
+                end else if (latency < 4 || latency > 7) begin
+                    fail($sformatf("unmapped address 0x%03h: reg_ack rose %0d reg_clk edges after reg_req", reg_addr, latency));
+                end
+                if ($test$plusargs("trace_register"))
+                    $display("register 0x%03h write %0d latency %0d", reg_addr, reg_write, latency);
+            end
+        end
+        if (reg_rst_n && !reg_req && monitor_req)
+            release_edge_seen = reg_edge + 1;
+        if (!reg_ack && monitor_ack && quiet && release_edge_seen >= 0 && reg_low_edge < release_edge_seen) begin
+            latency = int'(reg_edge - release_edge_seen);
+            if (latency < 1 || latency > 3)
+                fail($sformatf("reg_ack fell %0d reg_clk edges after reg_req, expected 1 to 3", latency));
+        end
+        monitor_req = reg_req && reg_rst_n;
+        monitor_ack = reg_ack && reg_rst_n;
     end
 
     // SCAN OUTPUTS
@@ -1168,6 +1285,158 @@ module rubythroat_tb;
         wait_drain(2000, "one spike per strobe");
     endtask
 
+    // ARBITER
+    // Entry k of axon a (a < 32) feeds neuron 8a + k with a synaptic delay of a + 2
+    // timesteps and less than half a timestep of fine delay, so a spike stamped on a whole
+    // timestep puts all eight arrivals in one timestep. Axon 40 + g sends four entries each
+    // to two neurons of the sixteen-neuron block g, with almost no delay.
+    int pair_first [16];
+    int pair_second [16];
+
+    function automatic int slot_compartment(input int neuron);
+        return (neuron / 8 + neuron % 8) % 4;
+    endfunction
+
+    task automatic load_arbiter_tables();
+        int neuron;
+        for (int a = 0; a < 32; a++)
+            for (int k = 0; k < 8; k++) begin
+                neuron = a * 8 + k;
+                load_synapse(a, k, neuron, slot_compartment(neuron), $urandom_range(0, 4095), (a + 2) * 16 + k % 4);
+                load_dendrite(neuron, slot_compartment(neuron), k % 4);
+            end
+        for (int g = 0; g < 16; g++) begin
+            pair_first[g] = 16 * g + (g * 5) % 16;
+            pair_second[g] = 16 * g + (g * 5 + 7) % 16;
+            for (int k = 0; k < 8; k++) begin
+                neuron = (k < 4) ? pair_first[g] : pair_second[g];
+                load_synapse(40 + g, k, neuron, slot_compartment(neuron), $urandom_range(0, 4095), k % 4);
+            end
+        end
+    endtask
+
+    task automatic settle_timestep(input logic [7:0] count);
+        strobe_now(count);
+        wait_cycles(8 * int'(8'(count - timestep_lo)) + 40);
+        if (timestep_lo != count || timestep_hi != count)
+            fail($sformatf("testbench: T did not settle at %0d", count));
+    endtask
+
+    // One pass: every neuron holds one entry that is not yet due, in its own timestep
+    // (spread 0) or up to 32 timesteps ahead, while the sixteen pairs drain. Every extract
+    // slot must carry an event, and the two neurons of a pair must alternate. The other
+    // entries then fall due one timestep at a time with the egress idle.
+    task automatic arbiter_pass(input logic [7:0] base, input bit spread, input int pass);
+        int ahead [32];
+        int last_ahead;
+        int remaining [NEURONS];
+        int busy_neurons;
+        int previous [16];
+        int n;
+        longint stop;
+        settle_timestep(base);
+        last_ahead = 1;
+        for (int a = 0; a < 32; a++) begin
+            ahead[a] = spread ? 1 + (a * 7 + pass * 3) % (a + 2) : 1;
+            if (ahead[a] > last_ahead)
+                last_ahead = ahead[a];
+            push_spike(a, {8'(base + ahead[a] - (a + 2)), 8'h00});
+        end
+        for (int g = 0; g < 16; g++)
+            push_spike(40 + g, {base, 8'h00});
+        while (spike_queue.size() != 0)
+            @(posedge core_clk);
+        wait_cycles(40);
+
+        // PAIRS DRAIN
+        for (int i = 0; i < NEURONS; i++)
+            remaining[i] = 0;
+        for (int g = 0; g < 16; g++) begin
+            remaining[pair_first[g]] = 4;
+            remaining[pair_second[g]] = 4;
+            previous[g] = -1;
+        end
+        departure_log_neuron.delete();
+        departure_log_cycle.delete();
+        departure_log_on = 1'b1;
+        strobe_now(base + 8'd1);
+        stop = cycle + 1000;
+        while (departure_log_neuron.size() < 128 && cycle < stop)
+            @(posedge core_clk);
+        departure_log_on = 1'b0;
+        if (departure_log_neuron.size() < 128)
+            fail($sformatf("pass %0d: %0d of 128 due pair events left", pass, departure_log_neuron.size()));
+        busy_neurons = 32;
+        foreach (departure_log_neuron[i]) begin
+            n = departure_log_neuron[i];
+            if (remaining[n] == 0) begin
+                fail($sformatf("pass %0d: neuron %0d left before it was due", pass, n));
+                break;
+            end
+            if (i > 0 && busy_neurons >= 8 && departure_log_cycle[i] - departure_log_cycle[i - 1] != 2) begin
+                fail($sformatf("pass %0d: %0d cycles between events with %0d neurons due and the egress free",
+                               pass, departure_log_cycle[i] - departure_log_cycle[i - 1], busy_neurons));
+                break;
+            end
+            if (remaining[pair_first[n / 16]] > 0 && remaining[pair_second[n / 16]] > 0 && previous[n / 16] == n) begin
+                fail($sformatf("pass %0d: neuron %0d sent twice while neuron %0d was due", pass, n,
+                               n == pair_first[n / 16] ? pair_second[n / 16] : pair_first[n / 16]));
+                break;
+            end
+            previous[n / 16] = n;
+            remaining[n]--;
+            if (remaining[n] == 0)
+                busy_neurons--;
+        end
+
+        // EVERY NEURON FALLS DUE
+        for (int t = 2; t <= last_ahead + 1; t++) begin
+            strobe_now(base + 8'(t));
+            wait_cycles(spread ? 80 : 700);
+        end
+        wait_drain(2000, $sformatf("arbiter pass %0d", pass));
+    endtask
+
+    // A root held by an egress stall ages until it is 33 timesteps old, and then T stops.
+    task automatic stale_hold(input logic [7:0] base);
+        logic [31:0] data;
+        settle_timestep(base);
+        ready_mode = 0;
+        ready_level = 1'b0;
+        push_spike(40, {base, 8'h00});
+        while (spike_queue.size() != 0)
+            @(posedge core_clk);
+        wait_cycles(40);
+        strobe_now(base + 8'd1);
+        wait_cycles(40);
+        strobe_now(base + 8'd40);
+        wait_cycles(8 * 40 + 100);
+        for (int i = 0; i < 2; i++) begin
+            reg_read_word(REG_STATUS, data);
+            if (data[15:8] != 8'(base + 33) || data[2:0] != 3'b111)
+                fail($sformatf("STATUS %08h with a root held since T %0d, expected T %0d, stale, lagging and loaded",
+                               data, base + 1, 8'(base + 33)));
+            wait_cycles(100);
+        end
+        ready_level = 1'b1;
+        wait_drain(1000, "stale hold");
+        wait_cycles(8 * 8 + 40);
+        reg_read_word(REG_STATUS, data);
+        if (data[15:8] != 8'(base + 40) || data[2:0] != 3'b001)
+            fail($sformatf("STATUS %08h after the stale hold, expected T %0d", data, 8'(base + 40)));
+    endtask
+
+    task automatic run_arbiter();
+        load_arbiter_tables();
+        auto_period = 0;
+        ready_mode = 0;
+        ready_level = 1'b1;
+        arbiter_pass(8'h7e, 1'b0, 0);
+        arbiter_pass(8'hfb, 1'b1, 1);
+        arbiter_pass(8'($urandom_range(40, 90)), 1'b0, 2);
+        stale_hold(last_strobe_count + 8'd2);
+    endtask
+
     // LATENCY
     task automatic run_latency();
         logic [31:0] model_figures [5];
@@ -1274,6 +1543,11 @@ module rubythroat_tb;
     task automatic run_core_reset();
         logic [31:0] data;
         bit read_done;
+
+        // SETTLE WINDOW, AT EACH CLOCK PHASE
+        for (int scan = 0; scan < 2; scan++)
+            for (int phase = 0; phase < 3; phase++)
+                core_settle_check(scan[0], phase);
 
         // Synaptic delays of 20 to 64 timesteps keep an entry in every heap at the reset.
         for (int a = 0; a < 32; a++)
@@ -1435,6 +1709,121 @@ module rubythroat_tb;
         wait_drain(8000, "after the resets");
     endtask
 
+    // SETTLE WINDOWS
+    // A status read held across the release of a reset is answered a fixed number of
+    // edges after it: two synchronizer edges (none in scan mode), the settle window, then
+    // the rest of the handshake. The normal handshake is measured just before, at the same
+    // clock phase.
+    task automatic reg_settle_check(input bit scan);
+        logic [31:0] data;
+        longint released;
+        longint expected;
+        int normal;
+        int waited;
+        repeat (16) @(posedge reg_clk);
+        wait_cycles(50);
+        register_latency = 0;
+        reg_read_word(REG_STATUS, data);
+        normal = register_latency;
+        if (normal == 0)
+            fail("testbench: no status read was timed before the register-port reset");
+        while (reg_busy)
+            @(posedge reg_clk);
+        reg_busy = 1'b1;
+        @(posedge reg_clk);
+        #3;
+        scan_mode = scan;
+        reg_rst_n = 1'b0;
+        reg_req = 1'b1;
+        reg_write = 1'b0;
+        reg_addr = REG_STATUS;
+        repeat (3) @(posedge reg_clk);
+        #5;
+        reg_rst_n = 1'b1;
+        released = reg_edge;
+        expected = released + (scan ? 8 : 10) + normal;
+        waited = 0;
+        do begin
+            @(posedge reg_clk);
+            waited++;
+        end while (!reg_ack && waited < 100);
+        @(negedge reg_clk);
+        #1;
+        if (!reg_ack)
+            fail("status read held across a register-port reset was never acknowledged");
+        else if (ack_rise_edge != expected)
+            fail($sformatf("status read held across a register-port reset (scan_mode %0d): reg_ack rose %0d reg_clk edges after release, expected %0d",
+                           scan, ack_rise_edge - released, expected - released));
+        @(negedge reg_clk);
+        reg_req = 1'b0;
+        waited = 0;
+        do begin
+            @(posedge reg_clk);
+            waited++;
+        end while (reg_ack && waited < 100);
+        scan_mode = 1'b0;
+        reg_busy = 1'b0;
+    endtask
+
+    // The core takes a waiting request at its 35th edge after release (33rd in scan mode),
+    // and its status acknowledge reaches reg_ack at the third reg_clk edge after that.
+    task automatic core_settle_check(input bit scan, input int phase);
+        logic [31:0] data;
+        real start_ns;
+        real sample_ns;
+        longint expected;
+        int waited;
+        reg_read_word(REG_STATUS, data);
+        while (reg_busy)
+            @(posedge reg_clk);
+        reg_busy = 1'b1;
+        @(posedge core_clk);
+        #3;
+        scan_mode = scan;
+        core_rst_n = 1'b0;
+        @(negedge reg_clk);
+        reg_req = 1'b1;
+        reg_write = 1'b0;
+        reg_addr = REG_STATUS;
+        repeat (6) @(posedge reg_clk);
+        repeat (phase + 1) @(posedge core_clk);
+        #3;
+        core_rst_n = 1'b1;
+        repeat (scan ? 33 : 35) @(posedge core_clk);
+        start_ns = $realtime;
+        @(posedge reg_clk);
+        sample_ns = $realtime;
+        #1;
+        expected = reg_edge + 2;
+        waited = 0;
+        while (!reg_ack && waited < 100) begin
+            @(posedge reg_clk);
+            waited++;
+        end
+        @(negedge reg_clk);
+        #1;
+        if ($test$plusargs("trace_register"))
+            $display("core settle scan %0d phase %0d: start %0.1f sample %0.1f ack edge %0d expected %0d", scan, phase,
+                     start_ns, sample_ns, ack_rise_edge, expected);
+        if (!reg_ack)
+            fail("status read held across a core reset was never acknowledged");
+        else if (sample_ns - start_ns > 0.5 && start_ns - (sample_ns - reg_period_ns) > 0.5
+                 && ack_rise_edge != expected)
+            fail($sformatf("status read held across a core reset (scan_mode %0d): reg_ack rose at reg_clk edge %0d, expected %0d",
+                           scan, ack_rise_edge, expected));
+        if (reg_ack && reg_rdata[0])
+            fail("STATUS read after a core reset says the timestep is loaded");
+        @(negedge reg_clk);
+        reg_req = 1'b0;
+        waited = 0;
+        do begin
+            @(posedge reg_clk);
+            waited++;
+        end while (reg_ack && waited < 100);
+        scan_mode = 1'b0;
+        reg_busy = 1'b0;
+    endtask
+
     // REGISTER-PORT RESET
     task automatic run_reg_reset();
         int neurons [$];
@@ -1442,6 +1831,8 @@ module rubythroat_tb;
         logic [11:0] address_a;
         logic [11:0] address_b;
         int waited;
+        reg_settle_check(1'b0);
+        reg_settle_check(1'b1);
         for (int i = 0; i < 64; i++)
             neurons.push_back(i);
         random_tables(0, 8, neurons, 48, 16);
@@ -1676,6 +2067,7 @@ module rubythroat_tb;
             "core_reset": run_core_reset();
             "reg_reset": run_reg_reset();
             "registers": run_registers();
+            "arbiter": run_arbiter();
             "soak": begin
                 run_case("equal");
                 run_soak();
