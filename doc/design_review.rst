@@ -24,8 +24,10 @@ Bench runs are named by their ``+test`` argument, and the models are in
        then extracts at 11 and 13. The second extract misses the carried 105,
        writes root 110 above it, and 110 can leave twice.
      - high
-     - The younger extract compares against the older one's whole registered
-       level 1 candidate set, at most five candidates in parallel.
+     - The younger extract compares against the older one's registered
+       refill set (level 2 data with any carried entry swapped in), the other
+       level 1 node and a younger insert's carried entry: four candidates
+       compared pairwise in parallel.
      - ``heap_pipeline.m``, ``forwarding``
    * - DR-2
      - Entries 0 and 1 of one spike go to a neuron that holds six. Both see six

@@ -5,9 +5,9 @@ The engine has four functional interfaces: spike ingress from the router on the
 west edge, event egress to the neuron accumulation block on the east edge, the
 timestep strobe and count on the south edge, and the register port on the south
 edge. Everything on the first three is sampled at the rising edge of core_clk,
-and the register port at the rising edge of reg_clk. Every input is registered
-at the pins before use (``ts_count`` is captured with ``ts_strobe``), and every
-output comes from a flop.
+and the register port at the rising edge of reg_clk. Every input but
+``event_ready`` is registered at the pins before use (``ts_count`` is captured
+with ``ts_strobe``), and every output comes from a flop.
 
 Ports
 -----
@@ -58,6 +58,14 @@ steady state. ``spike_ready`` is low when any of these holds:
 * The engine timestep T lags the last ``ts_count`` by two or more steps.
 * The two-entry ingress buffer is full, which happens when a heap is full or the
   expansion is busy.
+* The ingress buffer holds a spike and ``spike_ready`` was high in the previous
+  cycle. The engine cannot yet tell whether a spike transferred at that edge, so
+  it keeps room for it and drops ``spike_ready`` for one cycle whether or not a
+  transfer took place.
+
+With the buffer empty, ``spike_ready`` can stay high and take a spike at two
+consecutive edges. While the buffer holds a spike, ``spike_ready`` is high at
+most every other cycle.
 
 The router must offer a spike within 127 timesteps of its source stamp and must
 stamp it no later than ``ts_count``. At the accepting edge,
@@ -80,8 +88,19 @@ Event egress
 
 An event transfers at a core_clk edge at which ``event_valid`` and
 ``event_ready`` are both high. Once ``event_valid`` is high, it and
-``event_data`` stay unchanged until that edge. The engine sends at most one
-event per two cycles.
+``event_data`` stay unchanged until that edge. ``event_data`` is undefined while
+``event_valid`` is low. The engine sends at most one event per two cycles.
+
+``event_ready`` is the one input that is not registered at the pin. It acts on
+the egress buffer at the same edge, so that the next event can be offered in the
+cycle after a transfer without offering the same one twice. Its 5.3 ns budget
+leaves 7.6 ns inside for that path.
+
+When several neurons are due, the engine picks them round robin, first among 16
+groups of 16 neurons and then within the group. While ``event_ready`` stays
+high, a due neuron waits for at most 255 events of other neurons (at
+``NEURONS`` = 256), so its event leaves at most 510 cycles later than it would
+alone.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +178,8 @@ engine first samples the new ``reg_req`` level. The master must still wait for
 
    * - Step
      - reg_clk edges
-   * - ``reg_req`` high to ``reg_ack`` high, status register or table write
+   * - ``reg_req`` high to ``reg_ack`` high, status or counter register,
+       unmapped address, or table write
      - 4 to 6
    * - ``reg_req`` high to ``reg_ack`` high, table read
      - 5 to 7
@@ -290,7 +310,8 @@ Where requests meet
    * - Events of equal stamp
      - Order free, on one neuron or across neurons.
    * - Several neurons due at once
-     - Round-robin, order free across neurons.
+     - Round robin over groups and then neurons, at most 255 events of other
+       neurons ahead of a due one while ``event_ready`` is high.
    * - A register request while the core is in reset
      - Waits unanswered, served after release and the 32-cycle window.
    * - A register request while the reg side is in reset

@@ -138,15 +138,18 @@ Pipeline
 --------
 
 Edges are counted from the rising edge of core_clk named in each table. A free
-running phase flop, cleared by the core reset, marks insert edges and extract
-edges, which alternate. Every port-1 table read is issued at an extract edge, so
-the register port uses port 0 of a table only at insert edges.
+running phase flop marks insert edges and extract edges, which alternate. It
+drives ``insert_slot``, which is high when the next edge is an insert edge. The
+core reset sets it high, so the first edge after the reset releases is an insert
+edge. Every port-1 table read is issued at an extract edge, so the register port
+uses port 0 of a table only at insert edges.
 
 Front end
 ~~~~~~~~~
 
 Edge 0 is the edge at which the spike is accepted. The first synapse read waits
-w = 0 or 1 cycle, so that the insert lands on an insert edge.
+w = 0 or 1 cycle, so that the insert lands on an insert edge. w is 0 for a spike
+accepted at an insert edge and 1 for one accepted at an extract edge.
 
 ===== =========================================================================
 Edge  Action
@@ -174,44 +177,63 @@ compare takes about 19 ns at the slow corner.
 Heap insert
 ~~~~~~~~~~~
 
-An insert issues at an insert edge i. At each stage it reads one level, the data
-is registered one edge later, the next cycle computes, and the stage writes its
-level two edges after the read.
+An insert issues at an insert edge i if the heap is not full. Each stage reads
+its level at one edge, the wrapper registers the data at the next, the cycle
+after that computes, and the stage writes two edges after its read. The node
+that an insert reads may have a write pending from an older operation of the
+same neuron, and Same-neuron forwarding below gives the source that it takes
+instead of the bank data.
 
-===== =========================================================================
-Edge  Action
-===== =========================================================================
-i     place reserved (root reserved bit, or the count of the chosen subtree),
-      root payload read
-i + 1 root payload registered
-i + 2 root written (payload bank and cache entry) when the new entry is smaller
-      or the heap was empty, and level 1 node of the chosen subtree read
-i + 3 level 1 word registered
-i + 4 level 1 word written (smaller entry kept, child valid bit set) and the
-      carried entry written into the empty level 2 child
-===== =========================================================================
+========= =====================================================================
+Edge      Action
+========= =====================================================================
+i         place reserved (the root reserved bit, or the subtree with the lower
+          count, left on a tie), root payload read, cache valid bit sampled
+i+1..i+2  stage 0 compute: the earlier of root and new entry is kept, the other
+          is carried (the root is kept on a tie)
+i + 2     root bank and cache entry written, whether or not the root changed,
+          and level 1 node s of the reserved subtree read
+i+3..i+4  stage 1 compute: the earlier of node and carried entry is kept (the
+          node on a tie), the other goes on to the free child k
+i + 4     level 1 node s written (entry and child valid bits), and level 2
+          child 2s + k written with the entry that goes on
+========= =====================================================================
+
+An insert that finds the root empty at stage 0 writes its entry into the root
+and ends there. Stage 1 is also skipped when the extract issued at i + 1 took the
+carried entry. An empty node s takes the carried entry itself, and level 2 is
+then not written. The child k is child 0 when it is free and child 1 otherwise.
 
 Heap extract
 ~~~~~~~~~~~~
 
-An extract issues at an extract edge x, one edge after its request p (x = p + 1).
+An extract is picked at an insert edge p and issues at the extract edge
+x = p + 1, but only with an egress credit (the egress count plus the extracts in
+flight is 3 or less).
 
-===== =========================================================================
-Edge  Action
-===== =========================================================================
-x     root payload and both level 1 words read
-x + 1 read data registered, live cache checked, compute starts (event, late
-      flag against the live T, smaller valid level 1 node)
-x + 2 stage 0 result registered, root written with the promoted node (payload
-      bank and cache entry), counts and valid bits updated, both level 2
-      children of the promoted side read
-x + 3 event loaded into the egress register, level 2 data registered
-x + 4 promoted node refilled from the smaller valid child, or marked empty
-===== =========================================================================
+========= =====================================================================
+Edge      Action
+========= =====================================================================
+x         root payload and both level 1 nodes read
+x + 1     read data registered, cache valid bit and both subtree counts sampled
+x+1..x+2  stage 0 compute: due check on the root against the live T, then a
+          pick among four candidate slots (see Heap algorithm)
+x + 2     root bank written with the promoted entry (nothing when the root
+          empties), cache entry and counts written, event registered with
+          ``late`` and ``last``, all four level 2 banks read
+x + 3     event loaded into the egress buffer, level 2 data registered
+x+3..x+4  stage 1 compute: the promoted node is refilled from the earlier valid
+          child (child 0 on a tie)
+x + 4     refilled level 1 node written, nothing when it empties
+========= =====================================================================
 
-Every bank therefore sees at most one read on port 1 and one write on port 0 at
-any edge, and each level is a two-cycle slot. An extract that finds its pick no
-longer due in the live cache at x + 1 becomes an empty slot.
+A root that is no longer due at stage 0 (a stale pick) turns the extract into an
+empty slot, which writes nothing and sends no event. The cache valid bit and the
+counts are sampled at x + 1 rather than at issue, which keeps their 256:1
+multiplexers out of the stage 0 compute. Every extract reads all four level 2
+banks, so that the read does not wait for the stage 0 choice. Every bank
+therefore sees at most one read on port 1 and one write on port 0 at any edge,
+and each level is a two-cycle slot.
 
 Due path and egress
 ~~~~~~~~~~~~~~~~~~~
@@ -222,8 +244,8 @@ Edge  Action
 i + 2 cache entry written with the new root stamp
 i + 3 due vector registered
 i + 4 round-robin pick registered, which is the extract request p
-p + 1 extract stage 0 issued
-p + 4 event loaded into the egress register
+i + 5 extract issued (x = p + 1)
+i + 8 event loaded into the egress register (x + 3)
 ===== =========================================================================
 
 For an uncontended spike whose entry is already due on arrival this gives
@@ -253,10 +275,49 @@ reports these counts against the reference model.
      - 2
      - 2
 
-An extract issues only with an egress credit. The egress buffer holds four
-events, counting the extracts in flight, so no extract is lost while
-``event_ready`` is low. ``event_valid`` and ``event_data`` come from flops, and
-``event_data`` stays stable until it is accepted.
+The egress buffer holds four events, and an extract issues only with a credit,
+counting the extract still in flight, so no event is lost while ``event_ready``
+is low. A credit does not count an event that leaves at the issue edge itself.
+``event_valid`` and ``event_data`` come from the head entry of the buffer, and
+``event_data`` stays stable until it is accepted. While ``event_valid`` is low
+``event_data`` holds stale data (an event already sent, or zero after a core
+reset), which has no meaning.
+
+``event_ready`` is not registered at the pin. It goes straight to the buffer's
+pop logic and to the enable of its clock gate, so that the head entry moves at
+the edge that takes the event. A registered ready would reach the buffer one
+edge late, and the event just taken would be offered a second time. The path has
+the 7.6 ns left inside the port budget (Timing budgets at the ports).
+
+Due arbiter
+~~~~~~~~~~~
+
+The due vector holds one bit per neuron and is registered at every edge from
+the cache. The arbiter splits the neurons into 16 groups of 16 (neuron[7:4] is
+the group, neuron[3:0] the member) and keeps one group pointer and one member
+pointer per group, all cleared by the core reset. A pick is formed as follows:
+
+* A group requests when any of its members is due. The chosen group is the
+  lowest requesting group above the group pointer, or, when there is none above
+  it, the lowest requesting group, the pointer's own group included.
+* In the chosen group, the chosen member is the lowest due member above that
+  group's member pointer, or, when there is none, the lowest due member.
+
+A pick is registered at every insert edge. The pointers move only when the
+extract issues at the next edge: the group pointer to the picked group and that
+group's member pointer to the picked member. A pick without a credit is dropped
+and made again at the next insert edge with the same pointers.
+
+A due bit can still show a neuron that one of the last two extracts has emptied
+or moved to a later stamp, because the cache is written two edges after issue.
+Such a pick becomes an empty slot at stage 0.
+
+While the egress buffer gives a credit at every extract edge, an extract issues
+every two cycles. A neuron that stays due is then picked before any other member
+of its group is picked twice, and between two picks of its group every other
+group is picked at most once. At most 15 + 15 x 16 = 255 other picks, stale ones
+included, come before it (16 x ceil(``NEURONS`` / 16) - 1 in general), so its
+extract issues at most 510 cycles later than it would with no other neuron due.
 
 Heap algorithm
 --------------
@@ -265,8 +326,10 @@ Each neuron has a min-heap of seven entries: the root, two level 1 nodes and fou
 level 2 nodes. Node c of level 1 has the level 2 children 2c and 2c + 1. The
 heap stays a valid heap but need not be complete. Per-neuron state in flops:
 
-* The root-stamp cache entry, 16 bits of stamp and a valid bit, which feeds the
-  due compare.
+* The root-stamp cache entry, which feeds the due compare. It is written with
+  the whole 16-bit stamp and a valid bit, but only the valid bit and the integer
+  part (stamp[15:8]) are ever read, so synthesis removes the eight fraction
+  flops of every entry and keeps 9 of its 17 bits.
 * A root reserved bit, which counts the root for occupancy from the issue edge
   of the insert that fills it.
 * A count of 0 to 3 for each level 1 subtree.
@@ -277,21 +340,32 @@ stamps may leave in either order.
 **Insert.** At the root, the insert keeps the earlier of the new entry and the
 root and carries the later one into the subtree with the lower count (left on a
 tie). At level 1 it does the same against the node and carries the later one
-into an empty child. At level 2 it writes. The place is reserved at issue,
+into a free child. At level 2 it writes. The place is reserved at issue,
 because the choice depends only on the counts: the root reserved bit or the
 chosen subtree count changes on the issue edge, and the next occupancy check
 already sees it.
 
-**Extract.** The extract sends the root out, promotes the earlier valid level 1
-node into the root, and refills that node from the earlier of its valid
-children. The emptied position is marked by the counts and valid bits and is
-never written. ``last`` is set when the extract leaves its neuron with no entry,
-counting every insert issued before the extract.
+**Extract.** The extract sends the root out and moves the earliest of up to four
+candidates into its place:
+
+* Slots 0 and 1 hold the two level 1 nodes. If the extract two cycles older on
+  the same neuron has a refill still in flight, they hold instead the two
+  children of that refill, with any entry carried into them swapped in.
+* Slot 2 holds the other level 1 node in that case, and is empty otherwise.
+* Slot 3 holds the entry carried by an insert of the same neuron issued one
+  cycle earlier. It loses every tie.
+
+Ties go to the lower slot. A level 1 node that moves up is refilled from the
+earlier of its valid children, and the emptied position is marked by the counts
+and valid bits and never written. ``last`` is set when nothing moves up, that is
+when the extract leaves its neuron with no entry, counting every insert issued
+before the extract.
 
 **Release of a reservation.** When an extract takes the entry that an insert is
 carrying, the insert ends there and its reservation is released. When an extract
 empties a neuron while a younger insert of that neuron holds a subtree
-reservation, the insert writes the root instead and releases the subtree count.
+reservation, the insert writes the root instead and the extract's count update
+keeps the root reserved and releases the subtree count.
 
 Same-neuron forwarding
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -302,25 +376,89 @@ registered result instead of the bank data. The older result is registered in
 time in every case but two:
 
 * An extract two cycles after an extract of the same neuron needs the level 1
-  node that the older one refills in that cycle. It compares directly against
-  the older extract's registered level 1 candidate set, which is its level 2
-  read data after forwarding plus any carried insert entry. With the other
-  level 1 node and a younger insert's carried entry that is at most five
-  candidates, compared pairwise in parallel, so each cycle still holds one
-  compare and one select.
+  node that the older one refills in that very cycle. It compares instead
+  against the older one's candidate set (slots 0 and 1 above), the other level 1
+  node and the entry carried by an insert issued one cycle before it. These four
+  slots are compared pairwise in parallel, so each cycle still holds one compare
+  and one select.
 * An extract one cycle after an insert of the same neuron computes before the
-  insert reaches level 1. It treats the insert's carried entry as a candidate at
-  the root, and at level 1 if the insert goes on. If the extract takes that
-  entry, the insert ends there.
+  insert reaches level 1. It takes the insert's carried entry as slot 3, and
+  treats a subtree as holding a node only when its count exceeds that insert's
+  reservation. If the extract takes the carried entry, the insert stops after
+  stage 0. If it takes the node that the insert goes into, the insert keeps that
+  node, passes its entry to a free child, and the extract's refill counts that
+  child as a candidate.
 
-The table below lists every pair and the combinations of three operations
-(an insert, an extract one cycle later and another extract two cycles after
-that), with the source that each read takes.
+The table lists every pair of operations on one neuron by the distance between
+their issue edges. In each row the older operation has a write pending when the
+younger one reads, and the younger one takes the named register instead of the
+bank. Pairs further apart than the table shows read the banks.
 
-.. FORWARDING TABLE
-   The exact case table from the heap pipeline model goes here: for each
-   same-neuron pair and triple, the pending write, the stage that reads it and
-   the registered result that replaces the bank data.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 24 34
+
+   * - Pair (distance)
+     - Pending write of the older
+     - Read of the younger
+     - Source taken instead of the bank
+   * - insert, insert (2)
+     - root at i + 2 of the older
+     - stage 0 root read
+     - older insert's stage 0 result, registered at the same edge
+   * - insert, insert (2)
+     - level 1 node at i + 4 of the older
+     - stage 1 read of the same node
+     - older insert's stage 1 result, registered at the same edge
+   * - extract, insert (1)
+     - root at x + 2
+     - stage 0 root read and cache valid bit
+     - extract's stage 0 result, including whether it left a root. If not,
+       the insert writes the root and stops.
+   * - extract, insert (1)
+     - refilled level 1 node at x + 4
+     - stage 1 read of the same node
+     - extract's stage 1 result. The subtree that the extract took from counts
+       as holding a node only if it held two or more entries.
+   * - insert, extract (1)
+     - root and cache valid bit at i + 2
+     - stage 0 root read and cache valid bit
+     - insert's stage 0 result, root taken as valid
+   * - insert, extract (1)
+     - level 1 node and level 2 child at i + 4
+     - stage 0 candidates, stage 1 refill
+     - insert's carried entry as slot 3, then its stage 1 result in place of
+       child k of the refill
+   * - insert, extract (3)
+     - level 1 node at i + 4
+     - stage 0 read of the level 1 nodes
+     - insert's stage 1 result
+   * - extract, extract (2)
+     - root at x + 2 of the older
+     - stage 0 root read
+     - older extract's stage 0 result, registered at the same edge
+   * - extract, extract (2)
+     - refilled level 1 node at x + 4 of the older
+     - stage 0 read of the level 1 nodes
+     - older extract's stage 1 candidates in slots 0 and 1 (DR-1)
+   * - extract, extract (4)
+     - refilled level 1 node at x + 4 of the older
+     - stage 0 read of the level 1 nodes
+     - older extract's stage 1 result, registered at the same edge
+
+An extract, insert pair three cycles apart needs nothing, because the extract's
+writes land before the insert's reads. A second insert two cycles after the
+first also sees the first's reservation at its occupancy check.
+
+Where a read matches two older operations, the younger of them wins, because
+its write lands later.
+
+Three operations fall out of the pairs. With an insert at i, an extract at
+i + 1 and another at i + 3, the second extract is the DR-1 case against the
+first, and the first's candidate set already holds the insert's carried entry
+when the insert goes into the node that the first extract took. If the first
+extract took the carried entry, the insert writes nothing below the root, and
+the second extract sees the released count at its sample.
 
 Timestep and lateness
 ---------------------
@@ -357,6 +495,10 @@ stale a valid root with 33 <= age <= 127, and while any root is stale T does
 An event is never due during its own timestep. It is due from the next
 timestep on, and it leaves with ``late`` set only if it is still in the heap a
 full timestep after that.
+
+The due vector and the stale flag are computed against a copy of T registered
+one edge after T, so they follow a step of T two edges later. The extract's own
+due check and ``late`` use the live T.
 
 Clamps
 ~~~~~~
@@ -428,7 +570,9 @@ Core side, on core_clk:
 
 * When the synchronized request is high and no settle window is running, the
   core does the access. A table access waits for an insert edge and uses port 0.
-  Read data goes into a register with no reset. Then the acknowledge rises.
+  Any other address, unmapped ones included, is served at once, with read data
+  from the status and counter registers (0 for an unmapped address). Read data
+  goes into a register with no reset. Then the acknowledge rises.
 * An access that has started always completes, even if the request falls.
 * The acknowledge falls when the synchronized request is low.
 
@@ -523,9 +667,11 @@ pads the free branches by one gate delay. That delay is 0.4 to 0.5 ns at the
 slow corner, which would otherwise take most of the 0.7 ns skew limit. The gates
 are:
 
-* Near the root, one gate each for the expansion pipeline, the heap datapath,
-  the due vector register, the egress buffer and the core side of the register
-  port.
+* Near the root, one gate each for the front end, the due arbiter, the egress
+  buffer and the core side of the register port, and four for the heap
+  datapath: the phase flop (always open), the heap banks with their capture
+  registers, the insert stages (open before insert edges) and the extract
+  stages (open before extract edges).
 * One gate per cache entry and one per count entry, fed straight from the tree
   and enabled by that entry's write.
 * In the timestep unit, one gate each for the pin capture (open on
@@ -546,9 +692,10 @@ flow stitches them. ``scan_en`` is the shift enable and the clock gates' test en
 ``scan_mode`` bypasses both reset synchronizers. Shift runs at 20 MHz with
 10 ns port budgets.
 
-We expect about 7,000 core_clk flops (the cache alone has 4,352), so the seven
-core chains hold about 1,000 flops each, and the reg_clk chain holds the
-register port's reg side, about 90 flops (estimate).
+The first synthesis has 5,123 flops. The cache keeps 2,304 of them, because its
+fraction bits are removed (Heap algorithm). The seven core chains therefore hold
+about 720 flops each, and the reg_clk chain holds the register port's reg side,
+about 90 flops.
 
 Floorplan
 ---------
@@ -678,9 +825,11 @@ Timing budgets at the ports
      - 16 ns
      - 23.6 ns
 
-Every input but ``ts_count`` is registered at the pins before use, and
-``ts_count`` is captured at the pins with ``ts_strobe``. Every output comes from
-a flop, so each budget covers only buffers and wire.
+Every input but ``event_ready`` and ``ts_count`` is registered at the pins
+before use, and ``ts_count`` is captured at the pins with ``ts_strobe``. Every
+output comes from a flop, so each budget covers only buffers and wire, except
+the 7.6 ns from ``event_ready`` to the egress buffer's registers and clock gate
+enable (Due path and egress).
 
 Model checking
 --------------
@@ -689,7 +838,11 @@ Two Murphi models, run by ``model/murphi/run.sh`` (``make model``), checked the
 protocols before their RTL:
 
 * ``heap_pipeline.m``, a cycle model of the heap pipeline at two neurons, with
-  all its banks, capture registers, reservations and forwarding paths.
+  all its banks, capture registers, reservations and forwarding paths. It checks
+  that every extracted entry is pending and the earliest of its neuron, the
+  ``last`` flag, the counts and reservations, and that an idle heap is a valid
+  heap holding exactly the pending entries. It explores 24,881,351 states with no error, in 137 s on 15 threads
+  and in 186 s for the whole ``make model`` step on the build machine.
 * ``reg_handshake.m``, a message model of the register port across the two
   clocks, with resets of either side at any point. It checks that every request
   gets exactly one acknowledge, that read data is the real data of that access,
@@ -720,8 +873,10 @@ handshake, each now a directed case in the ``core_reset`` or ``reg_reset`` run:
        again for a request that is already answered.
      - reg side drops the crossing request at the acknowledge
 
-What the register-port model leaves out is written at the top of its file. It
-has no clock periods, so the settle windows above are derived here, not checked
+What each model leaves out is written at the top of its file. The heap model
+uses plain integer stamps without wrap and a few stamps per neuron, and it
+makes due picks a free choice, so the timestep, arbiter, credits and egress are
+not in it. The register-port model has no clock periods, so the settle windows above are derived here, not checked
 there. Metastability of the held payload bits is not modelled either. The model
 checks instead that the payload is never reloaded while the core can still use
 it.
@@ -732,7 +887,7 @@ Estimates
 These figures rest on estimates or on the typical-only SRAM model and will be
 replaced by measured ones:
 
-* The cell count, cell area, tap area and flop count above.
+* The cell count, cell area and tap area above.
 * The current per rail and the met5 drop.
 * Every SRAM timing figure (clock to ``dout``, setup and hold), because the kit
   ships the 32x256 and 8x1024 macros with a typical (tt, 25 C, 1.8 V) Liberty
