@@ -58,7 +58,9 @@ module rt_expansion #(
     // SLOT ADVANCE
     // Reads, partial sums and arrivals move on the edge before an insert edge, and
     // only when the arrival register is free, so a blocked insert holds every stage.
-    assign advance = ~insert_slot & ~insert_valid;
+    // An empty pipeline does not advance, which keeps the stage multiplexers still
+    // between spikes instead of following the phase.
+    assign advance = ~insert_slot & ~insert_valid & (head_valid | word_valid | partial_valid);
 
     // SYNAPSE READ
     assign read_issue = advance & head_valid;

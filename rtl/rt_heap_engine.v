@@ -44,7 +44,16 @@ module rt_heap_engine #(
     wire                  cache_write;
     wire [7:0]            cache_neuron;
     wire                  cache_valid_next;
+    wire [29:0]           root_entry_next;
     wire [15:0]           cache_stamp_next;
+
+    // SHARED PORT OWNERS
+    wire                  insert_issue_slot;
+    wire                  extract_issue_slot;
+    wire                  insert0_slot;
+    wire                  extract0_slot;
+    wire                  insert1_slot;
+    wire                  extract1_slot;
 
     // ARBITER AND EGRESS
     wire       pick_valid;
@@ -175,6 +184,18 @@ module rt_heap_engine #(
         .gated_clk   (extract_clk)
     );
 
+    // SHARED PORT OWNERS
+    // The counts, the cache and the root and level 1 bank ports are shared by the
+    // insert and extract edges. Each side drives them only while it holds an
+    // operation at that stage, so the buses rest at zero with no operation in
+    // flight instead of following the phase.
+    assign insert_issue_slot = insert_slot & insert_valid;
+    assign extract_issue_slot = ~insert_slot & pick_valid;
+    assign insert0_slot = insert_slot & insert0_valid;
+    assign extract0_slot = ~insert_slot & extract0_valid;
+    assign insert1_slot = insert_slot & insert1_valid;
+    assign extract1_slot = ~insert_slot & extract1_valid;
+
     // OCCUPANCY CHECK
     // The counts already hold every insert issued before, so a full heap holds
     // the insert in place.
@@ -239,10 +260,12 @@ module rt_heap_engine #(
 
     // COUNTS
     assign counts_write = insert_slot ? insert_fire : extract_active;
-    assign counts_neuron = insert_slot ? insert_neuron : extract0_neuron;
-    assign counts_root = insert_slot | extract_count_root;
-    assign counts_left = insert_slot ? (lookup_left + {1'b0, lookup_root & ~reserve_side}) : extract_count_left;
-    assign counts_right = insert_slot ? (lookup_right + {1'b0, lookup_root & reserve_side}) : extract_count_right;
+    assign counts_neuron = ({8{insert_issue_slot}} & insert_neuron) | ({8{extract0_slot}} & extract0_neuron);
+    assign counts_root = insert_issue_slot | (extract0_slot & extract_count_root);
+    assign counts_left = ({2{insert_issue_slot}} & (lookup_left + {1'b0, lookup_root & ~reserve_side}))
+                       | ({2{extract0_slot}} & extract_count_left);
+    assign counts_right = ({2{insert_issue_slot}} & (lookup_right + {1'b0, lookup_root & reserve_side}))
+                        | ({2{extract0_slot}} & extract_count_right);
 
     rt_subtree_counts #(
         .NEURONS (NEURONS)
@@ -262,9 +285,11 @@ module rt_heap_engine #(
 
     // ROOT-STAMP CACHE
     assign cache_write = insert_slot ? insert0_valid : extract_active;
-    assign cache_neuron = insert_slot ? insert0_neuron : extract0_neuron;
-    assign cache_valid_next = insert_slot | extract_promote;
-    assign cache_stamp_next = insert_slot ? insert_root_next[29:14] : extract_root_next[29:14];
+    assign cache_neuron = ({8{insert0_slot}} & insert0_neuron) | ({8{extract0_slot}} & extract0_neuron);
+    assign cache_valid_next = insert0_slot | (extract0_slot & extract_promote);
+    assign root_entry_next = ({30{insert0_slot}} & insert_root_next)
+                           | ({30{extract0_slot}} & extract_root_next);
+    assign cache_stamp_next = root_entry_next[29:14];
 
     rt_root_cache #(
         .NEURONS (NEURONS)
@@ -302,10 +327,10 @@ module rt_heap_engine #(
     // Insert edges: issue read, stage 0 write of the insert. Extract edges: issue
     // read, stage 0 write of the extract (nothing when the root empties).
     assign root_read = insert_slot ? insert_fire : extract_issue;
-    assign root_read_neuron = insert_slot ? insert_neuron : pick_neuron;
+    assign root_read_neuron = ({8{insert_issue_slot}} & insert_neuron) | ({8{extract_issue_slot}} & pick_neuron);
     assign root_write = insert_slot ? insert0_valid : (extract_active & extract_promote);
-    assign root_write_neuron = insert_slot ? insert0_neuron : extract0_neuron;
-    assign root_write_data = {(insert_slot ? insert_root_next : extract_root_next), 2'b00};
+    assign root_write_neuron = cache_neuron;
+    assign root_write_data = {root_entry_next, 2'b00};
 
     rt_sram_256x32 u_root_bank (
         .clk              (bank_clk),
@@ -325,13 +350,14 @@ module rt_heap_engine #(
     // insert leaving it. Extract edges: both nodes read at issue, refill write.
     assign level1_read[0] = insert_slot ? (insert0_valid & ~insert0_root & ~insert0_side) : extract_issue;
     assign level1_read[1] = insert_slot ? (insert0_valid & ~insert0_root & insert0_side) : extract_issue;
-    assign level1_read_neuron = insert_slot ? insert0_neuron : pick_neuron;
+    assign level1_read_neuron = ({8{insert0_slot}} & insert0_neuron) | ({8{extract_issue_slot}} & pick_neuron);
     assign level1_write[0] = insert_slot ? (insert_write_level1 & ~insert1_side)
                                          : (extract_write_level1 & ~extract1_side);
     assign level1_write[1] = insert_slot ? (insert_write_level1 & insert1_side)
                                          : (extract_write_level1 & extract1_side);
-    assign level1_write_neuron = insert_slot ? insert1_neuron : extract1_neuron;
-    assign level1_write_data = insert_slot ? insert_level1_data : extract_level1_data;
+    assign level1_write_neuron = ({8{insert1_slot}} & insert1_neuron) | ({8{extract1_slot}} & extract1_neuron);
+    assign level1_write_data = ({32{insert1_slot}} & insert_level1_data)
+                             | ({32{extract1_slot}} & extract_level1_data);
 
     rt_sram_256x32 u_level1_bank0 (
         .clk              (bank_clk),

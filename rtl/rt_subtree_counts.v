@@ -15,49 +15,57 @@ module rt_subtree_counts #(
     output [NEURONS*2-1:0]     right
 );
 
-    wire [15:0] select_high;
-    wire [15:0] select_low;
+    localparam GROUPS = (NEURONS + 15) / 16;
 
-    // ADDRESS PREDECODE
+    wire [15:0] select_member;
+
+    // MEMBER DECODE
     genvar i;
     generate
         for (i = 0; i < 16; i = i + 1) begin : g_decode
-            assign select_high[i] = write_enable & (write_neuron[7:4] == i);
-            assign select_low[i] = (write_neuron[3:0] == i);
+            assign select_member[i] = write_enable & (write_neuron[3:0] == i);
         end
     endgenerate
 
-    // ENTRIES
-    genvar n;
+    // GROUPS
+    // One gate per sixteen entries, opened by a write to the group, with a load
+    // enable on each entry.
+    genvar g;
+    genvar m;
     generate
-        for (n = 0; n < NEURONS; n = n + 1) begin : g_entry
-            wire       entry_clk;
-            reg        entry_root;
-            reg [1:0]  entry_left;
-            reg [1:0]  entry_right;
+        for (g = 0; g < GROUPS; g = g + 1) begin : g_group
+            wire group_clk;
 
             rt_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (select_high[n/16] & select_low[n%16]),
+                .enable      (write_enable & (write_neuron[7:4] == g)),
                 .test_enable (scan_en),
-                .gated_clk   (entry_clk)
+                .gated_clk   (group_clk)
             );
 
-            always @(posedge entry_clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    entry_root <= 1'b0;
-                    entry_left <= 2'd0;
-                    entry_right <= 2'd0;
-                end else begin
-                    entry_root <= write_root;
-                    entry_left <= write_left;
-                    entry_right <= write_right;
+            for (m = 0; m < 16; m = m + 1) begin : g_entry
+                if (g * 16 + m < NEURONS) begin : g_used
+                    reg       entry_root;
+                    reg [1:0] entry_left;
+                    reg [1:0] entry_right;
+
+                    always @(posedge group_clk or negedge rst_n) begin
+                        if (!rst_n) begin
+                            entry_root <= 1'b0;
+                            entry_left <= 2'd0;
+                            entry_right <= 2'd0;
+                        end else if (select_member[m]) begin
+                            entry_root <= write_root;
+                            entry_left <= write_left;
+                            entry_right <= write_right;
+                        end
+                    end
+
+                    assign root[g*16+m] = entry_root;
+                    assign left[(g*16+m)*2 +: 2] = entry_left;
+                    assign right[(g*16+m)*2 +: 2] = entry_right;
                 end
             end
-
-            assign root[n] = entry_root;
-            assign left[n*2 +: 2] = entry_left;
-            assign right[n*2 +: 2] = entry_right;
         end
     endgenerate
 
