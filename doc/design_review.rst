@@ -140,6 +140,18 @@ Bench runs are named by their ``+test`` argument, and the models are in
      - high
      - The insert writes the root and releases its subtree reservation.
      - ``heap_pipeline.m``, ``forwarding``
+   * - R3-1
+     - The plan's 512 per-entry clock gates of the cache and counts were fed
+       from the tree and saw the clock in every idle cycle, and the buses
+       shared by insert and extract edges followed the phase with nothing in
+       flight. Idle standard-cell power came to 27.9% of full load (estimate).
+     - medium
+     - One gate per group of 16 entries with a load enable per entry, and the
+       shared buses qualified by their stage's valid: 2.2% (estimate).
+     - ``scripts/idle_power.sh``, ``workload``
+
+Row R3-1 came from the first idle-power run rather than a review. The change
+keeps every register behind exactly one gate (DR-9) and changes no cycle count.
 
 The register-port model then found three faults in the first version of the
 handshake, all in one-sided resets. They are listed with their fixes in the

@@ -672,8 +672,12 @@ are:
   datapath: the phase flop (always open), the heap banks with their capture
   registers, the insert stages (open before insert edges) and the extract
   stages (open before extract edges).
-* One gate per cache entry and one per count entry, fed straight from the tree
-  and enabled by that entry's write.
+* One gate per group of 16 cache entries and one per group of 16 count
+  entries, fed straight from the tree and opened by a write to any entry of the
+  group. Each entry keeps its value through a load enable. We first gave every
+  entry its own gate, as the plan had it, but those 512 gates saw the clock in
+  every idle cycle and idle power came to 27.9% of full load (estimate, on the
+  synthesized netlist). With 32 group gates it is 2.2%.
 * In the timestep unit, one gate each for the pin capture (open on
   ``ts_strobe``), for T and its target (open on a strobe or while T differs from
   the target) and for the step timer.
