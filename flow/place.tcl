@@ -1,0 +1,42 @@
+source flow/views.tcl
+read_db $::env(IN)
+read_sdc $::env(SDC)
+source flow/rc.tcl
+
+# Both test inputs are constant in each mode's SDC, which would leave their nets unbuffered. Freed here, they
+# get slew and fanout repair like any other net.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
+
+# conb_1 beside some cells breaks npc.2, so it keeps a site free on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# GLOBAL PLACEMENT
+global_placement -density $::env(PLACE_DENSITY) -timing_driven
+set out $::env(OUT)
+write_db $out/rubythroat_global.odb
+
+# TIE CELLS
+# Synthesis leaves one tie cell for each constant, whose net then spans the die to reach SRAM pins.
+# Each load gets a tie cell of its own beside it.
+repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+
+# DESIGN REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+
+write_db $out/rubythroat.odb

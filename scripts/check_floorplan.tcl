@@ -1,0 +1,311 @@
+read_db $::env(DB)
+set block [ord::get_db_block]
+set failures 0
+
+proc microns {value} {
+    return [expr {$value / 1000.0}]
+}
+
+proc verdict {name problems} {
+    if {[llength $problems]} {
+        puts "FAIL $name"
+        foreach problem [lrange $problems 0 9] {
+            puts "    $problem"
+        }
+        if {[llength $problems] > 10} {
+            puts "    ... [llength $problems] in all"
+        }
+        incr ::failures
+    } else {
+        puts "PASS $name"
+    }
+}
+
+# UTILIZATION AT THE FLOORPLAN
+# Macros, cells and taps over the core, read from the floorplan stage's database, before repair adds buffers.
+set floorplan [odb::dbDatabase_create]
+odb::read_db $floorplan $::env(FLOORPLAN_DB)
+set floorplan_block [[$floorplan getChip] getBlock]
+set used 0.0
+foreach inst [$floorplan_block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set core [$floorplan_block getCoreArea]
+set utilization [expr {100 * $used / ([microns [$core dx]] * [microns [$core dy]])}]
+set problems {}
+if {$utilization < 43.0 || $utilization > 47.0} {
+    lappend problems "[format %.2f $utilization]% (43 to 47)"
+}
+verdict "utilization at the floorplan [format %.2f $utilization]%" $problems
+
+# OUTLINE
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set problems {}
+foreach {name box} [list die $die core $core] {
+    set ratio [expr {double([$box dx]) / [$box dy]}]
+    if {abs($ratio - 2.0) > 0.01} {
+        lappend problems "$name [microns [$box dx]] x [microns [$box dy]] um is [format %.3f $ratio]:1"
+    }
+}
+verdict "2:1 die and core, [microns [$die dx]] x [microns [$die dy]] um" $problems
+
+# MACROS
+set north {
+    u_frontend.u_synapse_bank0.u_macro
+    u_frontend.u_synapse_bank1.u_macro
+    u_heap.u_level1_bank0.u_macro
+    u_heap.u_root_bank.u_macro
+    u_heap.u_level1_bank1.u_macro
+}
+set south {
+    u_frontend.u_dendrite_table.u_macro
+    u_heap.u_level2_bank0.u_macro
+    u_heap.u_level2_bank1.u_macro
+    u_heap.u_level2_bank2.u_macro
+    u_heap.u_level2_bank3.u_macro
+}
+set problems {}
+foreach row [list $north $south] orientation {MX R0} {
+    set previous ""
+    foreach name $row {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend problems "$name missing"
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$inst getOrient] ne $orientation} {
+            lappend problems "$name is [$inst getOrient], not $orientation"
+        }
+        set top [microns [$box yMax]]
+        if {abs(fmod($top - 0.8, 6.9)) > 0.005 && abs(fmod($top - 0.8, 6.9) - 6.9) > 0.005} {
+            lappend problems "$name top edge at $top um, not 0.8 um above a multiple of 6.9 um"
+        }
+        if {$previous ne ""} {
+            set gap [microns [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
+            if {$gap < 59.99} {
+                lappend problems "$name starts $gap um east of [$previous getName] (channel of 60 um, west to east)"
+            }
+        }
+        set previous $inst
+    }
+}
+foreach name $north {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        set strip [microns [expr {[$core yMax] - [[$inst getBBox] yMax]}]]
+        if {$strip < 95.0} {
+            lappend problems "$name leaves a north strip of $strip um (about 100)"
+        }
+        foreach other $south {
+            set below [$block findInst $other]
+            if {$below ne "NULL" && [[$below getBBox] yMax] >= [[$inst getBBox] yMin]} {
+                lappend problems "$name is not above $other"
+            }
+        }
+    }
+}
+foreach name $south {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        set strip [microns [expr {[[$inst getBBox] yMin] - [$core yMin]}]]
+        if {$strip < 95.0} {
+            lappend problems "$name leaves a south strip of $strip um (about 100)"
+        }
+    }
+}
+verdict "macro rows: north MX and south R0, west to east, 60 um channels, 100 um strips, 6.9 um grid" $problems
+
+# KEEP-OUTS
+# No row within 5 um of a macro, and a soft blockage over each channel.
+set halo 5000
+set problems {}
+foreach name [concat $north $south] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] < [$box xMax] + $halo && [$box xMin] - $halo < [$row_box xMax] &&
+            [$row_box yMin] < [$box yMax] + $halo && [$box yMin] - $halo < [$row_box yMax]} {
+            lappend problems "row [$row getName] within 5 um of $name"
+            break
+        }
+    }
+}
+foreach row [list $north $south] {
+    foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+        set left_inst [$block findInst $left]
+        set right_inst [$block findInst $right]
+        if {$left_inst eq "NULL" || $right_inst eq "NULL"} {
+            continue
+        }
+        set x0 [expr {[[$left_inst getBBox] xMax] + $halo}]
+        set x1 [expr {[[$right_inst getBBox] xMin] - $halo}]
+        set covered 0
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            if {[$blockage isSoft] && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+                set covered 1
+            }
+        }
+        if {!$covered} {
+            lappend problems "no soft blockage over the channel between $left and $right"
+        }
+    }
+}
+verdict "halos and channel blockages" $problems
+
+# PINS
+proc bits {name width} {
+    set names {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend names "$name\[$bit\]"
+    }
+    return $names
+}
+
+set sides [list \
+    west [concat spike_valid spike_ready [bits spike_axon 6] [bits spike_stamp 16]] \
+    east [concat event_valid event_ready [bits event_data 40]] \
+    south [concat reg_req reg_ack reg_write [bits reg_addr 12] [bits reg_wdata 32] [bits reg_rdata 32]] \
+    south {core_clk core_rst_n reg_clk reg_rst_n} \
+    south [concat ts_strobe [bits ts_count 8]] \
+    north [concat scan_en scan_mode [bits scan_in 8] [bits scan_out 8]]]
+set problems {}
+set seen {}
+foreach {side pins} $sides {
+    set layer [expr {$side in {west east} ? "met3" : "met2"}]
+    set positions {}
+    foreach pin $pins {
+        lappend seen $pin
+        set term [$block findBTerm $pin]
+        if {$term eq "NULL" || ![llength [$term getBPins]]} {
+            lappend problems "$pin has no pin"
+            continue
+        }
+        set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+        set found [expr {[$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" :
+                         [$box yMin] == [$die yMin] ? "south" : [$box yMax] == [$die yMax] ? "north" : "inside"}]
+        if {$found ne $side} {
+            lappend problems "$pin is on the $found edge, not the $side"
+        }
+        if {[[$box getTechLayer] getName] ne $layer} {
+            lappend problems "$pin is on [[$box getTechLayer] getName], not $layer"
+        }
+        lappend positions [expr {$side in {west east} ? [$box yMin] : [$box xMin]}]
+    }
+    if {[llength $positions] == [llength $pins] &&
+        $positions ne [lsort -integer -increasing $positions] && $positions ne [lsort -integer -decreasing $positions]} {
+        lappend problems "pins of [lindex $pins 0] and the rest are out of order on the $side edge"
+    }
+}
+foreach term [$block getBTerms] {
+    if {[$term getSigType] ni {POWER GROUND} && [$term getName] ni $seen} {
+        lappend problems "[$term getName] is on no interface's edge"
+    }
+}
+verdict "pin edges, layers and order" $problems
+
+# ROUTING LAYERS
+# The flow's global route settings, the signal pins and any signal wire stay on met4 and below.
+set problems {}
+set channel [open flow/groute.tcl]
+set settings [read $channel]
+close $channel
+set layers {li1 met1 met2 met3 met4}
+if {![regexp -line {^set_routing_layers.*-signal\s+(\S+)-(\S+)} $settings -> low high] || $high ni $layers} {
+    lappend problems "flow/groute.tcl routes signals up to [expr {[info exists high] ? $high : {an unset layer}}]"
+}
+if {[regexp -line {^set_routing_layers.*-clock\s+(\S+)-(\S+)} $settings -> low high] && $high ni $layers} {
+    lappend problems "flow/groute.tcl routes clocks up to $high"
+}
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getName] ni $layers} {
+                lappend problems "pin [$term getName] on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [set wire [$net getWire]] eq "NULL"} {
+        continue
+    }
+    foreach shape [$wire getGeometry] {
+        if {![$shape isVia] && [[$shape getTechLayer] getName] ni $layers} {
+            lappend problems "net [$net getName] on [[$shape getTechLayer] getName]"
+            break
+        }
+    }
+}
+verdict "signals on met1 to met4" $problems
+
+# SCAN
+# Every flop is a scan flop whose SCE comes from scan_en, through buffers only.
+proc source_net {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {__(buf|clkbuf)_} [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
+set problems {}
+set scan_flops 0
+set stitched 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sky130_fd_sc_hd__e?df} $master]} {
+        lappend problems "[$inst getName] is a $master"
+        continue
+    }
+    if {![regexp {^sky130_fd_sc_hd__s(e)?df} $master]} {
+        continue
+    }
+    incr scan_flops
+    set enable [source_net [[$inst findITerm SCE] getNet]]
+    if {$enable eq "NULL" || [$enable getName] ne "scan_en"} {
+        lappend problems "[$inst getName]/SCE is not driven from scan_en"
+    }
+    set output [$inst findITerm Q]
+    if {$output eq "NULL"} {
+        set output [$inst findITerm Q_N]
+    }
+    if {[source_net [[$inst findITerm SCD] getNet]] ne [source_net [$output getNet]]} {
+        incr stitched
+    }
+}
+if {!$scan_flops} {
+    lappend problems "no scan flop"
+}
+verdict "every flop a scan flop on scan_en ($scan_flops)" $problems
+
+# CHAINS
+if {$stitched} {
+    puts "FAIL scan chains: $stitched flops are stitched, and this script does not trace chains yet"
+    incr failures
+} else {
+    puts "SKIP scan chains: not stitched yet, every SCD is on its own flop's output"
+}
+
+if {$failures} {
+    puts "$failures checks failed"
+    exit 1
+}
