@@ -1,0 +1,70 @@
+Runs
+====
+
+One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV,
+the SRAMs' typical view derated 10% and 0.4 ns of setup uncertainty, with ideal
+clocks and parasitics estimated from placement or from global routing. Hold is
+not judged before the clock tree. Area is the placed standard-cell area with
+the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - trial synthesis (`trial_synthesis`_)
+     - first heap engine, before f982b80
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 32,077 cells
+   * - plain global placement (`placement`_)
+     - heap engine of f982b80
+     - placement
+     - -1.23
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - timing-driven global placement (`placement`_)
+     - heap engine of f982b80
+     - placement
+     - +1.24
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - timing-driven, calibrated RC, tie cells repaired (`placement`_)
+     - f982b80
+     - global route
+     - +0.19
+     - 0.00
+     - not run
+     - 0
+     - not run
+     - not recorded
+   * - grouped clock gates (`idle_power`_, `placement`_)
+     - 345e48b
+     - global route
+     - -0.01
+     - -0.01
+     - not run
+     - 0
+     - not run
+     - 2,376,492 (47%)
+
+.. _trial_synthesis: trial_synthesis.rst
+.. _placement: placement.rst
+.. _idle_power: idle_power.rst
