@@ -1426,15 +1426,125 @@ module rubythroat_tb;
             fail($sformatf("STATUS %08h after the stale hold, expected T %0d", data, 8'(base + 40)));
     endtask
 
+    // FIRST STROBE AFTER A CORE RESET
+    // The run starts just after a core reset. The first strobe loads T = 0, the value
+    // that T holds in reset, so only its valid bit changes. A spike stamped 255.0 on
+    // axon 40 is then already due on arrival, and its first event must reach the egress
+    // register at 14 + w and show event_valid at 15 + w (Due path and egress).
+    task automatic first_strobe_due();
+        longint accepted_at;
+        longint departed_before;
+        longint waited;
+        strobe_now(8'd0);
+        wait_cycles(12);
+        if (timestep_lo != 8'd0 || timestep_hi != 8'd0)
+            fail("testbench: T did not load 0 at the first strobe");
+        departed_before = departed_events;
+        push_spike(40, {8'hff, 8'h00});
+        while (spike_queue.size() != 0)
+            @(posedge core_clk);
+        accepted_at = last_accept;
+        waited = 0;
+        while (departed_events == departed_before && waited < 200) begin
+            @(posedge core_clk);
+            waited++;
+        end
+        if (departed_events == departed_before)
+            fail("first strobe after core reset: an event already due never left");
+        else if (visible_since - accepted_at > 16 || visible_since - accepted_at < 15)
+            fail($sformatf("first strobe after core reset: event_valid rose %0d cycles after acceptance, expected 15 + w (at most 16)",
+                           visible_since - accepted_at));
+        wait_drain(1000, "first strobe after core reset");
+    endtask
+
+    // SUBTREE COUNTS OF ONE GROUP
+    // Neuron 244 holds three entries when neuron 250 of the same sixteen-neuron group
+    // takes one, then fills to seven. Its heap must take exactly seven entries (an eighth
+    // waits and the ingress buffer fills), and all of them must leave once, in order.
+    task automatic group_counts(input logic [7:0] base);
+        int first_fine [3];
+        int second_fine [4];
+        int other [8];
+        first_fine = '{10, 2, 6};
+        second_fine = '{12, 0, 8, 4};
+        for (int j = 0; j < 8; j++)
+            other[j] = 16 * j + 1 + j;
+        // axon 56: three entries to 244, one to 250, four elsewhere
+        for (int k = 0; k < 8; k++) begin
+            if (k < 3)
+                load_synapse(56, k, 244, slot_compartment(244), $urandom_range(0, 4095), 80 + first_fine[k]);
+            else if (k == 3)
+                load_synapse(56, k, 250, slot_compartment(250), $urandom_range(0, 4095), 80 + 5);
+            else
+                load_synapse(56, k, other[k], slot_compartment(other[k]), $urandom_range(0, 4095), 80 + k);
+        end
+        // axon 57: four more to 244, then a write to 250 and three elsewhere
+        for (int k = 0; k < 8; k++) begin
+            if (k < 4)
+                load_synapse(57, k, 244, slot_compartment(244), $urandom_range(0, 4095), 80 + second_fine[k]);
+            else if (k == 4)
+                load_synapse(57, k, 250, slot_compartment(250), $urandom_range(0, 4095), 80 + 9);
+            else
+                load_synapse(57, k, other[k], slot_compartment(other[k]), $urandom_range(0, 4095), 80 + k + 1);
+        end
+        // axon 58: an eighth entry to 244 first, the rest elsewhere
+        for (int k = 0; k < 8; k++)
+            if (k == 0)
+                load_synapse(58, k, 244, slot_compartment(244), $urandom_range(0, 4095), 80 + 1);
+            else
+                load_synapse(58, k, other[k], slot_compartment(other[k]), $urandom_range(0, 4095), 80 + 3);
+        // axon 59: one entry to each of eight neurons outside group 15
+        for (int k = 0; k < 8; k++)
+            load_synapse(59, k, other[k], slot_compartment(other[k]), $urandom_range(0, 4095), 80 + 7);
+
+        settle_timestep(base);
+        ready_mode = 0;
+        ready_level = 1'b1;
+        push_spike(56, {base, 8'h00});
+        while (spike_queue.size() != 0)
+            @(posedge core_clk);
+        wait_cycles(40);
+        push_spike(57, {base, 8'h00});
+        while (spike_queue.size() != 0)
+            @(posedge core_clk);
+        wait_cycles(40);
+        if (pending_count[244] != 7)
+            fail($sformatf("testbench: neuron 244 holds %0d entries, expected 7", pending_count[244]));
+
+        // Seven entries fill the heap exactly, so a spike that misses neuron 244 still goes in.
+        push_spike(59, {base, 8'h00});
+        wait_cycles(60);
+        if (spike_queue.size() != 0)
+            fail("neuron 244 holds seven entries: a spike for other neurons was not accepted");
+        while (spike_queue.size() != 0)
+            @(posedge core_clk);
+        wait_cycles(40);
+
+        // An eighth entry must wait, so expansion stops and the two-entry buffer fills.
+        push_spike(58, {base, 8'h00});
+        for (int i = 0; i < 3; i++)
+            push_spike(59, {base, 8'h00});
+        wait_cycles(200);
+        if (spike_queue.size() == 0)
+            fail("neuron 244 took an eighth entry: spike_ready stayed high with its heap full");
+
+        // All of it falls due.
+        strobe_now(base + 8'd6);
+        wait_drain(3000, "group counts");
+        wait_cycles(40);
+    endtask
+
     task automatic run_arbiter();
         load_arbiter_tables();
         auto_period = 0;
         ready_mode = 0;
         ready_level = 1'b1;
+        first_strobe_due();
         arbiter_pass(8'h7e, 1'b0, 0);
         arbiter_pass(8'hfb, 1'b1, 1);
         arbiter_pass(8'($urandom_range(40, 90)), 1'b0, 2);
         stale_hold(last_strobe_count + 8'd2);
+        group_counts(last_strobe_count + 8'd2);
     endtask
 
     // LATENCY
