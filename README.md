@@ -38,7 +38,7 @@ and every figure that rests on the SRAMs' typical-only view is an estimate.
 | outline | 2:1, long side horizontal | die 3,228.74 x 1,615.68 um, core 3,188.26 x 1,593.92 um | `make floorplan`, 345e48b |
 | size | about 34,000 cells | 38,274 synthesized cells at NEURONS = 256 (first synthesis 32,077) | `make synth`, 345e48b, runs/trial_synthesis.rst |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | `make ci`, 909e45f |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `make ci`, 909e45f |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `signoff run --only mutants`, f67af08 |
 
 The four-state reset simulation (`scripts/reset_xcheck.sh`) passes on 909e45f (run by hand, not in CI).
 The two Murphi models pass (`make model`: heap pipeline 24,881,351 states in
