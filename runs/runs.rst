@@ -65,6 +65,9 @@ the macros.
      - not run
      - 2,376,492 (47%)
 
+Model checking and mutant runs are recorded in `models`_.
+
+.. _models: models.rst
 .. _trial_synthesis: trial_synthesis.rst
 .. _placement: placement.rst
 .. _idle_power: idle_power.rst

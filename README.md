@@ -42,7 +42,7 @@ and every figure that rests on the SRAMs' typical-only view is an estimate.
 
 The four-state reset simulation (`scripts/reset_xcheck.sh`) passes on 909e45f (run by hand, not in CI).
 The two Murphi models pass (`make model`: heap pipeline 24,881,351 states in
-186 s, register handshake 1,121,360 states in 19 s).
+186 s, register handshake 1,121,360 states in 19 s, on f982b80; runs/models.rst).
 
 What is open: the clock tree, scan stitching, routing, GDS, the hand-off views
 and the full sign-off run, and with them hold, skew, IR drop, DRC and LVS. The
