@@ -17,6 +17,9 @@ global_placement -density $::env(PLACE_DENSITY) -timing_driven
 set out $::env(OUT)
 write_db $out/rubythroat_global.odb
 
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+
 # TIE CELLS
 # Synthesis leaves one tie cell for each constant, whose net then spans the die to reach SRAM pins.
 # Each load gets a tie cell of its own beside it.
@@ -40,3 +43,4 @@ report_tns
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
 
 write_db $out/rubythroat.odb
+write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1} $out/rubythroat.v

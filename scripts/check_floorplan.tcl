@@ -269,7 +269,7 @@ proc source_net {net} {
 
 set problems {}
 set scan_flops 0
-set stitched 0
+set all_scan_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^sky130_fd_sc_hd__e?df} $master]} {
@@ -284,13 +284,7 @@ foreach inst [$block getInsts] {
     if {$enable eq "NULL" || [$enable getName] ne "scan_en"} {
         lappend problems "[$inst getName]/SCE is not driven from scan_en"
     }
-    set output [$inst findITerm Q]
-    if {$output eq "NULL"} {
-        set output [$inst findITerm Q_N]
-    }
-    if {[source_net [[$inst findITerm SCD] getNet]] ne [source_net [$output getNet]]} {
-        incr stitched
-    }
+    lappend all_scan_flops $inst
 }
 if {!$scan_flops} {
     lappend problems "no scan flop"
@@ -298,12 +292,172 @@ if {!$scan_flops} {
 verdict "every flop a scan flop on scan_en ($scan_flops)" $problems
 
 # CHAINS
-if {$stitched} {
-    puts "FAIL scan chains: $stitched flops are stitched, and this script does not trace chains yet"
-    incr failures
-} else {
-    puts "SKIP scan chains: not stitched yet, every SCD is on its own flop's output"
+# Each chain is traced from scan_in through SCD and Q to scan_out, past the buffers that repair inserts.
+# Functional loads and ports on the way are left aside.
+set chain_buffers {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)}
+set clock_cells {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|s?dlclkp)_}
+
+proc reached {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp $::chain_buffers [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                lappend nets [[$inst findITerm X] getNet]
+            } else {
+                lappend found "[$inst getName]/[[$iterm getMTerm] getName]" $iterm
+            }
+        }
+        foreach port [$net getBTerms] {
+            if {[string match {scan_out*} [$port getName]]} {
+                lappend found [$port getName] ""
+            }
+        }
+    }
+    return $found
 }
+
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            set port [$net get1stBTerm]
+            return [expr {$port eq "NULL" ? "nothing" : [$port getName]}]
+        }
+        set master [[$driver getMaster] getName]
+        if {![regexp $::clock_cells $master]} {
+            return "[$driver getName] ($master)"
+        }
+        set net [[$driver findITerm [expr {[regexp {dlclkp} $master] ? "CLK" : "A"}]] getNet]
+    }
+    return nothing
+}
+
+set trace_problems {}
+set clock_problems {}
+set chain_of [dict create]
+set chains [dict create]
+set lengths {}
+for {set index 0} {$index < 8} {incr index} {
+    set input [$block findBTerm "scan_in\[$index\]"]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        lappend trace_problems "scan_in\[$index\] is missing or unconnected"
+        lappend lengths 0
+        continue
+    }
+    set net [$input getNet]
+    set from "scan_in\[$index\]"
+    set chain {}
+    while 1 {
+        set next {}
+        set output ""
+        foreach {name iterm} [reached $net] {
+            if {$iterm eq ""} {
+                set output $name
+            } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend next [$iterm getInst]
+            }
+        }
+        if {$output eq "scan_out\[$index\]" && ![llength $next]} {
+            break
+        }
+        if {$output ne ""} {
+            lappend trace_problems "$from reaches $output in chain $index"
+            break
+        }
+        if {[llength $next] != 1} {
+            lappend trace_problems "$from reaches [llength $next] SCD pins in chain $index"
+            break
+        }
+        set inst [lindex $next 0]
+        if {[dict exists $chain_of $inst]} {
+            lappend trace_problems "[$inst getName] is reached again in chain $index"
+            break
+        }
+        dict set chain_of $inst $index
+        lappend chain $inst
+        set from [$inst getName]
+        set net [[$inst findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            lappend trace_problems "$from has no Q net in chain $index"
+            break
+        }
+    }
+    lappend lengths [llength $chain]
+
+    set clocks {}
+    foreach inst $chain {
+        set source [clock_source $inst]
+        if {$source ni $clocks} {
+            lappend clocks $source
+        }
+    }
+    set expected [expr {$index < 7 ? "core_clk" : "reg_clk"}]
+    if {[llength $chain] && $clocks ne [list $expected]} {
+        lappend clock_problems "chain $index is clocked from [join $clocks {, }], not $expected alone"
+    }
+
+    dict set chains $index $chain
+}
+verdict "eight chains from scan_in to scan_out, [join $lengths { }] flops" $trace_problems
+
+set problems {}
+foreach inst $all_scan_flops {
+    if {![dict exists $chain_of $inst]} {
+        lappend problems "[$inst getName] is on no chain"
+    }
+}
+verdict "every scan flop on exactly one chain ([dict size $chain_of] of $scan_flops)" $problems
+verdict "chains 0 to 6 on core_clk and chain 7 on reg_clk" $clock_problems
+
+set core_lengths [lrange $lengths 0 6]
+set problems {}
+if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
+    lappend problems "core_clk chains of [join $core_lengths {, }] flops"
+}
+verdict "core_clk chains within one flop of each other" $problems
+
+# A synchronizer's first stage feeds its second stage's D and SCD and nothing else.
+set problems {}
+set first_stages 0
+foreach inst $all_scan_flops {
+    if {![regexp {_sync\.stage1\$} [$inst getName]]} {
+        continue
+    }
+    incr first_stages
+    if {![dict exists $chain_of $inst]} {
+        lappend problems "[$inst getName] is on no chain"
+        continue
+    }
+    set index [dict get $chain_of $inst]
+    set chain [dict get $chains $index]
+    set next [lindex $chain [expr {[lsearch -exact $chain $inst] + 1}]]
+    if {$next eq ""} {
+        lappend problems "[$inst getName] ends chain $index"
+        continue
+    }
+    set loads [lsort [dict keys [reached [[$inst findITerm Q] getNet]]]]
+    set pair [lsort [list "[$next getName]/D" "[$next getName]/SCD"]]
+    if {$loads ne $pair} {
+        lappend problems "[$inst getName] drives [join $loads {, }] in chain $index"
+    }
+}
+if {!$first_stages} {
+    lappend problems "no synchronizer first stage (an instance named *_sync.stage1\$*)"
+}
+verdict "synchronizer first stages followed by their second stages ($first_stages)" $problems
 
 if {$failures} {
     puts "$failures checks failed"
