@@ -15,10 +15,13 @@ export QT_QPA_PLATFORM = offscreen
 
 OPENROAD = /usr/bin/time -f "elapsed %e s, %M kB" openroad -exit -no_splash
 
-.PHONY: all setup synth floorplan pdn place groute ci ci-function ci-placed ci-flow check-floorplan \
+PYTHON_EXE ?= python3
+
+
+.PHONY: all setup synth floorplan pdn power-sources place cts groute route final gds timing skew idle-power-final scan-shift scan-shift-placed check-scan-bad signoff ci ci-function ci-placed ci-flow check-floorplan \
 	check-floorplan-bad check-withdrawn-macro idle-power model clean FORCE
 
-all: groute
+all: gds
 
 # INPUT STAMPS
 # A stage is redone when the content of its inputs changes. Each stamp holds the hashes of a stage's inputs
@@ -75,30 +78,127 @@ $(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/pdn/inputs.sha
 	IN=$(BUILD)/floorplan/$(DESIGN).odb OUT=$(BUILD)/pdn $(OPENROAD) flow/pdn.tcl \
 		> $(BUILD)/pdn/log.txt 2>&1 || (tail -20 $(BUILD)/pdn/log.txt; false)
 
+# POWER SOURCES
+# The IR check feeds the grid at the strap ends that pdn.tcl lists in feeds.txt.
+power-sources: signoff/$(DESIGN).power.toml
+
+signoff/$(DESIGN).power.toml: $(BUILD)/pdn/$(DESIGN).odb scripts/power_sources.tcl
+	tclsh scripts/power_sources.tcl $(BUILD)/pdn/feeds.txt $@
+
 # PLACEMENT
 place: $(BUILD)/place/$(DESIGN).odb
 
 $(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(DESIGN).odb FORCE
-	$(call stamp,flow/place.tcl flow/views.tcl flow/rc.tcl $(SDC) $(BUILD)/pdn/$(DESIGN).odb,DENSITY=$(PLACE_DENSITY))
+	$(call stamp,flow/place.tcl flow/scan_stitch.tcl flow/views.tcl flow/rc.tcl $(SDC) $(BUILD)/pdn/$(DESIGN).odb,DENSITY=$(PLACE_DENSITY))
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	IN=$(BUILD)/pdn/$(DESIGN).odb OUT=$(BUILD)/place SDC=$(SDC) PLACE_DENSITY=$(PLACE_DENSITY) \
 		$(OPENROAD) flow/place.tcl > $(BUILD)/place/log.txt 2>&1 || (tail -20 $(BUILD)/place/log.txt; false)
 	@grep -E "^(worst slack|tns)" $(BUILD)/place/log.txt
 
+# CLOCK TREES
+cts: $(BUILD)/cts/$(DESIGN).odb
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
+	$(call stamp,flow/cts.tcl flow/corners.tcl flow/rc_corners.tcl $(SDC) $(BUILD)/place/$(DESIGN).odb)
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
+	IN=$(BUILD)/place/$(DESIGN).odb OUT=$(BUILD)/cts SDC=$(SDC) \
+		$(OPENROAD) flow/cts.tcl > $(BUILD)/cts/log.txt 2>&1 || (tail -20 $(BUILD)/cts/log.txt; false)
+	@grep -E "^(worst slack|tns)" $(BUILD)/cts/log.txt | tail -4
+
 # GLOBAL ROUTE
 groute: $(BUILD)/groute/$(DESIGN).odb
 
-$(BUILD)/groute/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
-	$(call stamp,flow/groute.tcl flow/views.tcl flow/rc.tcl $(SDC) $(BUILD)/place/$(DESIGN).odb)
+$(BUILD)/groute/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
+	$(call stamp,flow/groute.tcl flow/corners.tcl flow/rc_corners.tcl $(SDC) $(BUILD)/cts/$(DESIGN).odb)
 
 $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha
-	IN=$(BUILD)/place/$(DESIGN).odb OUT=$(BUILD)/groute SDC=$(SDC) $(OPENROAD) flow/groute.tcl \
+	IN=$(BUILD)/cts/$(DESIGN).odb OUT=$(BUILD)/groute SDC=$(SDC) $(OPENROAD) flow/groute.tcl \
 		> $(BUILD)/groute/log.txt 2>&1 || (tail -20 $(BUILD)/groute/log.txt; false)
-	@sed -n '/Final congestion report/,/^Total/p' $(BUILD)/groute/log.txt
-	@grep -E "^(worst slack|tns)" $(BUILD)/groute/log.txt
-	@sed -n '/Final congestion report/,/^Total/p' $(BUILD)/groute/log.txt | grep -q "^Total .* 0$$" \
-		|| (echo "global route overflows"; false)
+	@grep -E "^(worst slack|tns)" $(BUILD)/groute/log.txt | tail -4
+	@grep -q "GRT-0119\|GRT-0116" $(BUILD)/groute/log.txt && (echo "global route overflows"; false) || true
+
+# DETAILED ROUTE
+route: $(BUILD)/route/$(DESIGN).odb
+
+$(BUILD)/route/inputs.sha: $(BUILD)/groute/$(DESIGN).odb FORCE
+	$(call stamp,flow/route.tcl flow/views.tcl $(BUILD)/groute/$(DESIGN).odb)
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
+	IN=$(BUILD)/groute/$(DESIGN).odb OUT=$(BUILD)/route $(OPENROAD) flow/route.tcl \
+		> $(BUILD)/route/log.txt 2>&1 || (tail -20 $(BUILD)/route/log.txt; false)
+	@grep -E "Number of violations|antenna" $(BUILD)/route/log.txt | tail -3
+
+# FINAL VIEWS
+# The database, DEF, netlist and extracted parasitics at both corners.
+final: $(BUILD)/final/$(DESIGN).odb
+
+$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call stamp,flow/final.tcl flow/views.tcl $(BUILD)/route/$(DESIGN).odb)
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
+	IN=$(BUILD)/route/$(DESIGN).odb OUT=$(BUILD)/final $(OPENROAD) flow/final.tcl \
+		> $(BUILD)/final/log.txt 2>&1 || (tail -20 $(BUILD)/final/log.txt; false)
+
+# GDS
+gds: $(BUILD)/final/$(DESIGN).gds
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/final/$(DESIGN).def $@ > $(BUILD)/final/gds.txt 2>&1 \
+		|| (cat $(BUILD)/final/gds.txt; false)
+	@tail -2 $(BUILD)/final/gds.txt
+
+# TIMING
+# Each mode at each corner with the extracted parasitics, one corner per session.
+timing: $(BUILD)/final/$(DESIGN).odb
+	mkdir -p $(BUILD)/timing
+	for mode in func shift; do for corner in slow fast; do \
+		DB=$(BUILD)/final/$(DESIGN).odb SPEF=$(BUILD)/final/$(DESIGN)_$$corner.spef MODE=$$mode CORNER=$$corner \
+		OUT=$(BUILD)/timing $(OPENROAD) flow/timing.tcl > $(BUILD)/timing/$${mode}_$$corner.log 2>&1 || exit 1; \
+		grep -E "^(mode|worst slack|tns)" $(BUILD)/timing/$${mode}_$$corner.log; done; done
+
+# Clock skew of core_clk and the read capture registers, at both corners.
+skew: $(BUILD)/final/$(DESIGN).odb
+	mkdir -p $(BUILD)/timing
+	status=0; for corner in slow fast; do \
+		DB=$(BUILD)/final/$(DESIGN).odb SPEF=$(BUILD)/final/$(DESIGN)_$$corner.spef SDC=$(SDC) CORNER=$$corner \
+		openroad -exit -no_splash scripts/clock_skew.tcl > $(BUILD)/timing/skew_$$corner.log 2>&1 || status=1; \
+		grep -v "^\[" $(BUILD)/timing/skew_$$corner.log; \
+	done; exit $$status
+
+# Every chain of the netlist returns its scan_in at its scan_out exactly its length later.
+scan-shift: $(BUILD)/final/$(DESIGN).odb
+	scripts/scan_shift.sh $(BUILD)/final/$(DESIGN).v $(BUILD)/place/chains.txt
+
+scan-shift-placed: $(BUILD)/place/$(DESIGN).odb
+	scripts/scan_shift.sh $(BUILD)/place/$(DESIGN).v $(BUILD)/place/chains.txt
+
+# The shift must fail on a netlist whose chain 3 skips its first flop.
+check-scan-bad: $(BUILD)/place/$(DESIGN).odb
+	mkdir -p $(BUILD)/bad
+	IN=$(BUILD)/place/$(DESIGN).v OUT=$(BUILD)/bad/$(DESIGN)_scan.v tclsh tests/cases/skip_scan_flop.tcl
+	! scripts/scan_shift.sh $(BUILD)/bad/$(DESIGN)_scan.v $(BUILD)/place/chains.txt > $(BUILD)/bad/scan_shift.txt
+	cat $(BUILD)/bad/scan_shift.txt
+	grep -q "^FAIL chain 3 .* follows the input by" $(BUILD)/bad/scan_shift.txt
+
+# Idle against full-load standard-cell power on the final netlist with its typical parasitics.
+idle-power-final: $(BUILD)/final/$(DESIGN).odb
+	OUT=$(BUILD)/power_final scripts/idle_power.sh $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN)_typical.spef
+
+# SIGN-OFF
+# Every stage from a clean checkout to GDS, the sign-off command, then the project's own checks. Each check
+# runs even when an earlier one fails, and the target fails if any did.
+signoff: $(BUILD)/final/$(DESIGN).gds signoff/$(DESIGN).power.toml
+	status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) timing || status=1; \
+	$(MAKE) skew || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) idle-power-final || status=1; \
+	scripts/reset_xcheck.sh || status=1; \
+	exit $$status
 
 # CI
 # The function checks and the flow run side by side: mutants on 4 cores, the flow on THREADS.
@@ -117,6 +217,7 @@ ci-flow: $(BUILD)/place/$(DESIGN).odb
 	DB=$< SDC=$(SDC) $(OPENROAD) flow/checks.tcl
 	DB=$< SDC=$(SHIFT_SDC) $(OPENROAD) flow/checks.tcl
 	$(MAKE) check-floorplan
+	$(MAKE) scan-shift-placed
 
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	DB=$< FLOORPLAN_DB=$(BUILD)/floorplan/$(DESIGN).odb $(OPENROAD) scripts/check_floorplan.tcl

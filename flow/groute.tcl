@@ -1,8 +1,13 @@
-source flow/views.tcl
+source flow/corners.tcl
 read_db $::env(IN)
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source flow/rc.tcl
+unset_case_analysis [get_ports {scan_en scan_mode}]
+source flow/rc_corners.tcl
 set out $::env(OUT)
+
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # ROUTING LAYERS
 # Signals and clocks stay on met1 to met4; met5 carries only the supply straps.
@@ -16,17 +21,47 @@ set_global_routing_layer_adjustment met4 0.10
 
 # GLOBAL ROUTE
 global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
-write_guides $out/rubythroat.guide
-write_db $out/rubythroat.odb
-
-# TIMING
 estimate_parasitics -global_routing
 report_worst_slack -max
-report_tns
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
+report_worst_slack -min
+
+# REPAIR
+# Each repair moves or adds cells, so the changed nets are routed again incrementally.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.1
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# REPORTS
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+foreach corner {slow fast} {
+    report_checks -path_delay min_max -scenes $corner -format end -group_path_count 3
+}
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
     -fields {slew cap fanout} > $out/setup_paths.rpt
-report_checks -path_delay min -group_path_count 3 > $out/hold_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $out/hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+
+# ANTENNAS
+# The margin keeps nets clear of the limit once the detailed router has moved their wires.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+
+write_guides $out/rubythroat.guide
+write_db $out/rubythroat.odb
 
 # PICTURES
 # The GUI draws offscreen from a script passed to gui::show.

@@ -1,0 +1,44 @@
+set kit $::env(KIT)
+set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set out $::env(OUT)
+set channel [open $kit/macros.txt]
+set macros [split [string trim [read $channel]] \n]
+close $channel
+
+# ONE CORNER
+# A session holds one corner, as sign-off times them.
+read_lef $cells/techlef/sky130_fd_sc_hd__nom.tlef
+read_lef $cells/lef/sky130_fd_sc_hd.lef
+foreach macro $macros {
+    read_lef $kit/$macro.lef
+}
+switch $corner {
+    slow { read_liberty $cells/lib/sky130_fd_sc_hd__ss_100C_1v60.lib }
+    fast { read_liberty $cells/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib }
+    default { error "unknown corner $corner" }
+}
+foreach macro $macros {
+    read_liberty $kit/$macro.lib
+}
+set_thread_count $::env(THREADS)
+
+read_db $::env(DB)
+set ::clock_tree_built 1
+read_sdc constraints/rubythroat_$mode.sdc
+read_spef $::env(SPEF)
+
+# REPORTS
+set prefix $out/${mode}_$corner
+puts "mode $mode, corner $corner"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
+    -fields {slew cap fanout} > ${prefix}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
+    -fields {slew cap fanout} > ${prefix}_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.rpt
+report_clock_skew
