@@ -191,7 +191,7 @@ idle-power-final: $(BUILD)/final/$(DESIGN).odb
 # runs even when an earlier one fails, and the target fails if any did.
 signoff: $(BUILD)/final/$(DESIGN).gds signoff/$(DESIGN).power.toml
 	status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) timing || status=1; \
 	$(MAKE) skew || status=1; \

@@ -1,5 +1,7 @@
 include = ["signoff/rubythroat.limits.toml", "signoff/rubythroat.power.toml"]
 design = "design.json"
+# The flat block holds 50,000 cells and ten SRAMs, so every tool gets four times its usual time.
+patience = 4
 
 [vars]
 stage = "final"
