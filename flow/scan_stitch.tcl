@@ -178,8 +178,11 @@ for {set index 0} {$index < $core_chains} {incr index} {
 lappend chains [list reg_clk [serpentine $register_units]]
 
 # STITCHING
-# Each SCD leaves its old net for the previous flop's Q. The last Q takes over the output port, and the cells that
-# held the port low go once nothing else uses them.
+# Each SCD leaves its old net for the previous flop's Q. The last Q reaches its output port through an AND with
+# scan_mode, so that the port stays low in functional mode as the RTL ties it, and the buffers that held the
+# port low go once nothing else uses them.
+set port_gate [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
+set scan_mode [$block findNet scan_mode]
 set freed {}
 set stitched [dict create]
 set report {}
@@ -208,9 +211,22 @@ foreach chain $chains {
     set port [$block findBTerm "scan_out\[$index\]"]
     set pin [$port getBBox]
     set length [expr {$length + abs([$pin xMin] - [lindex $previous 0]) + abs([$pin yMin] - [lindex $previous 1])}]
-    lappend freed [[$port getNet] getName]
-    $port disconnect
-    $port connect $net
+    set port_net [$port getNet]
+    set output [driver $port_net]
+    if {$output ne "NULL"} {
+        set inst [$output getInst]
+        if {![regexp $buffers [[$inst getMaster] getName]]} {
+            error "scan_out\[$index\] is driven by [$inst getName]"
+        }
+        lappend freed [[[$inst findITerm A] getNet] getName]
+        odb::dbInst_destroy $inst
+    }
+    set gate [odb::dbInst_create $block $port_gate "scan_out_gate_$index"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_mode
+    [$gate findITerm X] connect $port_net
+    $gate setLocation {*}[center [lindex $chain_flops end]]
+    $gate setPlacementStatus PLACED
     set first [string map {\\ ""} [[lindex $chain_flops 0] getName]]
     set last [string map {\\ ""} [[lindex $chain_flops end] getName]]
     lappend report [list $index $clock [llength $chain_flops] $first $last [format %.1f [expr {$length / 1.0e6}]]]

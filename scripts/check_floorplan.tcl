@@ -292,7 +292,8 @@ if {!$scan_flops} {
 verdict "every flop a scan flop on scan_en ($scan_flops)" $problems
 
 # CHAINS
-# Each chain is traced from scan_in through SCD and Q to scan_out, past the buffers that repair inserts.
+# Each chain is traced from scan_in through SCD and Q to scan_out, past the buffers that repair inserts and the
+# AND with scan_mode that holds each port low in functional mode.
 # Functional loads and ports on the way are left aside.
 set chain_buffers {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)}
 set clock_cells {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|s?dlclkp)_}
@@ -308,7 +309,12 @@ proc reached {net} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[regexp $::chain_buffers [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[regexp $::chain_buffers $master] && $pin eq "A"} {
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {[string match *__and2_* $master] && $pin eq "A"
+                      && [[source_net [[$inst findITerm B] getNet]] getName] eq "scan_mode"} {
                 lappend nets [[$inst findITerm X] getNet]
             } else {
                 lappend found "[$inst getName]/[[$iterm getMTerm] getName]" $iterm
