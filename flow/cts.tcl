@@ -47,6 +47,14 @@ proc capture_registers {iterms} {
     return $registers
 }
 
+# A port's read-pending register, which enables its capture registers, is clocked with them.
+set pending {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*)\.(port0_read_pending|read_pending)\$} [$inst getName] -> wrapper register]} {
+        dict set pending $wrapper.[expr {$register eq "read_pending" ? 1 : 0}] $inst
+    }
+}
+
 set macro_ports {}
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
@@ -60,7 +68,12 @@ foreach macro [$block getInsts] {
             }
         }
         set clock_pin [$macro findITerm clk$port]
-        lappend macro_ports [list $macro $port [capture_registers $outputs]]
+        set registers [capture_registers $outputs]
+        set key [regsub {\.u_macro$} [$macro getName] ""].$port
+        if {[llength $registers] && [dict exists $pending $key]} {
+            lappend registers [dict get $pending $key]
+        }
+        lappend macro_ports [list $macro $port $registers]
         $clock_pin disconnect
     }
 }
@@ -123,7 +136,7 @@ foreach entry $macro_ports {
     $buffer setLocation [expr {round($x / [llength $sinks])}] [expr {round($y / [llength $sinks])}]
     $buffer setPlacementStatus PLACED
     dict set macro_leaf [$macro getName] $net
-    puts $leaves "[$macro getName] clk$port: [llength $registers] capture registers on $name"
+    puts $leaves "[$macro getName] clk$port: [llength $registers] capture and pending registers on $name"
 }
 foreach entry $macro_ports {
     lassign $entry macro port registers
