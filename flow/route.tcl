@@ -2,20 +2,25 @@ source flow/views.tcl
 read_db $::env(IN)
 set out $::env(OUT)
 
+# DETAILED ROUTE
+set_routing_layers -signal met1-met4 -clock met3-met4
+set route_options [list -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_options
+
+# ANTENNAS
+# The first detailed route left 89 nets over the antenna ratio despite the margin of the global-route repair.
+# Each round adds diodes where the routed wires need them and routes the changed nets again.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2
+    detailed_route {*}$route_options
+}
+check_antennas -report_file $out/antenna.rpt
+
 # FILL
-# Fill goes in before detailed routing, so the router sees every cell that the layout will hold and the
-# wells run unbroken along each row.
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
-    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+# Fill cells carry only the rails and wells, so they go in after routing and keep the wells unbroken.
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement -verbose
 global_connect
 
-# DETAILED ROUTE
-set_routing_layers -signal met1-met4 -clock met3-met4
-detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1
-
-# ANTENNAS
-check_antennas -report_file $out/antenna.rpt
-
-# The database and the DEF are written before any extraction, which drops the router's patches.
+# The database is written before any extraction, which drops the router's patches.
 write_db $out/rubythroat.odb
