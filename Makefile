@@ -18,7 +18,7 @@ OPENROAD = /usr/bin/time -f "elapsed %e s, %M kB" openroad -exit -no_splash
 PYTHON_EXE ?= python3
 
 
-.PHONY: all setup synth floorplan pdn power-sources place cts groute route final gds timing skew idle-power-final scan-shift scan-shift-placed check-scan-bad signoff ci ci-function ci-placed ci-flow check-floorplan \
+.PHONY: all setup synth floorplan pdn power-sources place cts groute route eco final gds timing skew idle-power-final scan-shift scan-shift-placed check-scan-bad signoff ci ci-function ci-placed ci-flow check-floorplan \
 	check-floorplan-bad check-withdrawn-macro idle-power model clean FORCE
 
 all: gds
@@ -130,15 +130,30 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 		> $(BUILD)/route/log.txt 2>&1 || (tail -20 $(BUILD)/route/log.txt; false)
 	@grep -E "Number of violations|antenna" $(BUILD)/route/log.txt | tail -3
 
+# ECO
+# Timing repair on the extracted parasitics of the routed database, and the touched nets routed again.
+eco: $(BUILD)/eco/$(DESIGN).odb
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call stamp,flow/extract.tcl flow/eco.tcl flow/views.tcl flow/corners.tcl $(SDC) $(BUILD)/route/$(DESIGN).odb)
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
+	IN=$(BUILD)/route/$(DESIGN).odb OUT=$(BUILD)/eco $(OPENROAD) flow/extract.tcl \
+		> $(BUILD)/eco/extract.txt 2>&1 || (tail -20 $(BUILD)/eco/extract.txt; false)
+	IN=$(BUILD)/route/$(DESIGN).odb OUT=$(BUILD)/eco SDC=$(SDC) SPEF_SLOW=$(BUILD)/eco/routed_slow.spef \
+		SPEF_FAST=$(BUILD)/eco/routed_fast.spef $(OPENROAD) flow/eco.tcl > $(BUILD)/eco/log.txt 2>&1 \
+		|| (tail -20 $(BUILD)/eco/log.txt; false)
+	@grep -E "^(worst slack|tns|eco:)" $(BUILD)/eco/log.txt
+
 # FINAL VIEWS
 # The database, DEF, netlist and extracted parasitics at both corners.
 final: $(BUILD)/final/$(DESIGN).odb
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,flow/final.tcl flow/views.tcl $(BUILD)/route/$(DESIGN).odb)
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
+	$(call stamp,flow/final.tcl flow/views.tcl $(BUILD)/eco/$(DESIGN).odb)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
-	IN=$(BUILD)/route/$(DESIGN).odb OUT=$(BUILD)/final $(OPENROAD) flow/final.tcl \
+	IN=$(BUILD)/eco/$(DESIGN).odb OUT=$(BUILD)/final $(OPENROAD) flow/final.tcl \
 		> $(BUILD)/final/log.txt 2>&1 || (tail -20 $(BUILD)/final/log.txt; false)
 
 # GDS

@@ -692,14 +692,17 @@ Scan
 The block has full mux-D scan with eight chains, stitched by placement. Seven
 chains are on core_clk and one on reg_clk, and no chain mixes clocks. The scan
 ports stand in the RTL (``scan_in[7:0]``, ``scan_out[7:0]`` tied low), and the
-flow stitches them. ``scan_en`` is the shift enable and the clock gates' test enable, and
+flow stitches them. Each chain reaches its ``scan_out`` through an AND with
+``scan_mode``, so the outputs stay low in functional mode as in the RTL.
+``scan_en`` is the shift enable and the clock gates' test enable, and
 ``scan_mode`` bypasses both reset synchronizers. Shift runs at 20 MHz with
 10 ns port budgets.
 
-The first synthesis has 5,123 flops. The cache keeps 2,304 of them, because its
-fraction bits are removed (Heap algorithm). The seven core chains therefore hold
-about 720 flops each, and the reg_clk chain holds the register port's reg side,
-about 90 flops.
+The netlist has 5,123 flops. The cache keeps 2,304 of them, because its
+fraction bits are removed (Heap algorithm). Chains 0 and 1 hold 720 flops,
+chains 2 to 6 hold 719 and chain 7, the register port's reg side, holds 88.
+Each synchronizer's first stage shifts straight into its second stage, so that
+its output never gets a second load and no chain ends on it.
 
 Floorplan
 ---------
@@ -896,4 +899,3 @@ replaced by measured ones:
 * Every SRAM timing figure (clock to ``dout``, setup and hold), because the kit
   ships the 32x256 and 8x1024 macros with a typical (tt, 25 C, 1.8 V) Liberty
   view only, which sign-off derates by 10% at the other corners.
-* The scan chain lengths.

@@ -11,6 +11,30 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# PORT BUFFERS
+# Every port that switches gets a buffer beside its pin. Each clock input gets a clkbuf_16 there, so that the
+# tree starts at the pin: without it the first post-route run drove 0.25 pF of wire from core_clk with a
+# 1.08 ns slew.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+set root_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+foreach name {core_clk reg_clk} {
+    set port [$block findBTerm $name]
+    set source [$port getNet]
+    set net [odb::dbNet_create $block "${name}_pin"]
+    $net setSigType CLOCK
+    foreach iterm [$source getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set buffer [odb::dbInst_create $block $root_buffer "${name}_pin_buffer"]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $net
+    set pin [$port getBBox]
+    $buffer setLocation [$pin xMin] [expr {[[$block getCoreArea] yMin] + 2720}]
+    $buffer setPlacementStatus PLACED
+}
+detailed_placement
+
 # MACRO CLOCK PINS
 # The tree builder gives the SRAMs a tree of their own, which came out 0.6 ns behind the registers' at the
 # slow corner. Their clock pins are taken off before the tree and hung on the register tree after it.
