@@ -43,7 +43,7 @@ set before [net_shapes]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
 
