@@ -135,7 +135,7 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 eco: $(BUILD)/eco/$(DESIGN).odb
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,flow/extract.tcl flow/eco.tcl flow/views.tcl flow/corners.tcl $(SDC) $(BUILD)/route/$(DESIGN).odb)
+	$(call stamp,flow/extract.tcl flow/eco.tcl flow/views.tcl flow/corners.tcl flow/rc_corners.tcl $(SDC) $(BUILD)/route/$(DESIGN).odb)
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	IN=$(BUILD)/route/$(DESIGN).odb OUT=$(BUILD)/eco $(OPENROAD) flow/extract.tcl \

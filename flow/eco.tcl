@@ -3,6 +3,7 @@ read_db $::env(IN)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports {scan_en scan_mode}]
+source flow/rc_corners.tcl
 set out $::env(OUT)
 set block [ord::get_db_block]
 
