@@ -12,27 +12,7 @@ set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # PORT BUFFERS
-# Every port that switches gets a buffer beside its pin. Each clock input gets a clkbuf_16 there, so that the
-# tree starts at the pin: without it the first post-route run drove 0.25 pF of wire from core_clk with a
-# 1.08 ns slew.
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
-set root_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-foreach name {core_clk reg_clk} {
-    set port [$block findBTerm $name]
-    set source [$port getNet]
-    set net [odb::dbNet_create $block "${name}_pin"]
-    $net setSigType CLOCK
-    foreach iterm [$source getITerms] {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    set buffer [odb::dbInst_create $block $root_buffer "${name}_pin_buffer"]
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm X] connect $net
-    set pin [$port getBBox]
-    $buffer setLocation [$pin xMin] [expr {[[$block getCoreArea] yMin] + 2720}]
-    $buffer setPlacementStatus PLACED
-}
 detailed_placement
 
 # MACRO CLOCK PINS
@@ -107,6 +87,30 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# CLOCK PIN BUFFERS
+# Each clock input drives its tree through a clkbuf_16 beside the pin. The tree builder starts at the pin, and
+# without this buffer the first routed run drove 0.25 pF of wire from core_clk with a 1.08 ns slew. Put in
+# before the tree, the buffer led the tree builder to a tree 1.4 ns deeper, so it goes in after it and delays
+# every sink alike.
+set root_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+foreach name {core_clk reg_clk} {
+    set port [$block findBTerm $name]
+    set source [$port getNet]
+    set net [odb::dbNet_create $block "${name}_pin"]
+    $net setSigType CLOCK
+    foreach iterm [$source getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set buffer [odb::dbInst_create $block $root_buffer "${name}_pin_buffer"]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $net
+    set pin [$port getBBox]
+    $buffer setLocation [$pin xMin] [expr {[[$block getCoreArea] yMin] + 2720}]
+    $buffer setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 
 # MACRO LEAVES
