@@ -18,7 +18,7 @@ OPENROAD = /usr/bin/time -f "elapsed %e s, %M kB" openroad -exit -no_splash
 PYTHON_EXE ?= python3
 
 
-.PHONY: all setup synth floorplan pdn power-sources place cts groute route eco final gds timing skew idle-power-final scan-shift scan-shift-placed check-scan-bad signoff ci ci-function ci-placed ci-flow check-floorplan \
+.PHONY: all setup synth floorplan pdn power-sources place cts groute route eco final gds picture timing skew idle-power-final scan-shift scan-shift-placed check-scan-bad signoff ci ci-function ci-placed ci-flow check-floorplan \
 	check-floorplan-bad check-withdrawn-macro idle-power model clean FORCE
 
 all: gds
@@ -163,6 +163,10 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/final/$(DESIGN).def $@ > $(BUILD)/final/gds.txt 2>&1 \
 		|| (cat $(BUILD)/final/gds.txt; false)
 	@tail -2 $(BUILD)/final/gds.txt
+
+# The picture of the routed layout in runs/.
+picture: $(BUILD)/final/$(DESIGN).odb
+	IN=$(BUILD)/final/$(DESIGN).odb OUT=runs/$(DESIGN)_routed.png $(OPENROAD) flow/picture.tcl > $(BUILD)/final/picture.txt 2>&1
 
 # TIMING
 # Each mode at each corner with the extracted parasitics, one corner per session.

@@ -64,10 +64,25 @@ the macros.
      - 0
      - not run
      - 2,376,492 (47%)
+   * - first routed run, sign-off on the extracted layout (`first_routed`_)
+     - 345e48b (flow of 3728292 to 500fe4b)
+     - GDS, full sign-off
+     - -1.61
+     - -308.8
+     - -0.046 (tt)
+     - 0
+     - 0 (router), drc PASS
+     - 446,739 cells + 1,919,686 macros (47.6%)
+
+Timing rows up to global route use ideal clocks and estimated parasitics; the
+routed row is sign-off's, with extracted parasitics and propagated clocks. The
+clock-tree trials are recorded in `clock_tree`_.
 
 Model checking and mutant runs are recorded in `models`_.
 
 .. _models: models.rst
+.. _first_routed: first_routed.rst
+.. _clock_tree: clock_tree.rst
 .. _trial_synthesis: trial_synthesis.rst
 .. _placement: placement.rst
 .. _idle_power: idle_power.rst
