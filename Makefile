@@ -146,14 +146,18 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	@grep -E "^(worst slack|tns|eco:)" $(BUILD)/eco/log.txt
 
 # FINAL VIEWS
-# The database, DEF, netlist and extracted parasitics at both corners.
+# The database, DEF, netlist and extracted parasitics at both corners. With ECO=0 they come straight from
+# detailed routing, which saves a second detailed route.
 final: $(BUILD)/final/$(DESIGN).odb
 
-$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
-	$(call stamp,flow/final.tcl flow/views.tcl $(BUILD)/eco/$(DESIGN).odb)
+ECO ?= 1
+ROUTED = $(if $(filter 1,$(ECO)),$(BUILD)/eco/$(DESIGN).odb,$(BUILD)/route/$(DESIGN).odb)
+
+$(BUILD)/final/inputs.sha: $(ROUTED) FORCE
+	$(call stamp,flow/final.tcl flow/views.tcl $(ROUTED),ECO=$(ECO))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
-	IN=$(BUILD)/eco/$(DESIGN).odb OUT=$(BUILD)/final $(OPENROAD) flow/final.tcl \
+	IN=$(ROUTED) OUT=$(BUILD)/final $(OPENROAD) flow/final.tcl \
 		> $(BUILD)/final/log.txt 2>&1 || (tail -20 $(BUILD)/final/log.txt; false)
 
 # GDS

@@ -20,7 +20,26 @@ with their figures, and the RTL is frozen (see below).
 Figures name the run that gave them and the commit of the RTL or flow it ran
 on. Every figure that rests on the SRAMs' typical-only view is an estimate.
 
-RESULTS_TABLE
+| target | limit | measured | run |
+|---|---|---|---|
+| setup, every mode, ss_100C_1v60, 5% OCV | slack >= 0 | -1.61 ns WNS, -308.8 ns TNS in func (estimate: SRAM paths use the typical view) | `signoff run`, first routed run, runs/first_routed.rst |
+| hold, every mode, every corner | slack >= 0 | -0.046 ns at tt, -0.040 ns at ff | `signoff run`, first routed run |
+| ingress to insert issue | <= 7 cycles | 7 | bench `+test=latency`, 909e45f |
+| extract request to egress register | <= 4 cycles | 4 | bench `+test=latency`, 909e45f |
+| heap slot | 2 cycles | 2 | bench `+test=latency`, 909e45f |
+| spikes in | one per 16 cycles | 16.0 cycles a spike | bench `+test=workload`, 909e45f |
+| events out | one per 2 cycles | 2.0 cycles an event | bench `+test=workload`, 909e45f |
+| idle standard-cell power | <= 15% of full load | 2.22% on the synthesized netlist (estimate); not yet run on the final netlist | `make idle-power`, 345e48b, runs/idle_power.rst |
+| core_clk skew | <= 0.7 ns | 0.650 ns slow, 0.326 ns fast after the tree (placement parasitics); sign-off measured 1.22 ns on the first routed run | `scripts/clock_skew.tcl`, 11c54c0; runs/clock_tree.rst |
+| clock-pin slew at tt | <= 150 ps | 811 ps, 332 of 5,123 pins over | `signoff run`, first routed run |
+| static IR drop, 3 mW per SRAM | <= 3% per rail | not measured (the power check stopped on the scan ports) | `signoff run`, first routed run |
+| signals on met1 to met4, supply on met4 and met5 | | detailed route on met1 to met4 with no marker, DRC and LVS pass | `signoff run`, first routed run |
+| utilization at the start | 45% | 44.88% at the floorplan, 47.58% routed | `make floorplan`, 717f2f5; first routed run |
+| outline | 2:1, long side horizontal | die 3,228.74 x 1,615.68 um, core 3,188.26 x 1,593.92 um | `make floorplan`, 717f2f5 |
+| size | about 34,000 cells | 38,274 synthesized cells at NEURONS = 256, 50,516 placed | `make synth`; first routed run |
+| scan | eight chains, one clock each | 720, 720, 719 x 5 on core_clk, 88 on reg_clk; shift passes through all | `make check-floorplan scan-shift-placed`, 717f2f5 |
+| coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff run`, first routed run |
+| mutants | 26 of 30, 14 of 20 | pass (survivors 0, 13, 27 of the default draw) | `signoff run`, first routed run |
 
 RTL freeze: the RTL is frozen as it stands since 345e48b. The first full pass called for no
 RTL change: its setup misses are wire loads that the flow repairs, and its
