@@ -2,8 +2,17 @@ source flow/views.tcl
 read_db $::env(IN)
 set out $::env(OUT)
 
-# DETAILED ROUTE
+# GUIDES
+# The incremental routes of the repairs can leave the guides flagged as congested, which the detailed router
+# refuses (DRT-0352), so they are made again with the settings of the global-route stage.
 set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+global_route -congestion_report_file $out/congestion.rpt -allow_congestion
+
+# DETAILED ROUTE
 set route_options [list -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_options
 
