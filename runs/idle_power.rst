@@ -48,5 +48,8 @@ qualified by its valid bits. Every register is still behind exactly one gate.
 The bench figures did not change. Mutants on the default draw: 26 of 30 and 19
 of 20 after the change.
 
-Not run: the same measurement on the final netlist with the clock tree and
-extracted parasitics.
+On the final netlist of the first full sign-off run, with the clock tree, scan
+flops and the typical extracted parasitics, the same windows give 24.204 mW at
+full load and 1.926 mW idle, 7.96% (pass). The clock tree and the routed wires
+make up most of the rise over the synthesized netlist's figures
+(``make idle-power-final``, runs/signoff.rst).

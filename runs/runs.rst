@@ -73,6 +73,15 @@ the macros.
      - 0
      - 0 (router), drc PASS
      - 446,739 cells + 1,919,686 macros (47.6%)
+   * - first full sign-off run, ``make signoff ECO=0`` (`signoff`_)
+     - 345e48b (flow of 4100f0a)
+     - GDS, full sign-off
+     - -0.71
+     - -151.7
+     - -0.22 (tt)
+     - 0
+     - 0 (router), drc and lvs PASS
+     - 448,368 cells + 1,919,686 macros (47.6%)
 
 Timing rows up to global route use ideal clocks and estimated parasitics; the
 routed row is sign-off's, with extracted parasitics and propagated clocks. The
@@ -82,6 +91,7 @@ Model checking and mutant runs are recorded in `models`_.
 
 .. _models: models.rst
 .. _first_routed: first_routed.rst
+.. _signoff: signoff.rst
 .. _clock_tree: clock_tree.rst
 .. _trial_synthesis: trial_synthesis.rst
 .. _placement: placement.rst

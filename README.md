@@ -11,9 +11,11 @@ order. It is built on sky130hd at 75 MHz with the new SRAM release, in which the
 
 ![Routed layout](runs/rubythroat_routed.png)
 
-**Status: not signed off.** The first full pass has run from a clean checkout
-to GDS and a full `signoff run`; its misses are listed in `signoff/pending`
-with their figures, and the RTL is frozen (see below).
+**Status: not signed off.** `make signoff` has run once from a clean checkout
+to GDS and a verdict (runs/signoff.rst). Its misses are listed in
+`signoff/pending` with their figures and causes, and the RTL is frozen (see
+below). The ECO stage that repairs timing on the routed parasitics exists but
+did not run in that pass (`ECO=0`).
 
 ## Targets and results
 
@@ -22,24 +24,32 @@ on. Every figure that rests on the SRAMs' typical-only view is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, every mode, ss_100C_1v60, 5% OCV | slack >= 0 | -1.61 ns WNS, -308.8 ns TNS in func (estimate: SRAM paths use the typical view) | `signoff run`, first routed run, runs/first_routed.rst |
-| hold, every mode, every corner | slack >= 0 | -0.046 ns at tt, -0.040 ns at ff | `signoff run`, first routed run |
-| ingress to insert issue | <= 7 cycles | 7 | bench `+test=latency`, 909e45f |
-| extract request to egress register | <= 4 cycles | 4 | bench `+test=latency`, 909e45f |
-| heap slot | 2 cycles | 2 | bench `+test=latency`, 909e45f |
-| spikes in | one per 16 cycles | 16.0 cycles a spike | bench `+test=workload`, 909e45f |
-| events out | one per 2 cycles | 2.0 cycles an event | bench `+test=workload`, 909e45f |
-| idle standard-cell power | <= 15% of full load | 2.22% on the synthesized netlist (estimate); not yet run on the final netlist | `make idle-power`, 345e48b, runs/idle_power.rst |
-| core_clk skew | <= 0.7 ns | 0.650 ns slow, 0.326 ns fast after the tree (placement parasitics); sign-off measured 1.22 ns on the first routed run | `scripts/clock_skew.tcl`, 11c54c0; runs/clock_tree.rst |
-| clock-pin slew at tt | <= 150 ps | 811 ps, 332 of 5,123 pins over | `signoff run`, first routed run |
-| static IR drop, 3 mW per SRAM | <= 3% per rail | not measured (the power check stopped on the scan ports) | `signoff run`, first routed run |
-| signals on met1 to met4, supply on met4 and met5 | | detailed route on met1 to met4 with no marker, DRC and LVS pass | `signoff run`, first routed run |
-| utilization at the start | 45% | 44.88% at the floorplan, 47.58% routed | `make floorplan`, 717f2f5; first routed run |
+| setup, every mode, ss_100C_1v60, 5% OCV | slack >= 0 | -0.71 ns WNS, -151.7 ns TNS in func, no ECO (estimate: SRAM paths use the typical view) | `make signoff ECO=0`, 4100f0a, runs/signoff.rst |
+| hold, every mode, every corner | slack >= 0 | -0.22 ns at tt, -0.17 ns at ss, -0.13 ns at ff, at most 6 scan endpoints | `make signoff ECO=0`, 4100f0a |
+| ingress to insert issue | <= 7 cycles | 7 | bench `+test=latency`, 4100f0a |
+| extract request to egress register | <= 4 cycles | 4 | bench `+test=latency`, 4100f0a |
+| heap slot | 2 cycles | 2 | bench `+test=latency`, 4100f0a |
+| spikes in | one per 16 cycles | 16.0 cycles a spike | bench `+test=workload`, 4100f0a |
+| events out | one per 2 cycles | 2.0 cycles an event | bench `+test=workload`, 4100f0a |
+| idle standard-cell power | <= 15% of full load | 7.96% (1.926 of 24.204 mW, final netlist, typical SPEF, estimate for the SRAMs) | `make idle-power-final`, 4100f0a, runs/idle_power.rst |
+| core_clk skew | <= 0.7 ns | 1.240 ns at ss, 0.529 ns at ff (extracted); 0.650 ns at ss after the tree | `make skew`, 4100f0a; runs/clock_tree.rst |
+| clock-pin slew at tt | <= 150 ps | 1,008 ps, 335 of 5,123 pins over | `make signoff ECO=0`, 4100f0a |
+| static IR drop, 3 mW per SRAM | <= 3% per rail | pass (sign-off's ir check, fed at the west, north and south feed points) | `make signoff ECO=0`, 4100f0a |
+| signals on met1 to met4, supply on met4 and met5 | | detailed route with no marker; routing and antenna checks pass | `make signoff ECO=0`, 4100f0a |
+| utilization at the start | 45% | 44.88% at the floorplan | `make floorplan`, 717f2f5 |
 | outline | 2:1, long side horizontal | die 3,228.74 x 1,615.68 um, core 3,188.26 x 1,593.92 um | `make floorplan`, 717f2f5 |
-| size | about 34,000 cells | 38,274 synthesized cells at NEURONS = 256, 50,516 placed | `make synth`; first routed run |
-| scan | eight chains, one clock each | 720, 720, 719 x 5 on core_clk, 88 on reg_clk; shift passes through all | `make check-floorplan scan-shift-placed`, 717f2f5 |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff run`, first routed run |
-| mutants | 26 of 30, 14 of 20 | pass (survivors 0, 13, 27 of the default draw) | `signoff run`, first routed run |
+| size | about 34,000 cells | 38,274 synthesized cells at NEURONS = 256 | `make synth`, 717f2f5 |
+| scan | eight chains, one clock each | 720, 720, 719 x 5 on core_clk, 88 on reg_clk; shift passes on the final netlist | `make check-floorplan scan-shift`, 4100f0a |
+| four-state reset | no unknown control output after reset | pass | `scripts/reset_xcheck.sh`, 4100f0a |
+| coverage | 90% lines and branches | 100% lines, 99.6% branches | `make signoff ECO=0`, 4100f0a |
+| mutants | 26 of 30, 14 of 20 | pass (survivors 0, 13, 27 of the default draw) | `make signoff ECO=0`, 4100f0a |
+
+The same run passed DRC (the kit's KLayout deck, 41 min), LVS (Magic
+extraction, 24 min), routing, antenna, placement, grid, macros, power (85.4 mW
+at full load, 59.1 mW of it the SRAMs' 3 mW each by the locked figure) and
+static IR drop (0.81%, 14.5 mV). Its verdict was SIGNOFF FAIL, with gatesim,
+slack, clocks and electrical failing: the clean clone had no pending rows yet.
+Every failing item is now covered by a row in `signoff/pending`.
 
 RTL freeze: the RTL is frozen as it stands since 345e48b. The first full pass called for no
 RTL change: its setup misses are wire loads that the flow repairs, and its
