@@ -88,3 +88,11 @@ legalization, which is why the balancing step now runs after it.
 The checks in ``flow/cts.tcl`` also confirm that all 5,031 gated core_clk
 registers sit behind exactly one clock gate and that only the four
 synchronizer stages run free (DR-9).
+
+Later changes, measured the same way on the clean-checkout placement of
+717f2f5: each SRAM port's read-pending register joined its macro leaf, which
+took the slow-corner skew from 0.717 ns to 0.650 ns (f2f9e3c), and the clock
+pin buffers went in after the tree (11c54c0), which kept 0.650 ns at ss and
+0.326 ns at ff. On the extracted layout of the first full sign-off run the
+skew was 1.240 ns at ss and 0.529 ns at ff (runs/signoff.rst), with the
+latest sink on a heap leaf that stands far from its registers.

@@ -32,7 +32,8 @@ on. Every figure that rests on the SRAMs' typical-only view is an estimate.
 | spikes in | one per 16 cycles | 16.0 cycles a spike | bench `+test=workload`, 4100f0a |
 | events out | one per 2 cycles | 2.0 cycles an event | bench `+test=workload`, 4100f0a |
 | idle standard-cell power | <= 15% of full load | 7.96% (1.926 of 24.204 mW, final netlist, typical SPEF, estimate for the SRAMs) | `make idle-power-final`, 4100f0a, runs/idle_power.rst |
-| core_clk skew | <= 0.7 ns | 1.240 ns at ss, 0.529 ns at ff (extracted); 0.650 ns at ss after the tree | `make skew`, 4100f0a; runs/clock_tree.rst |
+| core_clk skew | <= 0.7 ns | 1.240 ns at ss, 0.529 ns at ff (extracted) | `make skew`, 4100f0a |
+| core_clk skew after the tree | <= 0.7 ns | 0.650 ns at ss, 0.326 ns at ff (placement parasitics) | `scripts/clock_skew.tcl` on `make cts`, 11c54c0; runs/clock_tree.rst |
 | clock-pin slew at tt | <= 150 ps | 1,008 ps, 335 of 5,123 pins over | `make signoff ECO=0`, 4100f0a |
 | static IR drop, 3 mW per SRAM | <= 3% per rail | pass (sign-off's ir check, fed at the west, north and south feed points) | `make signoff ECO=0`, 4100f0a |
 | signals on met1 to met4, supply on met4 and met5 | | detailed route with no marker; routing and antenna checks pass | `make signoff ECO=0`, 4100f0a |
@@ -52,13 +53,37 @@ slack, clocks and electrical failing: the clean clone had no pending rows yet.
 Every failing item is now covered by a row in `signoff/pending`.
 
 RTL freeze: the RTL is frozen as it stands since 345e48b. The first full pass called for no
-RTL change: its setup misses are wire loads that the flow repairs, and its
-other misses are in the clock tree and the electrical repair. Later RTL
+RTL change: its setup misses are wire loads on the cache write broadcast, which
+the ECO stage's repair on routed parasitics took from -1.61 ns to +0.05 ns on
+the first routed run before its second route (estimate; that route was not
+finished), and its other misses are in the clock tree and the electrical
+repair. Later RTL
 changes need a reason from a report, a review finding or a failing test. The
 measured areas for the outline: cells with scan flops 309,380 um2 (38,274
 synthesized cells), taps 51,465 um2 (41,132 cells), macros 1,919,686 um2. At
 45% utilization and 2:1 they give a core of 3,188.26 x 1,593.92 um and a die
 of 3,228.74 x 1,615.68 um (`make floorplan`, 717f2f5).
+
+## Closed and open
+
+Closed: the specification, models, RTL and testbench (RTL frozen), scan
+stitching with its check and shift simulation, clock trees with the SRAM
+leaves (DR-3) and one gate per register (DR-9), routing with no marker, GDS,
+DRC, LVS, IR drop, idle power on the final netlist, and one `make signoff`
+from a clean checkout. The two Murphi models pass (`make model`, f982b80,
+runs/models.rst). CI (`.ci/run` with an empty HOME) passed on a clean clone of
+4100f0a.
+
+Open, each with a row in `signoff/pending`:
+
+- setup and hold on the extracted layout; the ECO stage has not run in a full
+  pass
+- slew and capacitance repair on the extracted layout
+- clock-pin slew at tt and the routed core_clk skew, which need leaf buffers
+  placed with their sinks
+- two gate-level reset runs, stopped by a testbench check of `scan_out` that
+  ignores `scan_mode`
+- the locked planned size, which misstates the requirements' estimate
 
 ## Tools
 
