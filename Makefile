@@ -131,18 +131,42 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	@grep -E "Number of violations|antenna" $(BUILD)/route/log.txt | tail -3
 
 # ECO
-# Timing repair on the extracted parasitics of the routed database, and the touched nets routed again.
+# Three steps on the routed database, each routed again before the next: the clock ECO (flow/eco_clock.tcl),
+# then two rounds of repair on freshly extracted parasitics of every corner (flow/eco.tcl). The first ECO
+# stage had one round, after which the new wires left setup 0.10 ns short and 84 pins over the slew limit.
 eco: $(BUILD)/eco/$(DESIGN).odb
 
-$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,flow/extract.tcl flow/eco.tcl flow/views.tcl flow/corners.tcl flow/rc_corners.tcl $(SDC) $(BUILD)/route/$(DESIGN).odb)
+ECO_TCL = flow/extract.tcl flow/eco_nets.tcl flow/eco_balance.tcl flow/eco_route.tcl flow/views.tcl flow/corners.tcl \
+	flow/rc_corners.tcl $(SDC)
+
+$(BUILD)/eco/clock/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call stamp,flow/eco_clock.tcl $(ECO_TCL) $(BUILD)/route/$(DESIGN).odb)
+
+$(BUILD)/eco/clock/$(DESIGN).odb: $(BUILD)/eco/clock/inputs.sha
+	IN=$(BUILD)/route/$(DESIGN).odb OUT=$(BUILD)/eco/clock SDC=$(SDC) $(OPENROAD) flow/eco_clock.tcl \
+		> $(BUILD)/eco/clock/log.txt 2>&1 || (tail -20 $(BUILD)/eco/clock/log.txt; false)
+	@grep -E "^(dead|registers moved|leaf clones|buffers taken|delay|before|after|clock ECO|early leaves)" \
+		$(BUILD)/eco/clock/clock_eco.txt
+
+$(BUILD)/eco/round1/inputs.sha: $(BUILD)/eco/clock/$(DESIGN).odb FORCE
+	$(call stamp,flow/eco.tcl $(ECO_TCL) $(BUILD)/eco/clock/$(DESIGN).odb)
+
+$(BUILD)/eco/round1/$(DESIGN).odb: $(BUILD)/eco/round1/inputs.sha
+	IN=$(BUILD)/eco/clock/$(DESIGN).odb OUT=$(BUILD)/eco/round1 $(OPENROAD) flow/extract.tcl \
+		> $(BUILD)/eco/round1/extract.txt 2>&1 || (tail -20 $(BUILD)/eco/round1/extract.txt; false)
+	IN=$(BUILD)/eco/clock/$(DESIGN).odb OUT=$(BUILD)/eco/round1 SDC=$(SDC) $(OPENROAD) flow/eco.tcl \
+		> $(BUILD)/eco/round1/log.txt 2>&1 || (tail -20 $(BUILD)/eco/round1/log.txt; false)
+	@grep -E "^(worst slack|tns|eco:)|delay cells added" $(BUILD)/eco/round1/log.txt
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/eco/round1/$(DESIGN).odb FORCE
+	$(call stamp,flow/eco.tcl $(ECO_TCL) $(BUILD)/eco/round1/$(DESIGN).odb)
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
-	IN=$(BUILD)/route/$(DESIGN).odb OUT=$(BUILD)/eco $(OPENROAD) flow/extract.tcl \
+	IN=$(BUILD)/eco/round1/$(DESIGN).odb OUT=$(BUILD)/eco $(OPENROAD) flow/extract.tcl \
 		> $(BUILD)/eco/extract.txt 2>&1 || (tail -20 $(BUILD)/eco/extract.txt; false)
-	IN=$(BUILD)/route/$(DESIGN).odb OUT=$(BUILD)/eco SDC=$(SDC) $(OPENROAD) flow/eco.tcl > $(BUILD)/eco/log.txt 2>&1 \
-		|| (tail -20 $(BUILD)/eco/log.txt; false)
-	@grep -E "^(worst slack|tns|eco:)" $(BUILD)/eco/log.txt
+	IN=$(BUILD)/eco/round1/$(DESIGN).odb OUT=$(BUILD)/eco SDC=$(SDC) $(OPENROAD) flow/eco.tcl \
+		> $(BUILD)/eco/log.txt 2>&1 || (tail -20 $(BUILD)/eco/log.txt; false)
+	@grep -E "^(worst slack|tns|eco:)|delay cells added" $(BUILD)/eco/log.txt
 
 # FINAL VIEWS
 # The database, DEF, netlist and extracted parasitics at both corners. With ECO=0 they come straight from

@@ -1,0 +1,557 @@
+# Clock ECO on the routed database: the first step of the ECO stage.
+#
+# The release run's extracted tree missed three sign-off figures (clock-pin slew at tt 607 ps against 150 ps,
+# port-register spread 0.755 ns against 0.5 ns, slew at ss up to 1.10 ns on clock buffer inputs) and the
+# project's skew target (1.165 ns at ss against 0.7 ns). Reading that tree gave four causes, each repaired
+# here by a rule that finds its cells by query:
+#   1. Dead branches. The clock-tree step hangs each SRAM port and its capture registers on a leaf of their
+#      own after the tree is built, which leaves the tree builder's leaves there driving only their dummy
+#      loads. Those buffers stand at the SRAM rows and drag the branch nets above them across the band: one
+#      clkbuf_16 of the bank gate's tree drove 21 inputs over 750 x 570 um with a 1.10 ns slew.
+#   2. Registers on branch nets: a register hung on a net that drives several leaves, between their wires.
+#   3. Wide leaves: an SRAM port's leaf drives its macro pin and up to 33 capture registers along the
+#      macro's 410 um edge, at 0.2 ns at tt.
+#   4. Late branches: buffers that only repeat the clock for one or two others above late registers.
+#   5. Early leaves: leaves next to the front-end gate reach their registers 0.75 ns before the mean.
+# Each edit is judged on the placement estimate at the slow corner, then the changed nets are routed again.
+# The repair rounds after it (flow/eco.tcl) balance the early leaves again on extracted parasitics.
+source flow/corners.tcl
+read_db $::env(IN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+source flow/rc_corners.tcl
+set_propagated_clock [all_clocks]
+set out $::env(OUT)
+set block [ord::get_db_block]
+set report [open $out/clock_eco.txt w]
+set balance_estimate 1
+source flow/eco_balance.tcl
+
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+remove_fillers
+source flow/eco_nets.tcl
+set shapes_before [net_shapes]
+set old_cells {}
+foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] [[$inst getMaster] getName]
+}
+
+note "clock ECO on $::env(IN)"
+summary "before (estimate)" [arrivals]
+note [format "worst clock-pin slew before (estimate, slow corner): %.3f ns" [worst_clock_slew]]
+
+# 1. DEAD BRANCHES
+# A net of the tree whose loads are all dummies (cells whose output drives nothing) goes with its loads and
+# its driving buffer, repeatedly, so that a chain that ends in dummies goes whole. A buffer other than a
+# dummy that drives nothing goes too. Dummies on a net that still clocks something stay: they balance it.
+proc remove_cell {inst} {
+    set output [output_of $inst]
+    set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+    touch [[input_of $inst] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        dict unset ::touched [$net getName]
+        odb::dbNet_destroy $net
+    }
+}
+set removed 0
+set removed_buffers 0
+while 1 {
+    set dead {}
+    foreach inst [$block getInsts] {
+        if {![is_tree_cell $inst]} {
+            continue
+        }
+        set input [input_of $inst]
+        if {$input eq "NULL" || ![is_clock_net [$input getNet]]} {
+            continue
+        }
+        set output [output_of $inst]
+        if {[is_dummy $inst]} {
+            if {![string match clkload* [$inst getName]]} {
+                lappend dead $inst
+            }
+            continue
+        }
+        set loads [loads_of [$output getNet]]
+        if {[llength [[$output getNet] getBTerms]]} {
+            continue
+        }
+        set all_dummies 1
+        foreach load $loads {
+            if {![is_tree_cell [$load getInst]] || ![is_dummy [$load getInst]]} {
+                set all_dummies 0
+                break
+            }
+        }
+        if {$all_dummies} {
+            foreach load $loads {
+                lappend dead [$load getInst]
+            }
+            lappend dead $inst
+        }
+    }
+    if {![llength $dead]} {
+        break
+    }
+    foreach inst [lsort -unique $dead] {
+        if {[string match clkload* [$inst getName]]} {
+            incr removed
+        } else {
+            incr removed_buffers
+        }
+        remove_cell $inst
+    }
+}
+note "dead branches: $removed_buffers buffers and $removed dummy loads removed"
+
+# 2. REGISTERS ON BRANCH NETS
+# A register on a net that also drives three or more tree buffers moves to the nearest leaf below that net
+# that clocks registers, if one stands within 150 um.
+set moved_registers 0
+foreach net [$block getNets] {
+    if {![is_clock_net $net]} {
+        continue
+    }
+    set leaves {}
+    set registers {}
+    foreach load [loads_of $net] {
+        set inst [$load getInst]
+        if {[is_tree_cell $inst]} {
+            if {[is_dummy $inst]} {
+                continue
+            }
+            set leaf_net [[output_of $inst] getNet]
+            set clocks_registers 0
+            foreach leaf_load [loads_of $leaf_net] {
+                if {[[$leaf_load getMTerm] getName] eq "CLK" && ![is_tree_cell [$leaf_load getInst]]} {
+                    set clocks_registers 1
+                }
+            }
+            if {$clocks_registers} {
+                lappend leaves $inst
+            }
+        } elseif {[[$load getMTerm] getName] eq "CLK" && ![string match *sdlclkp* [[$inst getMaster] getName]]} {
+            lappend registers $load
+        }
+    }
+    set tree_loads 0
+    foreach load [loads_of $net] {
+        incr tree_loads [is_tree_cell [$load getInst]]
+    }
+    if {![llength $registers] || ![llength $leaves] || $tree_loads < 3} {
+        continue
+    }
+    foreach register $registers {
+        lassign [$register getAvgXY] found x y
+        set best ""
+        foreach leaf $leaves {
+            lassign [[output_of $leaf] getAvgXY] found leaf_x leaf_y
+            set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+            if {$distance <= 150000 && ($best eq "" || $distance < [lindex $best 0])} {
+                set best [list $distance $leaf]
+            }
+        }
+        if {$best eq ""} {
+            note "register [[$register getInst] getName] on branch net [$net getName]: no leaf within 150 um"
+            continue
+        }
+        set leaf_net [[output_of [lindex $best 1]] getNet]
+        $register disconnect
+        $register connect $leaf_net
+        touch $net
+        touch $leaf_net
+        incr moved_registers
+        note "register [[$register getInst] getName] moved from branch net [$net getName] to [$leaf_net getName]"
+    }
+}
+note "registers moved from branch nets to leaves: $moved_registers"
+
+# 3. WIDE LEAVES
+# A leaf buffer with 8 loads or more spread over more than 220 um along their longer side is cloned: its loads
+# are cut into groups of at most 150 um in order along that side, and each group but the one nearest the
+# buffer gets a clone fed from the buffer's input net, at the group's centre. After the first trial of this
+# ECO, sign-off read clock-pin slews of 150 to 164 ps at tt on leaves of 8 to 14 registers over 227 to 338 um,
+# and up to 293 ps on SRAM write-port pins 400 um from their leaf buffer. Branch nets are
+# left as they are: cloning their buffers in the same way loaded the nets above them, and in a trial on the
+# release run's database it moved the latest register from 4.87 to 5.14 ns on the estimate.
+set span_limit 150000
+set cloned 0
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [output_of $inst]
+    if {$output eq "NULL" || ![is_clock_net [$output getNet]]} {
+        continue
+    }
+    set net [$output getNet]
+    set sinks {}
+    foreach load [loads_of $net] {
+        lassign [$load getAvgXY] found x y
+        lappend sinks [list $load $x $y]
+    }
+    set tree_loads 0
+    foreach load [loads_of $net] {
+        if {[is_tree_cell [$load getInst]] && ![is_dummy [$load getInst]]} {
+            incr tree_loads
+        }
+    }
+    if {$tree_loads || [llength $sinks] < 8} {
+        continue
+    }
+    set limit $span_limit
+    set by_x [lsort -real -index 1 $sinks]
+    set by_y [lsort -real -index 2 $sinks]
+    set width [expr {[lindex $by_x end 1] - [lindex $by_x 0 1]}]
+    set height [expr {[lindex $by_y end 2] - [lindex $by_y 0 2]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set span [expr {max($width, $height)}]
+    if {$span <= 220000} {
+        continue
+    }
+    set sorted [expr {$axis == 1 ? $by_x : $by_y}]
+    set groups {}
+    set group {}
+    set start ""
+    foreach sink $sorted {
+        set position [lindex $sink $axis]
+        if {$start ne "" && $position - $start > $limit} {
+            lappend groups $group
+            set group {}
+            set start ""
+        }
+        if {$start eq ""} {
+            set start $position
+        }
+        lappend group $sink
+    }
+    lappend groups $group
+    if {[llength $groups] < 2} {
+        continue
+    }
+    # The group nearest the buffer keeps it; a macro clock pin in another group gets a clone beside it.
+    lassign [[output_of $inst] getAvgXY] found buffer_x buffer_y
+    set keep 0
+    set nearest ""
+    set index 0
+    foreach group $groups {
+        set x 0.0
+        set y 0.0
+        foreach sink $group {
+            set x [expr {$x + [lindex $sink 1]}]
+            set y [expr {$y + [lindex $sink 2]}]
+        }
+        set distance [expr {abs($x / [llength $group] - $buffer_x) + abs($y / [llength $group] - $buffer_y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set keep $index
+        }
+        incr index
+    }
+    set source [[input_of $inst] getNet]
+    set index 0
+    foreach group $groups {
+        if {$index == $keep} {
+            incr index
+            continue
+        }
+        set name "[$inst getName]_split$index"
+        set clone [odb::dbInst_create $block [$inst getMaster] $name]
+        set clone_net [odb::dbNet_create $block "${name}_net"]
+        $clone_net setSigType CLOCK
+        [input_of $clone] connect $source
+        [output_of $clone] connect $clone_net
+        set x 0.0
+        set y 0.0
+        foreach sink $group {
+            set load [lindex $sink 0]
+            $load disconnect
+            $load connect $clone_net
+            set x [expr {$x + [lindex $sink 1]}]
+            set y [expr {$y + [lindex $sink 2]}]
+        }
+        place_at $clone [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        touch $clone_net
+        incr cloned
+        incr index
+    }
+    touch $net
+    touch $source
+    note [format "wide leaf %s: %d loads over %.0f um cut into %d groups" [$inst getName] [llength $sinks] \
+        [expr {$span / 1000.0}] [llength $groups]]
+}
+
+# A leaf that drives a single macro clock pin more than 150 um away (an SRAM's write-only port, whose leaf
+# stands beside the read port's) gets a clkbuf_16 beside the pin, driving it.
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    foreach name {clk0 clk1} {
+        set pin [$macro findITerm $name]
+        set net [$pin getNet]
+        if {$net eq "NULL" || [llength [loads_of $net]] != 1} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
+            continue
+        }
+        lassign [$pin getAvgXY] found pin_x pin_y
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set distance [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
+        if {$distance <= 150000} {
+            continue
+        }
+        set buffer_name "[$macro getName].${name}_repeater"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $buffer_name]
+        set buffer_net [odb::dbNet_create $block "${buffer_name}_net"]
+        $buffer_net setSigType CLOCK
+        $pin disconnect
+        [input_of $buffer] connect $net
+        [output_of $buffer] connect $buffer_net
+        $pin connect $buffer_net
+        # Just outside the macro's edge nearest the pin.
+        set box [$macro getBBox]
+        set moves [list [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMin] - 10000}] $pin_y] \
+            [list [expr {[$box xMax] - $pin_x}] [expr {[$box xMax] + 5000}] $pin_y] \
+            [list [expr {$pin_y - [$box yMin]}] $pin_x [expr {[$box yMin] - 5000}]] \
+            [list [expr {[$box yMax] - $pin_y}] $pin_x [expr {[$box yMax] + 2720}]]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] edge x y
+        place_at $buffer $x $y
+        incr cloned
+        note [format "macro clock pin %s/%s: %.0f um from its leaf, repeater beside it" [$macro getName] $name \
+            [expr {$distance / 1000.0}]]
+    }
+}
+note "leaf clones added: $cloned"
+place_new_cells $old_cells
+
+# 4. LATE BRANCHES
+# A buffer of the tree that drives only one or two other buffers, under which every register is clocked more
+# than 0.3 ns after the median, is taken out and its loads hang on its input net: a level of the tree less.
+# The latest registers of the release run, the read data of the register port, sat two clkbuf_16 levels below
+# a clone of its gate, four registers a leaf. Each removal is judged on the estimate and undone unless the
+# branch's latest register comes 0.05 ns earlier: a small gate driving the leaves itself can be slower, so a
+# gate right above is tried at its largest size with it.
+# The cone's sink times; a clock gate or any pin without a time in the cone makes it unfit (an empty list).
+proc cone_sinks {net times} {
+    set found {}
+    foreach load [loads_of $net] {
+        set inst [$load getInst]
+        if {[is_tree_cell $inst]} {
+            if {![is_dummy $inst]} {
+                set below [cone_sinks [[output_of $inst] getNet] $times]
+                if {![llength $below]} {
+                    return {}
+                }
+                lappend found {*}$below
+            }
+        } else {
+            set name [string map {\\ ""} "[$inst getName]/[[$load getMTerm] getName]"]
+            if {![dict exists $times $name]} {
+                return {}
+            }
+            lappend found [dict get $times $name]
+        }
+    }
+    return $found
+}
+set times [arrivals]
+set median [summary "after steps 1 to 3 (estimate)" $times]
+set collapsed 0
+set gone {}
+foreach inst [$block getInsts] {
+    # The tree builder's delay chains and the clock pins' buffers are kept.
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]] || [is_dummy $inst] ||
+        [string match delaybuf* [$inst getName]] || [string match *_pin_buffer [$inst getName]]} {
+        continue
+    }
+    set input [input_of $inst]
+    if {$input eq "NULL" || ![is_clock_net [$input getNet]]} {
+        continue
+    }
+    set net [[output_of $inst] getNet]
+    # One level a branch: nets already changed in this step are left alone.
+    if {[dict exists $touched [$net getName]] || [dict exists $gone [[$input getNet] getName]]} {
+        continue
+    }
+    set buffers 0
+    set others 0
+    foreach load [loads_of $net] {
+        if {[is_tree_cell [$load getInst]] && ![is_dummy [$load getInst]]} {
+            incr buffers
+        } elseif {![is_tree_cell [$load getInst]]} {
+            incr others
+        }
+    }
+    if {$buffers < 1 || $buffers > 2 || $others} {
+        continue
+    }
+    set sinks [cone_sinks $net $times]
+    if {![llength $sinks] || [tcl::mathfunc::min {*}$sinks] < $median + 0.3} {
+        continue
+    }
+    set source [$input getNet]
+    set before [tcl::mathfunc::max {*}$sinks]
+    set master [$inst getMaster]
+    set location [$inst getLocation]
+    set name [$inst getName]
+    set net_name [$net getName]
+    set dummies {}
+    set moved {}
+    foreach load [loads_of $net] {
+        if {[is_tree_cell [$load getInst]] && [is_dummy [$load getInst]]} {
+            lappend dummies [list [[$load getInst] getName] [[$load getInst] getMaster] [[$load getInst] getLocation]]
+            odb::dbInst_destroy [$load getInst]
+        } else {
+            $load disconnect
+            $load connect $source
+            lappend moved $load
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    # A clock gate that now drives the leaves itself is tried at its largest size.
+    set gate [$source getFirstOutput]
+    set gate_master ""
+    if {$gate ne "NULL" && [string match sky130_fd_sc_hd__sdlclkp_* [[[$gate getInst] getMaster] getName]]} {
+        set gate [$gate getInst]
+        set gate_master [[$gate getMaster] getName]
+        replace_cell [get_cells [string map {\\ ""} [$gate getName]]] sky130_fd_sc_hd__sdlclkp_4
+    }
+    # Kept only where the estimate shows the latest register of the branch earlier by 0.05 ns or more.
+    set times [arrivals]
+    set after 0.0
+    foreach load $moved {
+        set below [cone_sinks [[output_of [$load getInst]] getNet] $times]
+        if {[is_tree_cell [$load getInst]] && [llength $below]} {
+            set after [expr {max($after, [tcl::mathfunc::max {*}$below])}]
+        }
+    }
+    if {$after > $before - 0.05} {
+        if {$gate_master ne ""} {
+            replace_cell [get_cells [string map {\\ ""} [$gate getName]]] $gate_master
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block $net_name]
+        $net setSigType CLOCK
+        [input_of $inst] connect $source
+        [output_of $inst] connect $net
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+        foreach load $moved {
+            $load disconnect
+            $load connect $net
+        }
+        foreach dummy $dummies {
+            lassign $dummy dummy_name dummy_master dummy_location
+            set cell [odb::dbInst_create $block $dummy_master $dummy_name]
+            [input_of $cell] connect $net
+            $cell setLocation {*}$dummy_location
+            $cell setPlacementStatus PLACED
+        }
+        note [format "late branch %s: latest register %.3f ns, %.3f ns without it; kept" $name $before $after]
+        continue
+    }
+    note [format "late branch %s: latest register %.3f ns, %.3f ns without it; taken out" $name $before $after]
+    touch $source
+    dict set gone $net_name 1
+    incr collapsed
+}
+note "buffers taken out of late branches: $collapsed"
+
+# The tree builder balanced the few ungated registers of core_clk with a chain of delay buffers, which left
+# them the latest of all. A chain above registers clocked more than 0.3 ns after the median loses one delay
+# buffer at a time, while they stay so late and none of them comes earlier than 0.25 ns before the median.
+proc delay_chain {net} {
+    set chain {}
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[string match delaybuf* [$inst getName]] && [llength [loads_of $net]] == 1} {
+            lappend chain $inst
+        }
+        set net [[input_of $inst] getNet]
+    }
+    return $chain
+}
+set shortened 0
+foreach round {1 2 3 4 5} {
+    set times [arrivals]
+    set median [summary "delay chains, round $round (estimate)" $times]
+    set done 1
+    foreach net [$block getNets] {
+        if {![is_clock_net $net]} {
+            continue
+        }
+        set sinks [cone_sinks $net $times]
+        set driver [$net getFirstOutput]
+        if {![llength $sinks] || $driver eq "NULL" || ![is_tree_cell [$driver getInst]] ||
+            [tcl::mathfunc::min {*}$sinks] < $median + 0.3} {
+            continue
+        }
+        set chain [delay_chain $net]
+        if {![llength $chain]} {
+            continue
+        }
+        set buffer [lindex $chain 0]
+        set output_net [[output_of $buffer] getNet]
+        set source [[input_of $buffer] getNet]
+        foreach load [loads_of $output_net] {
+            $load disconnect
+            $load connect $source
+        }
+        note [format "delay chain above %s: registers from %.3f ns, %s taken out" [$net getName] \
+            [tcl::mathfunc::min {*}$sinks] [$buffer getName]]
+        touch $source
+        odb::dbInst_destroy $buffer
+        dict unset touched [$output_net getName]
+        odb::dbNet_destroy $output_net
+        incr shortened
+        set done 0
+        break
+    }
+    if {$done} {
+        break
+    }
+}
+note "delay buffers taken out of chains: $shortened"
+
+balance_early "early leaves (estimate)"
+place_new_cells $old_cells
+check_placement -verbose
+set times [arrivals]
+set median [summary "after (estimate)" $times]
+foreach net [$block getNets] {
+    if {![is_clock_net $net]} {
+        continue
+    }
+    set late {}
+    foreach load [loads_of $net] {
+        set name [string map {\\ ""} "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        if {[dict exists $times $name] && [dict get $times $name] > $median + 0.3} {
+            lappend late [dict get $times $name]
+        }
+    }
+    if {[llength $late]} {
+        note [format "  late net %s: %d sinks from %.3f to %.3f ns" [$net getName] [llength $late] \
+            [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
+    }
+}
+note [format "worst clock-pin slew after (estimate, slow corner): %.3f ns" [worst_clock_slew]]
+
+# WIRES
+# Every net whose pins changed loses its wires; global routing makes the guides again for the whole design and
+# the detailed router keeps the wires of every other net.
+set rerouted [unroute_changed $shapes_before]
+note "clock ECO: $rerouted nets to route again"
+close $report
+source flow/eco_route.tcl
+write_db $out/rubythroat.odb

@@ -1,0 +1,52 @@
+# Shared by the ECO steps: which nets an edit touched, and placement of new cells around locked old ones.
+
+# Each net's cells, pins and places, so that only the nets an edit touches lose their wires.
+proc net_shapes {} {
+    set shapes {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] [$inst getLocation]
+        }
+        dict set shapes [$net getName] $pins
+    }
+    return $shapes
+}
+
+# Every net that is new or whose cells, pins or places differ from $before loses its wires. Returns the count.
+proc unroute_changed {before} {
+    set block [ord::get_db_block]
+    set changed 0
+    dict for {name pins} [net_shapes] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr changed
+        }
+    }
+    return $changed
+}
+
+# Legalizes the cells that are new or resized against $old (instance names to master names) while every other
+# cell stays locked.
+proc place_new_cells {old} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $old $name] && [dict get $old $name] eq [[$inst getMaster] getName] &&
+            [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}

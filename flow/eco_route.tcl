@@ -1,0 +1,22 @@
+# Routing after an ECO edit, shared by the clock ECO and the repair rounds. The edits run outside incremental
+# routing, which stopped the global-route stage twice (GRT-0229 in repair_timing, signal 11 in detailed
+# placement). The guides are made again for the whole design with the settings of the global-route stage, and
+# the detailed router keeps the wires of every net that still has them.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+global_route -congestion_report_file $out/congestion.rpt -allow_congestion
+set route_options [list -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_options
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2
+    detailed_route {*}$route_options
+}
+check_antennas -report_file $out/antenna.rpt
+
+# FILL
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement -verbose
+global_connect
