@@ -8,10 +8,10 @@ between the spike router on its west side and the neuron accumulation block,
 which abuts its east edge. These notes give what the chip needs to place it,
 feed it, clock it, reset it and test it.
 
-The block is not signed off. The release run (``make signoff THREADS=8`` on
-b3b8407, described in Release run) still misses the items under Open items.
-Every figure below that comes from a layout run names that run, and most come
-from the release run. The tables that hold run figures are listed at the end
+The block is not signed off. Closure run 2 (``make signoff THREADS=8`` with the
+ECO stage of 68babbf on the release run's routed database) still misses the
+items under Open items. Every figure below that comes from a layout run names
+that run; most come from the release run (b3b8407). The tables that hold run figures are listed at the end
 under Figures from the release run (b3b8407).
 
 Outline and orientation
@@ -253,19 +253,19 @@ that the chip sees is therefore that mean arrival, measured from the pin:
      - Distance from the mean
    * - ``core_clk``
      - ss_100C_1v60
-     - 4.289 ns
-     - 3.533 ns
-     - 0.755 ns
+     - 4.299 ns
+     - 4.090 ns
+     - 0.209 ns
    * - ``core_clk``
      - tt_025C_1v80
-     - 2.408 ns
-     - 1.993 ns
-     - 0.416 ns
+     - 2.412 ns
+     - 2.285 ns
+     - 0.127 ns
    * - ``core_clk``
      - ff_n40C_1v95
-     - 1.592 ns
-     - 1.327 ns
-     - 0.264 ns
+     - 1.595 ns
+     - 1.523 ns
+     - 0.071 ns
    * - ``reg_clk``
      - ss_100C_1v60
      - 2.050 ns
@@ -282,15 +282,15 @@ that the chip sees is therefore that mean arrival, measured from the pin:
      - 0.776 ns
      - 0.007 ns
 
-Release run: sign-off's clocks check in ``make signoff THREADS=8`` on b3b8407,
-extracted parasitics, func mode (the shift mode gives the same figures). The
-core_clk tree is not finished. The spike ingress pin registers sit up to
-0.755 ns ahead of the mean at ss_100C_1v60, against the specification's 0.5 ns
-(24 of 203 port registers beyond it). The skew over all sinks is 1.165 ns at
-ss_100C_1v60 against 0.7 ns (0.412 ns at ff_n40C_1v95,
-``scripts/clock_skew.tcl``), and the clock-pin slew at tt_025C_1v80 reaches
-607 ps against 150 ps on 137 of 5,123 pins (see Open items). A repair of the
-tree will change the insertion delay.
+Closure run 2: sign-off's clocks check in ``make signoff THREADS=8`` with the
+ECO stage of 68babbf (run record Clock ECO and second repair round), extracted
+parasitics, func mode (the shift mode gives the same figures). Every port
+register lies within 0.209 ns of the mean at ss_100C_1v60, against the
+specification's 0.5 ns. The skew over all sinks is 0.545 ns at ss_100C_1v60 and
+0.204 ns at ff_n40C_1v95 against 0.7 ns (``scripts/clock_skew.tcl``), and the
+clock-pin slew at tt_025C_1v80 is at most 146 ps against 150 ps. In the release
+run (b3b8407) the figures were 0.755 ns, 1.165 ns and 607 ps, with a mean of
+4.289 ns at ss_100C_1v60.
 
 The chip's tree should meet the block as follows:
 
@@ -299,8 +299,7 @@ The chip's tree should meet the block as follows:
   block to the pin arrival plus that delay.
 * Any skew between those chip registers and the block's mean comes out of the
   budgets below. The spread of the block's own port registers about the mean
-  is covered by them up to 0.5 ns, which the release run exceeds at ss (Open
-  items).
+  is covered by them up to 0.5 ns, which closure run 2 meets at every corner.
 * Drive each clock pin at least as strongly as a ``sky130_fd_sc_hd__buf_4``,
   which is the driver the block was timed with.
 * core_clk and reg_clk need no phase relation. Every crossing between them is
@@ -632,23 +631,21 @@ therefore an estimate, at ss_100C_1v60 and ff_n40C_1v95 in particular.
 Open items
 ----------
 
-The release run misses the following. The first six stand in the pending list
-(``signoff/pending``) with their figures and causes:
+Closure run 2 misses the following. Each stands in the pending list
+(``signoff/pending``) with its figure and cause:
 
-* Setup at ss_100C_1v60 misses by 0.104 ns on 3 of 10,786 endpoints (TNS
-  -0.12 ns), at the ``GATE`` pin of ``u_reg_port.u_core.u_port_gate.u_cell_2``,
-  a clone of the register port's clock gate.
-* Slew exceeds 0.5 ns on 84 pins at ss_100C_1v60 (31 at tt_025C_1v80, 10 at
-  ff_n40C_1v95), worst 1.104 ns at clock-tree buffer inputs.
-* Capacitance exceeds the limit on 2 SRAM output pins, 28.8 fF against
-  27.56 fF at ss_100C_1v60.
-* The clock-pin slew at tt_025C_1v80 reaches 607 ps on 137 of 5,123 pins
-  (limit 150 ps).
-* The core_clk port registers spread 0.755 ns about their mean at
-  ss_100C_1v60 (limit 0.5 ns), 24 of 203 of them beyond the limit. The spike
-  ingress pin registers are clocked early.
-* The core_clk skew over all sinks is 1.165 ns at ss_100C_1v60 (limit 0.7 ns,
-  ``scripts/clock_skew.tcl``).
+* Setup at ss_100C_1v60 misses by 0.521 ns on 1 of 10,786 endpoints, at the
+  ``GATE`` pin of ``u_reg_port.u_core.u_port_gate.u_cell_2``, a clone of the
+  register port's clock gate (0.104 ns on 3 endpoints in the release run).
+* Slew exceeds 0.5 ns on 51 pins at ss_100C_1v60 (23 at tt_025C_1v80, 6 at
+  ff_n40C_1v95), worst 1.238 ns at a repair buffer on a long net, then the
+  inputs of the heap SRAMs' read leaves at 1.03 to 1.08 ns.
+* Capacitance exceeds the limit on 1 SRAM output pin,
+  ``u_heap.u_level2_bank2.u_macro`` ``dout1[28]``, 29.06 fF against 27.56 fF at
+  ss_100C_1v60.
+
+The clock-pin slew, the port-register spread and the core_clk skew that the
+release run missed are met in closure run 2.
 
 Two more items stand outside the pending list:
 
@@ -658,20 +655,22 @@ Two more items stand outside the pending list:
   arcs are up to about 0.7 ns optimistic (run record Hand-off views, section
   Read-back).
 
-Hold is met at every corner (worst +0.09 ns at ff_n40C_1v95), and the
+Hold is met at every corner (worst +0.099 ns at ff_n40C_1v95), and the
 gate-level reset runs pass. Beyond these items, the SRAM-dependent figures rest
-on the typical-only view (Hand-off views).
+on the typical-only view (Hand-off views). The views of closure run 2 were
+built by ``make views`` in that run; the read-back recorded in Hand-off views
+is of the release run's views and was not repeated.
 
 Figures from the release run (b3b8407)
 --------------------------------------
 
 These figures come from the release run (``make signoff THREADS=8`` on
-b3b8407) and its own checks:
+b3b8407) and its own checks; the clock figures and the open items come from
+closure run 2 instead:
 
-* Clock inputs, the insertion delay table, the port-register spread and the
-  core_clk skew and slew.
 * Pins, the cells behind the pins.
 * Supply pins and the grid, the feed pin counts and the IR drop table.
 * Idle behaviour and power, the power table.
 * Scan, the chain lengths.
-* Open items, every figure.
+* Clock inputs and Open items: closure run 2 (68babbf's ECO stage on the
+  release run's routed database).

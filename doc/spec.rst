@@ -896,6 +896,25 @@ and four free synchronizer stages. The steps, in order:
 * The stage stops with an error if a core_clk register is behind no gate or two,
   or if a register other than a synchronizer stage runs free.
 
+The ECO stage changes the tree once more on the routed database
+(``flow/eco_clock.tcl``, run record Clock ECO and second repair round):
+
+* The tree builder's leaves that drive only dummy loads, after the SRAM leaves
+  took their registers, are removed with their dummies (41 buffers in the
+  closure run), so that the branch nets above them no longer reach the SRAM
+  rows.
+* A register on a branch net moves to the nearest leaf below that net.
+* A leaf of 8 loads or more over more than 220 um is cut into groups of at most
+  150 um, each but one on a ``clkbuf_16`` clone fed from the same net; an SRAM
+  clock pin more than 150 um from its leaf gets a ``clkbuf_16`` beside it.
+* A buffer that only repeats the clock above late registers, and one buffer of
+  the tree builder's delay chain above the free synchronizer stages, are taken
+  out where that brings the registers earlier.
+* A leaf more than 0.25 ns before the median core_clk register gets a delay
+  cell (``clkbuf_2`` or ``clkdlybuf4s15/18/25/50_1``) ahead of it, first on
+  the placement estimate and then, in each of the two repair rounds, on the
+  extracted parasitics.
+
 .. list-table::
    :header-rows: 1
 

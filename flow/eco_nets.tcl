@@ -34,19 +34,29 @@ proc unroute_changed {before} {
 }
 
 # Legalizes the cells that are new or resized against $old (instance names to master names) while every other
-# cell stays locked.
+# cell stays locked. A resized cell that the placement stage fixed (the SRAM capture registers) is freed for
+# this and fixed again after it: a trial with a larger setup margin upsized one such register in its row and
+# stopped on the overlap (DPL-0033).
 proc place_new_cells {old} {
     set locked {}
+    set fixed {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[dict exists $old $name] && [dict get $old $name] eq [[$inst getMaster] getName] &&
-            [$inst getPlacementStatus] eq "PLACED"} {
+        set same [expr {[dict exists $old $name] && [dict get $old $name] eq [[$inst getMaster] getName]}]
+        set status [$inst getPlacementStatus]
+        if {$same && $status eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
+        } elseif {!$same && $status eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+            lappend fixed $inst
         }
     }
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
+    }
+    foreach inst $fixed {
+        $inst setPlacementStatus FIRM
     }
 }

@@ -127,6 +127,16 @@ the macros.
      - 0
      - 0 (router), drc and lvs PASS
      - 514,447 cells + 1,919,686 macros (48.9%)
+   * - closure run 2, ``make signoff`` from the ECO stage: clock ECO and two
+       repair rounds (`clock_eco`_)
+     - 345e48b (flow of 68babbf; stages up to routing of b3b8407)
+     - GDS, views, full sign-off
+     - -0.521
+     - -0.52
+     - +0.099 (ff)
+     - 0
+     - 0 (router), drc and lvs PASS
+     - 516,271 cells + 1,919,686 macros (48.9%)
 
 Timing rows up to global route use ideal clocks and estimated parasitics; the
 routed row is sign-off's, with extracted parasitics and propagated clocks. The
@@ -137,6 +147,7 @@ Model checking and mutant runs are recorded in `models`_.
 .. _models: models.rst
 .. _closure: closure.rst
 .. _release: release.rst
+.. _clock_eco: clock_eco.rst
 .. _first_routed: first_routed.rst
 .. _signoff: signoff.rst
 .. _clock_tree: clock_tree.rst

@@ -1,0 +1,236 @@
+Clock ECO and second repair round
+=================================
+
+The release run (`release`_, flow of b3b8407) left four clock figures and two
+electrical ones open after its single ECO round:
+
+- core_clk skew 1.165 ns at ss (0.412 ns at ff) on the extracted layout,
+  against the 0.7 ns target of ``scripts/clock_skew.tcl``;
+- clock-pin slew at tt 607 ps, 137 of 5,123 pins over sign-off's 150 ps;
+- port registers 0.755 ns from the mean at ss (24 of 203 over 0.5 ns);
+- slew at ss 84 pins over 0.5 ns, the worst (1.10 ns) at the inputs of the
+  bank gate's leaf buffers and SRAM leaves; capacitance 2 SRAM outputs at
+  28.8 fF against 27.56 fF; setup -0.104 ns on 3 endpoints.
+
+Reading the tree
+----------------
+
+The release run's final database and its slow-corner SPEF were read in one
+OpenROAD session (clock nets, their drivers, loads and places; arrival at each
+clock buffer input without derates), and joined with sign-off's per-sink
+arrivals and tt slews (``sta.tsv`` of ``timing/func``). What it showed:
+
+- **Dead branches.** The clock-tree step hangs each SRAM port and its capture
+  registers on a leaf of its own after the tree is built (DR-3). The tree
+  builder's leaves at the SRAM rows then drive only their dummy loads
+  (``clkload*``): 41 buffers. They stand at the capture rows and pull the
+  branch nets above them across the band: ``clkbuf_1_1_0_u_heap.bank_clk``
+  drove 21 inputs over 750 x 570 um, 1.10 ns of slew at ss at its far loads.
+- **A register on a branch net**: ``u_heap.snapshot_left[1]`` on that same
+  branch net, among its leaves (0.96 ns slew).
+- **Wide leaves.** Each SRAM read port's leaf drove the macro pin and up to 33
+  capture registers along the macro's 410 um edge: 0.19 to 0.21 ns at tt. These
+  were the tt clock-pin slew misses.
+- **Early leaves.** The leaves next to the front-end gate clocked their
+  registers at 3.53 ns against a mean of 4.29 ns; the ingress pin registers
+  among them set the port-register miss.
+- **Late branches.** The latest registers were the register port's read data,
+  two ``clkbuf_16`` levels below a clone of its gate with four registers a leaf,
+  and the few ungated core_clk registers (reset and request synchronizers) at
+  the end of the tree builder's 15-buffer delay chain.
+
+The ECO stage
+-------------
+
+``flow/eco_clock.tcl`` is the first step of the ECO stage, on the routed
+database. Each rule finds its cells by query; each is judged on the placement
+estimate at ss without derates, and the touched nets are routed again:
+
+1. a tree net whose loads are all dummies goes with its loads and its driver,
+   repeatedly; a buffer that drives nothing goes; dummies on a live net stay;
+2. a register on a net that also drives three or more tree buffers moves to
+   the nearest leaf below that net within 150 um;
+3. a leaf of 8 loads or more over more than 220 um is cut into groups of at
+   most 150 um, each but the group nearest the buffer on a clone fed from the
+   buffer's input net; a leaf with a single SRAM clock pin more than 150 um
+   away gets a ``clkbuf_16`` beside the pin;
+4. a buffer that only repeats the clock for one or two others, above registers
+   all more than 0.3 ns after the median, is taken out (its gate tried at
+   ``sdlclkp_4``) and put back unless the branch's latest register comes
+   0.05 ns earlier; a delay chain above such registers loses one buffer at a
+   time while they stay that late;
+5. a leaf more than 0.25 ns before the median gets a delay cell
+   (``clkbuf_2`` or ``clkdlybuf4s15/18/25/50_1``) in front of its input, the
+   size that brings it nearest 0.1 ns before the median; a leaf and its clones
+   take one size.
+
+``flow/eco.tcl`` then runs twice, each time on a fresh extraction of the
+database before it (``flow/extract.tcl``): rule 5 again on the extracted
+parasitics (``flow/eco_balance.tcl``), ``repair_design`` with 10% slew and
+capacitance margins, setup and hold repair at every corner, placement of the
+new and resized cells with all others locked, and a route of the changed nets
+(``flow/eco_route.tcl``). Each step writes its database (``eco/clock``,
+``eco/round1``, ``eco``) and has its own stamp.
+
+Trial on the release database
+-----------------------------
+
+Rules 1 to 5 in their first form (rule 3 for leaves of 16 loads or more over
+250 um, without the SRAM pin repeater) ran on the release run's routed
+database (``route/rubythroat.odb`` of b3b8407), with routing, 23 min at eight
+threads. On the estimate: 41 buffers and 31 dummies removed, 1 register moved,
+23 leaf clones, 2 late-branch buffers and 1 delay-chain buffer taken out, 18
+delay cells; spread 1.241 ns before, 0.638 ns after. Extracted afterwards:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release run
+     - Clock ECO trial
+   * - core_clk skew, ss (``scripts/clock_skew.tcl``)
+     - 1.165 ns
+     - 0.789 ns (3.867 to 4.655)
+   * - core_clk skew, ff
+     - 0.412 ns
+     - 0.287 ns
+   * - port registers from the mean, ss (sign-off ``clocks``)
+     - 0.755 ns, 24 over
+     - passes
+   * - clock-pin slew at tt (sign-off ``clocks``)
+     - 607 ps, 137 pins over
+     - 164 ps, 50 pins over
+
+The sign-off figures are from ``signoff run --only clocks`` on the trial
+database, 14 of 16 items passed. The remaining clock-pin slew misses were
+leaves of the cache group gates with 8 to 14 registers over 227 to 338 um
+(150 to 164 ps) and SRAM write-port pins 400 um from their leaf (212 to
+293 ps), which gave rule 3 its present form. The extracted arrivals put the
+whole front-end branch about 0.2 ns earlier than the estimate had (its delayed
+leaves at 3.87 to 3.93 ns), which is why each repair round balances again on
+the extracted parasitics: on the trial's extraction that pass added 28 delay
+cells in 22 leaf families.
+
+.. _release: release.rst
+
+Closure run 2
+-------------
+
+``make signoff THREADS=8`` on the release clone after it was brought to
+68babbf. The stages up to detailed routing kept their stamps (their inputs
+were unchanged since b3b8407), so the run started at the ECO stage and used the
+release run's routed database; everything from the ECO stage on ran afresh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO step
+     - What it did
+     - Time
+   * - clock ECO
+     - 41 buffers and 31 dummies removed; 1 register moved to a leaf; 61 leaf
+       clones and 4 SRAM clock-pin repeaters (65 cells); 4 buffers out of late
+       branches, 1 out of a delay chain; 14 delay cells; spread on the estimate
+       1.241 -> 0.687 ns; 193 nets routed again
+     - 22 min
+   * - repair round 1
+     - balance on extracted parasitics: 36 delay cells (spread 0.927 ns with
+       derates before); setup -0.91 ns (TNS -129.3) and hold +0.03 ns read
+       before, +0.05 / +0.10 ns after the repair on its estimate; 95 cells
+       added, 241 resized, 849 nets routed again
+     - 30 min
+   * - repair round 2
+     - extracted before: setup -0.44 ns (TNS -0.68), hold +0.07 ns; balance:
+       4 delay cells (spread 0.734 ns with derates); 57 slew and 4 capacitance
+       violations repaired; setup -0.02 ns and hold +0.10 ns on the estimate
+       after; 22 cells added, 132 resized, 372 nets routed again
+     - 21 min
+
+Sign-off (``signoff run``, 68babbf): SIGNOFF FAIL, 25 passed; failed: clocks;
+open: slack, electrical. The clocks check failed only on two pending rows
+under which nothing failed any more (clock-pin slew and port skew); those rows
+are removed. Against the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release run (b3b8407)
+     - Closure run 2 (68babbf)
+   * - core_clk skew, ss, sign-off figure
+     - 1.146 ns
+     - 0.545 ns
+   * - clock-pin slew at tt
+     - 607 ps, 137 pins over 150 ps
+     - 146 ps, none over
+   * - port registers from the mean, ss
+     - 0.755 ns, 24 of 203 over 0.5 ns
+     - 0.209 ns, none over
+   * - mean clock arrival at the port registers, ss
+     - 4.289 ns
+     - 4.299 ns
+   * - setup, func, ss
+     - -0.104 ns, 3 endpoints
+     - -0.521 ns, 1 endpoint
+   * - hold, worst (ff)
+     - +0.092 ns
+     - +0.099 ns
+   * - slew over the limit, ss / tt / ff
+     - 84 / 31 / 10 pins, worst 1.104 ns
+     - 51 / 23 / 6 pins, worst 1.238 ns
+   * - capacitance over the limit, ss
+     - 2 SRAM outputs, up to 28.81 fF
+     - 1 SRAM output, 29.06 fF
+   * - placed cells, cell area, utilization
+     - 54,124; 514,447 um2; 48.9%
+     - 54,238; 516,271 um2; 48.9%
+   * - wire length
+     - 2.966 m
+     - 2.969 m
+   * - power at full load
+     - 87.07 mW
+     - 86.97 mW (clock 9.01 mW)
+   * - IR drop, vccd1 / vssd1
+     - 0.789% / 0.804%
+     - 0.788% / 0.803%
+
+DRC, LVS, routing, antenna and every other check passed as in the release run.
+The project's own checks in the same ``make signoff`` all passed:
+``scripts/clock_skew.tcl`` 0.545 ns at ss (4.087 to 4.632 ns) and 0.204 ns at
+ff, capture registers at most 0.079 ns after their SRAM clock pin; idle power
+9.81% (2.749 of 28.018 mW); floorplan and scan rules; scan shift through all
+eight chains; the four-state reset.
+Worst paths at each mode and corner: `closure_run2_paths.txt`_ (generator
+``scripts/worst_paths.py``).
+
+What is left and why:
+
+- **Setup.** The one miss is the release run's path through the other bit:
+  ``insert_neuron[1]`` to the ``GATE`` pin of
+  ``u_reg_port.u_core.u_port_gate.u_cell_2``. Launch (4.41 ns) and capture
+  (3.13 ns at the gate, before uncertainty) match the release run's; the data
+  path is 0.39 ns longer through nets that the repair rounds changed. Each
+  round's repair met its own estimate (+0.05 ns, -0.02 ns) and the route of
+  its changes lost 0.4 to 0.5 ns on this path. A trial of the second round
+  with a 0.4 ns setup margin in place of 0.05 ns (same input database and
+  parasitics, four threads, stopped before its route) ended at the same
+  -0.02 ns on its estimate with 26 cells added and 256 resized: the repair
+  finds no further move on this path, whose last 1.3 ns are five repeaters
+  carrying the enable from the heap's logic to the clone gate beside its
+  registers. The cure is structural (the clone gate placed nearer the driver of its
+  enable, its clock branch then carrying the distance), not a margin. The
+  first attempt of this trial stopped in detailed placement (DPL-0033): the
+  repair had upsized a capture register that the placement stage holds fixed
+  in its row. ``flow/eco_nets.tcl`` now frees a resized fixed cell for the
+  legalization and fixes it again after; the run above met no such case.
+- **Slew.** The worst pin is a repair buffer on a long signal net
+  (``wire40787``); the next are the inputs of the heap SRAMs' read leaves and
+  their clones, 1.03 to 1.08 ns, on the bank gate's branch nets, which still
+  span the SRAM rows: the clones and the pin repeaters hang on the same
+  branch net, and the repairs leave clock nets alone. Splitting branch nets
+  by cloning their buffers was tried on the estimate and moved the latest
+  register from 4.87 to 5.14 ns, so it is not in the flow.
+- **Capacitance.** ``u_heap.u_level2_bank2`` ``dout1[28]`` at 29.06 fF: two
+  repair rounds with a 10% capacitance margin left the net as it was.
+
+.. _closure_run2_paths.txt: closure_run2_paths.txt

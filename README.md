@@ -11,50 +11,55 @@ order. It is built on sky130hd at 75 MHz with the new SRAM release, in which the
 
 ![Routed layout](runs/rubythroat_routed.png)
 
-**Status: not signed off.** Release 1.0 is the run of `make signoff` from a
-clean checkout of b3b8407 (runs/release.rst). It reached GDS and the hand-off
-views with the ECO stage. Its verdict was SIGNOFF FAIL: 25 checks passed,
-slack and clocks failed and electrical stayed open. The misses left are listed
-below and in `signoff/pending`, each with its figure and cause. With the
-pending list as it now stands, the failing checks of that build read OPEN
-(`signoff run --only slack,clocks,electrical`).
+**Status: not signed off.** The latest full sign-off is closure run 2
+(runs/clock_eco.rst): `make signoff THREADS=8` with the ECO stage of 68babbf
+(a clock ECO and two repair rounds) on the routed database of the release run.
+Its verdict was SIGNOFF FAIL: 25 checks passed; clocks failed only on two
+pending rows under which nothing failed any more (now removed); slack and
+electrical stayed open. The misses left are listed below and in
+`signoff/pending`, each with its figure and cause. Release 1.0, the run of a
+clean checkout of b3b8407, is described in its own section.
 
 ## Targets and results
 
 Figures name the run that gave them and the commit it ran on. "Release run"
-is `make signoff THREADS=8` on a clean clone of b3b8407. Every figure that
-rests on the SRAMs' typical-only view is an estimate.
+is `make signoff THREADS=8` on a clean clone of b3b8407. "Closure run 2" is
+`make signoff THREADS=8` on that clone brought to 68babbf: the stages up to
+detailed routing kept their stamps, and the ECO stage and everything after it
+ran afresh (runs/clock_eco.rst). Every figure that rests on the SRAMs'
+typical-only view is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, every mode, ss_100C_1v60, 5% OCV | slack >= 0 | -0.104 ns, 3 of 10,786 endpoints, TNS -0.12 ns (func; clock-gate enable of the register port; estimate where SRAM paths take part) | release run |
-| hold, every mode, ss, tt and ff | slack >= 0 | met at every corner | release run |
-| ingress to insert issue | <= 7 cycles | 7 | bench `+test=latency`, release run |
-| extract request to egress register | <= 4 cycles | 4 | bench `+test=latency`, release run |
+| setup, every mode, ss_100C_1v60, 5% OCV | slack >= 0 | -0.521 ns, 1 of 10,786 endpoints (func; clock-gate enable of a clone of the register port's gate; -0.104 ns on 3 in the release run) | closure run 2 |
+| hold, every mode, ss, tt and ff | slack >= 0 | met at every corner, worst +0.099 ns at ff | closure run 2 |
+| ingress to insert issue | <= 7 cycles | 7 | bench `+test=latency`, closure run 2 |
+| extract request to egress register | <= 4 cycles | 4 | bench `+test=latency`, closure run 2 |
 | heap slot | 2 cycles | 2 | bench `+test=latency`, release run |
-| spikes in | one per 16 cycles | 16.0 cycles a spike | bench `+test=workload`, release run |
-| events out | one per 2 cycles | 2.0 cycles an event | bench `+test=workload`, release run |
-| idle standard-cell power | <= 15% of full load | 9.84% (2.768 of 28.135 mW, final netlist, typical SPEF; estimate for the SRAMs) | `make idle-power-final`, release run |
-| core_clk skew | <= 0.7 ns | 1.165 ns at ss (fails), 0.412 ns at ff (extracted) | `make skew`, release run |
-| clock-pin slew at tt | <= 150 ps | 607 ps, 137 of 5,123 pins over | release run |
-| port registers within 500 ps of the mean clock | <= 0.5 ns | 0.755 ns at ss, 24 of 203 port registers over | release run |
-| slew and capacitance | Liberty limits | 84 pins over the slew limit at ss (worst 1.104 ns, clock-tree buffer inputs; 31 at tt, 10 at ff), 2 SRAM outputs 1.2 fF over their capacitance limit | release run |
-| static IR drop, 3 mW per SRAM | <= 3% per rail | 0.789% (14.2 mV) on vccd1 and 0.804% (14.5 mV) on vssd1, fed at the west, north and south points (estimate) | release run |
-| signals on met1 to met4, supply on met4 and met5 | | detailed route with no marker; routing and antenna checks pass | release run |
-| DRC and LVS | clean | pass (the kit's KLayout deck, 236 rules; LVS with the SRAMs as the kit's black boxes) | release run |
+| spikes in | one per 16 cycles | 16.0 cycles a spike | bench `+test=workload`, closure run 2 |
+| events out | one per 2 cycles | 2.0 cycles an event | bench `+test=workload`, closure run 2 |
+| idle standard-cell power | <= 15% of full load | 9.81% (2.749 of 28.018 mW, final netlist, typical SPEF; estimate for the SRAMs) | `make idle-power-final`, closure run 2 |
+| core_clk skew | <= 0.7 ns | 0.545 ns at ss, 0.204 ns at ff (extracted; 1.165 ns at ss in the release run); capture registers at most 0.079 ns after their SRAM clock pin | `make skew`, closure run 2 |
+| clock-pin slew at tt | <= 150 ps | 146 ps, none over (607 ps on 137 pins in the release run) | closure run 2 |
+| port registers within 500 ps of the mean clock | <= 0.5 ns | 0.209 ns at ss, none over (0.755 ns in the release run) | closure run 2 |
+| slew and capacitance | Liberty limits | 51 pins over the slew limit at ss (worst 1.238 ns, a repair buffer on a long net, then SRAM read-leaf inputs at 1.03 to 1.08 ns; 23 at tt, 6 at ff), 1 SRAM output 1.5 fF over its capacitance limit | closure run 2 |
+| static IR drop, 3 mW per SRAM | <= 3% per rail | 0.788% (14.2 mV) on vccd1 and 0.803% (14.4 mV) on vssd1, fed at the west, north and south points (estimate) | closure run 2 |
+| signals on met1 to met4, supply on met4 and met5 | | detailed route with no marker; routing and antenna checks pass | closure run 2 |
+| DRC and LVS | clean | pass (the kit's KLayout deck, 236 rules; LVS with the SRAMs as the kit's black boxes) | closure run 2 |
 | utilization at the start | 45% | 44.88% at the floorplan | `make floorplan`, 717f2f5 |
-| outline | 2:1, long side horizontal; die area and aspect goals | die 3,228.74 x 1,615.68 um (5,216,611 um2, 1.998), core 3,188.26 x 1,593.92 um | `make floorplan`, release run |
-| size | about 34,000 cells | 38,274 synthesized cells at NEURONS = 256 | `make synth`, release run |
-| scan | eight chains, one clock each | 720, 720, 719 x 5 on core_clk, 88 on reg_clk; shift passes through every chain on the final netlist | `make check-floorplan scan-shift`, release run |
-| four-state reset | no unknown control output after reset | pass | `scripts/reset_xcheck.sh`, release run |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | release run |
-| mutants | at least 85% of all, 70% of control | 30 of 30, 20 of 20 (no survivor) | release run |
+| outline | 2:1, long side horizontal; die area and aspect goals | die 3,228.74 x 1,615.68 um (5,216,611 um2, 1.998), core 3,188.26 x 1,593.92 um | `make floorplan`, closure run 2 |
+| size | about 34,000 cells | 38,264 synthesized cells at NEURONS = 256 (sign-off's size check) | `make synth`, closure run 2 |
+| scan | eight chains, one clock each | 720, 720, 719 x 5 on core_clk, 88 on reg_clk; shift passes through every chain on the final netlist | `make check-floorplan scan-shift`, closure run 2 |
+| four-state reset | no unknown control output after reset | pass | `scripts/reset_xcheck.sh`, closure run 2 |
+| coverage | 90% lines and branches | 100% lines, 99.6% branches | closure run 2 |
+| mutants | at least 85% of all, 70% of control | 30 of 30, 20 of 20 (no survivor) | closure run 2 |
 
-Sign-off's other checks passed in the release run: design, size, structure,
-equivalence (also on the clock-tree netlist with its cloned gates), bench and
-gate-level simulation on both netlists, crossings, grid, antenna, placement,
-macros, parasitics, corners, power (87.07 mW at full load, 58.94 mW of it
-the SRAMs at the locked 3 mW each), routing, constraints and SDC.
+Sign-off's other checks passed in closure run 2 as in the release run: design,
+size, structure, equivalence (also on the clock-tree netlist with its cloned
+gates), bench and gate-level simulation on both netlists, coverage, mutants,
+crossings, grid, antenna, placement, macros, parasitics, corners, power
+(86.97 mW at full load, 58.94 mW of it the SRAMs at the locked 3 mW each),
+routing, constraints and SDC.
 
 The RTL is frozen as it stands since 345e48b. The closure runs called for no
 RTL change: the cache write broadcast that missed setup in the first full pass
@@ -103,27 +108,39 @@ notes for chip integration are in doc/integration.rst.
 
 ## Closed and open
 
-Closed, by the release run of b3b8407 unless named: the specification, models,
-RTL and testbench (RTL frozen); scan stitching with its check and shift
-simulation; hold at every corner; the cache write broadcast (closed in the ECO
-stage); the gate-level reset runs; mutants with no survivor; routing with no
-marker, GDS, DRC, LVS and IR drop; idle power on the final netlist; the
-hand-off views with their read-back (runs/handoff_views.rst); the pin order
-and its check (`make check-pins-bad`, 7ba39b3); the integration notes and the
-macro map. The two Murphi models pass (`make model`, f982b80). CI (`.ci/run`
-with an empty HOME) passed on a clean clone of 1bdb044.
+Closed, by closure run 2 unless named: the specification, models, RTL and
+testbench (RTL frozen); scan stitching with its check and shift simulation;
+hold at every corner; the clock tree: core_clk skew 0.545 ns at ss and
+0.204 ns at ff, clock-pin slew at tt 146 ps, port registers within 0.209 ns of
+the mean (runs/clock_eco.rst); the cache write broadcast (release run); the
+gate-level reset runs; mutants with no survivor; routing with no marker, GDS,
+DRC, LVS and IR drop; idle power on the final netlist; the hand-off views with
+their read-back (release run, runs/handoff_views.rst); the pin order and its
+check (`make check-pins-bad`, 7ba39b3); the integration notes and the macro
+map. The two Murphi models pass (`make model`, f982b80). CI (`.ci/run` with an
+empty HOME) passed on a clean clone of 1bdb044.
 
-Open, each with a row in `signoff/pending` and its figure from the release
-run of b3b8407:
+Open, each with a row in `signoff/pending` and its figure from closure run 2:
 
-- setup at ss, -0.104 ns on 3 endpoints (TNS -0.12 ns)
-- slew on 84 pins at ss (worst 1.104 ns) and capacitance on 2 SRAM outputs
-  (28.81 fF against 27.56 fF)
-- clock-pin slew at tt, 607 ps on 137 pins
-- port registers 0.755 ns from the mean clock at ss (24 of 203)
-- core_clk skew at ss, 1.165 ns (`clock_skew_slow`)
+- setup at ss, -0.521 ns on 1 endpoint, the enable of a clone of the register
+  port's clock gate: each repair round met its estimate and the route of its
+  changes lost 0.4 to 0.5 ns; a 0.4 ns margin found no further move, so the
+  cure is structural (runs/clock_eco.rst)
+- slew on 51 pins at ss (worst 1.238 ns), most of them the inputs of the heap
+  SRAMs' read leaves on the bank gate's branch nets
+- capacitance on 1 SRAM output (29.06 fF against 27.56 fF)
 
 ## Known weaknesses
+
+- The tree-building stage (`flow/cts.tcl`) still leaves the tree builder's
+  leaves at the SRAM rows driving only dummy loads once the SRAM leaves take
+  their registers; the ECO stage's clock step removes them on the routed
+  database (41 buffers in closure run 2). Its rules are judged on the
+  placement estimate, and each repair round balances the early leaves again on
+  extracted parasitics.
+- Closure run 2 reused the release run's stages up to detailed routing by
+  their stamps; a clean checkout of 68babbf rebuilds them to the same inputs
+  but was not run end to end.
 
 - After a strobe moves `ts_count` more than one step ahead of T,
   `spike_ready` stays high for two more edges, so a spike with the longest
