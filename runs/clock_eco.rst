@@ -149,7 +149,9 @@ release run's routed database; everything from the ECO stage on ran afresh.
 Sign-off (``signoff run``, 68babbf): SIGNOFF FAIL, 25 passed; failed: clocks;
 open: slack, electrical. The clocks check failed only on two pending rows
 under which nothing failed any more (clock-pin slew and port skew); those rows
-are removed. Against the release run:
+are removed. With the pending list of f78a0c7, ``signoff run --only
+slack,clocks,electrical`` on the same build gave clocks PASS (16 of 16), slack
+and electrical OPEN. Against the release run:
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +232,9 @@ What is left and why:
   branch net, and the repairs leave clock nets alone. Splitting branch nets
   by cloning their buffers was tried on the estimate and moved the latest
   register from 4.87 to 5.14 ns, so it is not in the flow.
-- **Capacitance.** ``u_heap.u_level2_bank2`` ``dout1[28]`` at 29.06 fF: two
-  repair rounds with a 10% capacitance margin left the net as it was.
+- **Capacitance.** ``u_heap.u_level2_bank2`` ``dout1[28]`` at 29.06 fF. The
+  pin drives a ``buf_4`` (``wire41751``) that a repair placed 88 um to its
+  west, not the capture register in front of it (read from the final
+  database); two repair rounds with a 10% capacitance margin left that wire.
 
 .. _closure_run2_paths.txt: closure_run2_paths.txt

@@ -16,8 +16,10 @@ order. It is built on sky130hd at 75 MHz with the new SRAM release, in which the
 (a clock ECO and two repair rounds) on the routed database of the release run.
 Its verdict was SIGNOFF FAIL: 25 checks passed; clocks failed only on two
 pending rows under which nothing failed any more (now removed); slack and
-electrical stayed open. The misses left are listed below and in
-`signoff/pending`, each with its figure and cause. Release 1.0, the run of a
+electrical stayed open. With the pending list as it now stands, the three
+checks on that build read: clocks PASS, slack and electrical OPEN
+(`signoff run --only slack,clocks,electrical`, f78a0c7). The misses left are
+listed below and in `signoff/pending`, each with its figure and cause. Release 1.0, the run of a
 clean checkout of b3b8407, is described in its own section.
 
 ## Targets and results
@@ -42,7 +44,7 @@ typical-only view is an estimate.
 | core_clk skew | <= 0.7 ns | 0.545 ns at ss, 0.204 ns at ff (extracted; 1.165 ns at ss in the release run); capture registers at most 0.079 ns after their SRAM clock pin | `make skew`, closure run 2 |
 | clock-pin slew at tt | <= 150 ps | 146 ps, none over (607 ps on 137 pins in the release run) | closure run 2 |
 | port registers within 500 ps of the mean clock | <= 0.5 ns | 0.209 ns at ss, none over (0.755 ns in the release run) | closure run 2 |
-| slew and capacitance | Liberty limits | 51 pins over the slew limit at ss (worst 1.238 ns, a repair buffer on a long net, then SRAM read-leaf inputs at 1.03 to 1.08 ns; 23 at tt, 6 at ff), 1 SRAM output 1.5 fF over its capacitance limit | closure run 2 |
+| slew and capacitance | Liberty limits | 51 pins over the slew limit at ss (worst 1.238 ns, a repair buffer on a long net, then SRAM read-leaf inputs at 1.03 to 1.08 ns; 23 at tt, 6 at ff), 1 SRAM output 1.5 fF over its capacitance limit (its net runs 88 um to a repair buffer) | closure run 2 |
 | static IR drop, 3 mW per SRAM | <= 3% per rail | 0.788% (14.2 mV) on vccd1 and 0.803% (14.4 mV) on vssd1, fed at the west, north and south points (estimate) | closure run 2 |
 | signals on met1 to met4, supply on met4 and met5 | | detailed route with no marker; routing and antenna checks pass | closure run 2 |
 | DRC and LVS | clean | pass (the kit's KLayout deck, 236 rules; LVS with the SRAMs as the kit's black boxes) | closure run 2 |
@@ -72,12 +74,16 @@ cells), macros 1,919,686 um2, at 45% and 2:1.
 
 ## Release 1.0
 
+The release as it was cut from b3b8407; its figures are those of the release
+run. Closure run 2 (above) has since met its clock misses, and its views in
+`build/rubythroat/views/` are made from that run's final database.
+
 - Release commit: b3b8407. `make signoff THREADS=8` ran on a clean clone of
   it, to GDS, the ECO stage, the views and the project's own checks, and then
   `signoff run signoff/rubythroat.toml --release` on that build: SIGNOFF FAIL, 26 passed; failed: slack, clocks, electrical (with the release bars nothing may be open, so the pending rows do not apply).
 - Signed off: nothing, since the verdict is not SIGNOFF PASS. Every check but
   slack, clocks and electrical passes.
-- Not signed off, each with its row in `signoff/pending`:
+- Not signed off, each with its row in `signoff/pending` at the time:
   - setup at ss: -0.104 ns on 3 endpoints, the enable of a clone of the
     register port's clock gate. The ECO repair read +0.05 ns with the new
     nets unrouted, and the route that followed took it back.
