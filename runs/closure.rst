@@ -138,3 +138,14 @@ slew and port-register spread still miss; their rows in ``signoff/pending``
 name the registers that set them.
 
 .. _release: release.rst
+
+Closure run 2 (`clock_eco`_) then took the ECO stage of 68babbf over the
+release run's routed database: a clock step that removed the tree builder's
+dead leaves at the SRAM rows, cut wide leaves and balanced early ones, and two
+repair rounds on fresh extraction. The skew came to 0.545 ns at ss and
+0.204 ns at ff, the clock-pin slew at tt to 146 ps and the port-register
+spread to 0.209 ns, all within their limits. Setup at ss came to -0.521 ns on
+one endpoint, slew misses on 51 pins and capacitance on 1; these stay in
+``signoff/pending``.
+
+.. _clock_eco: clock_eco.rst
