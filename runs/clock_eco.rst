@@ -219,8 +219,13 @@ What is left and why:
   -0.02 ns on its estimate with 26 cells added and 256 resized: the repair
   finds no further move on this path, whose last 1.3 ns are five repeaters
   carrying the enable from the heap's logic to the clone gate beside its
-  registers. The cure is structural (the clone gate placed nearer the driver of its
-  enable, its clock branch then carrying the distance), not a margin. The
+  registers. The cure is structural, not a margin. Read from the final database: the
+  enable leaves the heap's logic at (2124, 919) um, reaches its last gate
+  (``_51652_``, ``nand4_4``) beside the main gate at (349, 87) um in the
+  south-west corner, and from there runs 620 um back north-east to the clone
+  at (538, 710) um; the other clone stands at (289, 468) um. A copy of the
+  last gate beside each clone, or that gate placed between the gates it
+  drives, would take that detour out. The
   first attempt of this trial stopped in detailed placement (DPL-0033): the
   repair had upsized a capture register that the placement stage holds fixed
   in its row. ``flow/eco_nets.tcl`` now frees a resized fixed cell for the
