@@ -124,7 +124,7 @@ DRC, LVS and IR drop; idle power on the final netlist; the hand-off views with
 their read-back (release run, runs/handoff_views.rst); the pin order and its
 check (`make check-pins-bad`, 7ba39b3); the integration notes and the macro
 map. The two Murphi models pass (`make model`, f982b80). CI (`.ci/run` with an
-empty HOME) passed on a clean clone of 1bdb044.
+empty HOME) passed on a clean clone of f78a0c7 (exit 0, under 30 minutes).
 
 Open, each with a row in `signoff/pending` and its figure from closure run 2:
 
