@@ -225,7 +225,14 @@ What is left and why:
   south-west corner, and from there runs 620 um back north-east to the clone
   at (538, 710) um; the other clone stands at (289, 468) um. A copy of the
   last gate beside each clone, or that gate placed between the gates it
-  drives, would take that detour out. The
+  drives, would take that detour out. A trial of the second round that put a
+  copy of the last logic gate of every clock gate's enable beside each gate
+  more than 300 um from it (44 copies, the buffers left driving nothing
+  removed; same input database and parasitics, eight threads, routed) read
+  +0.08 ns on the repair's estimate, but -5.96 ns after routing and extraction
+  at the front-end gate's enable (-3.66 ns at the other front-end gate): the
+  copies' input nets crossed the band unbuffered. It is rejected; a copy of
+  the one far gate with the repair run after it is the next trial. The
   first attempt of this trial stopped in detailed placement (DPL-0033): the
   repair had upsized a capture register that the placement stage holds fixed
   in its row. ``flow/eco_nets.tcl`` now frees a resized fixed cell for the
