@@ -230,9 +230,10 @@ What is left and why:
   more than 300 um from it (44 copies, the buffers left driving nothing
   removed; same input database and parasitics, eight threads, routed) read
   +0.08 ns on the repair's estimate, but -5.96 ns after routing and extraction
-  at the front-end gate's enable (-3.66 ns at the other front-end gate): the
-  copies' input nets crossed the band unbuffered. It is rejected; a copy of
-  the one far gate with the repair run after it is the next trial. The
+  at the front-end gate's enable (-3.66 ns at the other front-end gate). The
+  routed paths of that trial were not read before the session's end, so the
+  cause of the gap is not known. The rule is rejected as it stands; a copy for
+  the one far gate alone is the next trial. The
   first attempt of this trial stopped in detailed placement (DPL-0033): the
   repair had upsized a capture register that the placement stage holds fixed
   in its row. ``flow/eco_nets.tcl`` now frees a resized fixed cell for the
