@@ -68,7 +68,7 @@ RTL change: the cache write broadcast that missed setup in the first full pass
 closed in the ECO stage on extracted parasitics, after the spread placement,
 the calibrated estimates and the read capture placement (runs/closure.rst).
 Later RTL changes need a reason from a report, a review finding or a failing
-test. The outline was fixed at RTL freeze from the measured areas: cells with
+test. The outline was fixed at RTL freeze (345e48b) from the areas measured then: cells with
 scan flops 309,380 um2 (38,274 synthesized cells), taps 51,465 um2 (41,132
 cells), macros 1,919,686 um2, at 45% and 2:1.
 
