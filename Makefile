@@ -136,7 +136,7 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 # stage had one round, after which the new wires left setup 0.10 ns short and 84 pins over the slew limit.
 eco: $(BUILD)/eco/$(DESIGN).odb
 
-ECO_TCL = flow/extract.tcl flow/eco_nets.tcl flow/eco_balance.tcl flow/eco_route.tcl flow/views.tcl flow/corners.tcl \
+ECO_TCL = flow/extract.tcl flow/eco_nets.tcl flow/eco_repair.tcl flow/eco_balance.tcl flow/eco_route.tcl flow/views.tcl flow/corners.tcl \
 	flow/rc_corners.tcl $(SDC)
 
 $(BUILD)/eco/clock/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE

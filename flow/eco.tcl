@@ -22,6 +22,7 @@ set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 source flow/eco_nets.tcl
+source flow/eco_repair.tcl
 set report [open $out/balance.txt w]
 set balance_estimate 0
 source flow/eco_balance.tcl
@@ -41,10 +42,24 @@ close $report
 # The margins reach the two SRAM outputs that the first ECO stage left 1.2 fF over their 27.56 fF limit, whose
 # wires the extraction had read just under it before they were routed again.
 repair_design -slew_margin 10 -cap_margin 10
+# What the resizer leaves on the extracted parasitics (flow/eco_repair.tcl): far loads of detoured nets,
+# buffers far from SRAM outputs, and clock-gate enables that run past their gate.
+far_load_buffers 0.45 $out/slew_after_repair.rpt
+set moved [macro_output_loads]
+enable_copies 0.05
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
-# Only new and resized cells move; the rest stay locked, so that their nets keep their wires.
-place_new_cells $masters
+# The resizer times the nets that it makes with no wires (EST-0027): closure run 2's second round put
+# clkbuf_1 cells on wires of 300 um and more, at 1.24 ns at ss once routed. Its repair runs once more on the
+# placement estimate of every net, which read those nets as the extraction did.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+# Only new, resized and moved cells move; the rest stay locked, so that their nets keep their wires.
+set locked $masters
+foreach name $moved {
+    dict unset locked $name
+}
+place_new_cells $locked
 check_placement -verbose
 
 set changed [unroute_changed $before]
@@ -59,7 +74,8 @@ foreach inst [$block getInsts] {
         incr resized
     }
 }
-puts "eco: $added cells added, $resized resized, [expr {[dict size $masters] + $added - [llength [$block getInsts]]}] removed"
+puts "eco: $added cells added, $resized resized, [llength $moved] moved, [expr {[dict size $masters] + $added - [llength [$block getInsts]]}] removed"
+# On the placement estimate from here.
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

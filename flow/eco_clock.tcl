@@ -10,7 +10,8 @@
 #      clkbuf_16 of the bank gate's tree drove 21 inputs over 750 x 570 um with a 1.10 ns slew.
 #   2. Registers on branch nets: a register hung on a net that drives several leaves, between their wires.
 #   3. Wide leaves: an SRAM port's leaf drives its macro pin and up to 33 capture registers along the
-#      macro's 410 um edge, at 0.2 ns at tt.
+#      macro's 410 um edge, at 0.2 ns at tt. Wide branches: after those edits, closure run 2 still read
+#      1.02 ns at ss on one branch net of the bank gate that fed SRAM leaves on both SRAM rows.
 #   4. Late branches: buffers that only repeat the clock for one or two others above late registers.
 #   5. Early leaves: leaves next to the front-end gate reach their registers 0.75 ns before the mean.
 # Each edit is judged on the placement estimate at the slow corner, then the changed nets are routed again.
@@ -328,6 +329,224 @@ foreach macro [$block getInsts] {
     }
 }
 note "leaf clones added: $cloned"
+# Wide branches. A branch net of the tree whose loads see a slew over 0.6 ns on the estimate and spread over
+# more than 600 um is cut: its loads more than 200 um from the driver are parted in two at the widest gap
+# between them (across the SRAM rows on the bank gate's nets). First each side of two loads or more gets a clkbuf_16 at its centre that
+# drives them (a level more); if that makes the design's latest register later by more than 0.05 ns on the
+# estimate, or the slew no better, it is undone; then each side, halved across if wider than 400 um, gets a
+# clkbuf_16 beside the driver, fed from the net above, but for the part nearest the driver, which keeps it
+# (the driver split in parallel, no level more), judged the same way. Closure run 2 read
+# 1.02 ns at ss on the bank gate's branch net that fed the SRAM leaves and their clones on both SRAM rows
+# (780 x 1,400 um), whose registers are among the latest, so that a level more made them later still (4.87 to
+# 5.05 ns on the estimate); clones at the groups' centres, tried before, loaded the net above instead. The estimate reads these nets 0.1 to 0.2 ns slower than the extraction (1.22
+# and 0.73 ns against 1.02 and 0.64 ns), and the front end's branch nets, which pass at 0.52 ns, stay below
+# the 0.6 ns bar.
+proc net_worst_slew {net} {
+    set worst 0.0
+    foreach load [loads_of $net] {
+        set name [string map {\\ ""} "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        set slew [get_property [get_pins $name] slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+proc load_extent {net} {
+    set xs {}
+    set ys {}
+    foreach load [loads_of $net] {
+        lassign [$load getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+proc branch_split {inst groups mode} {
+    set net [[output_of $inst] getNet]
+    set source [expr {$mode eq "level" ? $net : [[input_of $inst] getNet]}]
+    set added {}
+    foreach {side group} $groups {
+        set name "[$inst getName]_${mode}_${side}"
+        for {set index 1} {[$::block findInst $name] ne "NULL" || [$::block findNet "${name}_net"] ne "NULL"} {incr index} {
+            set name "[$inst getName]_${mode}_${side}$index"
+        }
+        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
+        set buffer_net [odb::dbNet_create $::block "${name}_net"]
+        $buffer_net setSigType CLOCK
+        [input_of $buffer] connect $source
+        [output_of $buffer] connect $buffer_net
+        set x 0.0
+        set y 0.0
+        foreach sink $group {
+            set load [lindex $sink 0]
+            $load disconnect
+            $load connect $buffer_net
+            set x [expr {$x + [lindex $sink 1]}]
+            set y [expr {$y + [lindex $sink 2]}]
+        }
+        if {$mode eq "level"} {
+            place_at $buffer [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        } else {
+            lassign [$inst getLocation] x y
+            place_at $buffer $x [expr {$y + 2720 * ([llength $added] + 1)}]
+        }
+        lappend added $buffer
+    }
+    return $added
+}
+proc branch_unsplit {net added} {
+    foreach buffer $added {
+        set buffer_net [[output_of $buffer] getNet]
+        foreach load [loads_of $buffer_net] {
+            $load disconnect
+            $load connect $net
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffer_net
+    }
+}
+proc split_wide_branches {label} {
+    global block
+    set times [arrivals]
+    set wide_branches {}
+    foreach inst [$block getInsts] {
+        if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [output_of $inst]
+        if {$output eq "NULL" || ![is_clock_net [$output getNet]]} {
+            continue
+        }
+        set net [$output getNet]
+        set tree_loads 0
+        foreach load [loads_of $net] {
+            if {[is_tree_cell [$load getInst]] && ![is_dummy [$load getInst]]} {
+                incr tree_loads
+            }
+        }
+        if {$tree_loads < 4} {
+            continue
+        }
+        lassign [load_extent $net] width height
+        set slew [net_worst_slew $net]
+        if {max($width, $height) <= 600000 || $slew <= 0.6} {
+            continue
+        }
+        lappend wide_branches [list $inst $slew]
+    }
+    # Puts each group of loads behind a new clkbuf_16: at the group's centre fed from the branch net (a level
+    # more), or beside the branch's driver fed from the net above it (the driver split in parallel).
+    set branch_buffers 0
+    foreach entry [lsort -real -decreasing -index 1 $wide_branches] {
+        set inst [lindex $entry 0]
+        set net [[output_of $inst] getNet]
+        set latest_before [tcl::mathfunc::max {*}[dict values $times]]
+        set slew_before [net_worst_slew $net]
+        lassign [[output_of $inst] getAvgXY] found driver_x driver_y
+        set far {}
+        foreach load [loads_of $net] {
+            lassign [$load getAvgXY] found x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > 200000} {
+                lappend far [list $load $x $y]
+            }
+        }
+        # The two sides part at the widest gap between the loads, on the axis where that gap is widest.
+        set cut ""
+        foreach axis {1 2} {
+            set sorted [lsort -real -index $axis $far]
+            for {set index 1} {$index < [llength $sorted]} {incr index} {
+                set low [lindex $sorted [expr {$index - 1}] $axis]
+                set high [lindex $sorted $index $axis]
+                if {$cut eq "" || $high - $low > [lindex $cut 1]} {
+                    set cut [list $axis [expr {$high - $low}] [expr {($high + $low) / 2.0}]]
+                }
+            }
+        }
+        if {$cut eq ""} {
+            continue
+        }
+        lassign $cut axis gap position
+        set sides {}
+        foreach sink $far {
+            dict lappend sides [expr {[lindex $sink $axis] < $position ? "low" : "high"}] $sink
+        }
+        # A level more: each side of two loads or more. The driver split: the smaller side, when both have loads.
+        set level {}
+        dict for {side group} $sides {
+            if {[llength $group] >= 2} {
+                lappend level $side $group
+            }
+        }
+        # The driver split: each side wider than 400 um across is halved at its middle load across, and every
+        # part but the one nearest the driver gets its own clkbuf_16 beside the driver.
+        set other [expr {3 - $axis}]
+        set parts {}
+        dict for {side group} $sides {
+            set across [lsort -real -index $other $group]
+            set extent [expr {[lindex $across end $other] - [lindex $across 0 $other]}]
+            if {$extent > 400000 && [llength $group] >= 4} {
+                set middle [expr {[llength $across] / 2}]
+                lappend parts ${side}0 [lrange $across 0 [expr {$middle - 1}]] ${side}1 [lrange $across $middle end]
+            } else {
+                lappend parts $side $group
+            }
+        }
+        set nearest ""
+        foreach {part group} $parts {
+            set x 0.0
+            set y 0.0
+            foreach sink $group {
+                set x [expr {$x + [lindex $sink 1]}]
+                set y [expr {$y + [lindex $sink 2]}]
+            }
+            set d [expr {abs($x / [llength $group] - $driver_x) + abs($y / [llength $group] - $driver_y)}]
+            if {$nearest eq "" || $d < [lindex $nearest 1]} {
+                set nearest [list $part $d]
+            }
+        }
+        set parallel {}
+        foreach {part group} $parts {
+            if {$part ne [lindex $nearest 0]} {
+                lappend parallel $part $group
+            }
+        }
+        set kept 0
+        foreach {mode groups} [list level $level parallel $parallel] {
+            if {![llength $groups]} {
+                continue
+            }
+            set added [branch_split $inst $groups $mode]
+            set times_after [arrivals]
+            set latest_after [tcl::mathfunc::max {*}[dict values $times_after]]
+            set slew_after [net_worst_slew $net]
+            foreach buffer $added {
+                set slew_after [expr {max($slew_after, [net_worst_slew [[output_of $buffer] getNet]])}]
+            }
+            set text [format "wide branch %s: load slew %.3f ns, %.3f ns with %d buffers (%s), latest register %.3f -> %.3f ns" \
+                [$inst getName] $slew_before $slew_after [llength $added] $mode $latest_before $latest_after]
+            if {$latest_after > $latest_before + 0.05 || $slew_after >= $slew_before} {
+                branch_unsplit $net $added
+                set times [arrivals]
+                note "$text; undone"
+                continue
+            }
+            set times $times_after
+            foreach buffer $added {
+                touch [[output_of $buffer] getNet]
+            }
+            touch $net
+            touch [[input_of $inst] getNet]
+            incr branch_buffers [llength $added]
+            note $text
+            break
+        }
+    }
+    note "$label: branch buffers added: $branch_buffers"
+    return $branch_buffers
+}
+split_wide_branches "wide branches"
 place_new_cells $old_cells
 
 # 4. LATE BRANCHES
@@ -463,6 +682,9 @@ foreach inst [$block getInsts] {
     incr collapsed
 }
 note "buffers taken out of late branches: $collapsed"
+# Taking a level out can hang far SRAM clock-pin repeaters on a branch net again: the wide branches are cut
+# once more.
+split_wide_branches "wide branches after the late branches"
 
 # The tree builder balanced the few ungated registers of core_clk with a chain of delay buffers, which left
 # them the latest of all. A chain above registers clocked more than 0.3 ns after the median loses one delay
