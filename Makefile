@@ -145,7 +145,7 @@ $(BUILD)/eco/clock/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
 $(BUILD)/eco/clock/$(DESIGN).odb: $(BUILD)/eco/clock/inputs.sha
 	IN=$(BUILD)/route/$(DESIGN).odb OUT=$(BUILD)/eco/clock SDC=$(SDC) $(OPENROAD) flow/eco_clock.tcl \
 		> $(BUILD)/eco/clock/log.txt 2>&1 || (tail -20 $(BUILD)/eco/clock/log.txt; false)
-	@grep -E "^(dead|registers moved|leaf clones|buffers taken|delay|before|after|clock ECO|early leaves)" \
+	@grep -E "^(dead|registers moved|leaf clones|buffers taken|delay|before|after|clock ECO|early leaves|wide branch)" \
 		$(BUILD)/eco/clock/clock_eco.txt
 
 $(BUILD)/eco/round1/inputs.sha: $(BUILD)/eco/clock/$(DESIGN).odb FORCE

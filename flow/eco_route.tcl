@@ -7,7 +7,27 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
+file delete -force $out/congestion.rpt $out/congestion_first.rpt
 global_route -congestion_report_file $out/congestion.rpt -allow_congestion
+# The detailed router refuses guides that global routing left congested (DRT-0352). A first trial of the
+# third ECO attempt left four gcells one track over on met3 or met4 in the heap logic, and global routing asked
+# for no adjustment there (GRT-0704): it routes again with met3 and met4 at their full capacity.
+proc congested {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    return [regexp {violation type} $text]
+}
+if {[congested $out/congestion.rpt]} {
+    puts "eco: global routing congested; again with met3 and met4 at no adjustment"
+    file rename -force $out/congestion.rpt $out/congestion_first.rpt
+    set_global_routing_layer_adjustment met3 0
+    set_global_routing_layer_adjustment met4 0
+    global_route -congestion_report_file $out/congestion.rpt -allow_congestion
+}
 set route_options [list -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_options
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
