@@ -286,7 +286,7 @@ proc enable_copies {margin} {
         lassign $nearest tap tap_distance
         set tail_distance [distance [inst_xy [lindex $stages $first 0]] $gate_xy]
         if {$tail_distance - $tap_distance < 200000 || [lindex $stages $first 1] eq ""} {
-            puts [format "eco: enable of %s misses by %.3f ns; its last logic stands %.0f um from the gate, the path's nearest point %.0f um: no copy" \
+            puts [format "eco: enable of %s at %.3f ns slack; its last logic stands %.0f um from the gate, the path's nearest point %.0f um: no copy" \
                 [$gate getName] $slack [expr {$tail_distance / 1000.0}] [expr {$tap_distance / 1000.0}]]
             continue
         }
@@ -323,7 +323,7 @@ proc enable_copies {margin} {
         [$gate findITerm GATE] disconnect
         [$gate findITerm GATE] connect $source
         remove_dangling $old_net
-        puts [format "eco: enable of %s misses by %.3f ns; its last logic stood %.0f um from the gate: %s copied beside it, fed from %s at %.0f um" \
+        puts [format "eco: enable of %s at %.3f ns slack; its last logic stood %.0f um from the gate: %s copied beside it, fed from %s at %.0f um" \
             [$gate getName] $slack [expr {$tail_distance / 1000.0}] $cells [$tap_inst getName] [expr {$tap_distance / 1000.0}]]
     }
     puts "eco: enable cells copied beside clock gates: $copies"
