@@ -7,23 +7,45 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
-file delete -force $out/congestion.rpt $out/congestion_first.rpt
+file delete -force {*}[glob -nocomplain $out/congestion*.rpt]
 global_route -congestion_report_file $out/congestion.rpt -allow_congestion
-# The detailed router refuses guides that global routing left congested (DRT-0352). A first trial of the
-# third ECO attempt left four gcells one track over on met3 or met4 in the heap logic, and global routing asked
-# for no adjustment there (GRT-0704): it routes again with met3 and met4 at their full capacity.
-proc congested {file} {
+# The detailed router refuses guides that global routing left congested (DRT-0352). The third ECO attempt's
+# first repair round left four gcells one track over in the heap logic, where the wires kept from before fill
+# all but one or two tracks; global routing asked for no adjustment there (GRT-0704), and with met3 and met4 at
+# their full capacity one gcell stayed over. So, up to three times: the nets that the report names in its
+# congested gcells lose their wires too, and global routing runs again with met3 and met4 at no adjustment.
+proc congested_nets {file} {
+    set nets {}
     if {![file exists $file]} {
-        return 0
+        return $nets
     }
     set channel [open $file]
-    set text [read $channel]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source [split [string trim $sources] " "] {
+                if {[regexp {^net:(.+)$} $source -> name]} {
+                    dict set nets $name 1
+                }
+            }
+        }
+    }
     close $channel
-    return [regexp {violation type} $text]
+    return [dict keys $nets]
 }
-if {[congested $out/congestion.rpt]} {
-    puts "eco: global routing congested; again with met3 and met4 at no adjustment"
-    file rename -force $out/congestion.rpt $out/congestion_first.rpt
+for {set attempt 1} {$attempt <= 3 && [llength [congested_nets $out/congestion.rpt]]} {incr attempt} {
+    set ripped 0
+    foreach name [congested_nets $out/congestion.rpt] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: congested net $name not in the database"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr ripped
+        }
+    }
+    puts "eco: global routing congested; $ripped nets of the congested gcells lose their wires, met3 and met4 at no adjustment (attempt $attempt)"
+    file rename -force $out/congestion.rpt $out/congestion_$attempt.rpt
     set_global_routing_layer_adjustment met3 0
     set_global_routing_layer_adjustment met4 0
     global_route -congestion_report_file $out/congestion.rpt -allow_congestion
