@@ -10,41 +10,55 @@ set_global_routing_layer_adjustment met4 0.10
 file delete -force {*}[glob -nocomplain $out/congestion*.rpt]
 global_route -congestion_report_file $out/congestion.rpt -allow_congestion
 # The detailed router refuses guides that global routing left congested (DRT-0352). The third ECO attempt's
-# first repair round left four gcells one track over in the heap logic, where the wires kept from before fill
-# all but one or two tracks; global routing asked for no adjustment there (GRT-0704), and with met3 and met4 at
-# their full capacity one gcell stayed over. So, up to three times: the nets that the report names in its
-# congested gcells lose their wires too, and global routing runs again with met3 and met4 at no adjustment.
-proc congested_nets {file} {
-    set nets {}
+# first repair round left four gcells one track over in the heap logic, where wires kept from before fill all
+# but one or two tracks; global routing asked for no adjustment there (GRT-0704), and with met3 and met4 at
+# their full capacity one gcell stayed over, among nets that had all lost their wires already. So, up to three
+# times: every signal net whose guides cross a congested gcell loses its kept wires too, and global routing
+# runs again with met3 and met4 at no adjustment.
+proc congested_boxes {file} {
+    set boxes {}
     if {![file exists $file]} {
-        return $nets
+        return $boxes
     }
     set channel [open $file]
     foreach line [split [read $channel] \n] {
-        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            foreach source [split [string trim $sources] " "] {
-                if {[regexp {^net:(.+)$} $source -> name]} {
-                    dict set nets $name 1
-                }
-            }
+        if {[regexp {^\s*bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * 1000)}}]
+        } elseif {[regexp {bbox} $line]} {
+            close $channel
+            error "eco: unread line in $file: $line"
         }
     }
     close $channel
-    return [dict keys $nets]
+    return $boxes
 }
-for {set attempt 1} {$attempt <= 3 && [llength [congested_nets $out/congestion.rpt]]} {incr attempt} {
+for {set attempt 1} {$attempt <= 3 && [llength [congested_boxes $out/congestion.rpt]]} {incr attempt} {
+    set boxes [congested_boxes $out/congestion.rpt]
     set ripped 0
-    foreach name [congested_nets $out/congestion.rpt] {
-        set net [[ord::get_db_block] findNet $name]
-        if {$net eq "NULL"} {
-            error "eco: congested net $name not in the database"
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+            continue
         }
-        if {[$net getWire] ne "NULL"} {
+        set crosses 0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            foreach congested $boxes {
+                lassign $congested x0 y0 x1 y1
+                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                    set crosses 1
+                    break
+                }
+            }
+            if {$crosses} {
+                break
+            }
+        }
+        if {$crosses} {
             odb::dbWire_destroy [$net getWire]
             incr ripped
         }
     }
-    puts "eco: global routing congested; $ripped nets of the congested gcells lose their wires, met3 and met4 at no adjustment (attempt $attempt)"
+    puts "eco: global routing congested in [llength $boxes] gcells; $ripped routed signal nets through them lose their wires, met3 and met4 at no adjustment (attempt $attempt)"
     file rename -force $out/congestion.rpt $out/congestion_$attempt.rpt
     set_global_routing_layer_adjustment met3 0
     set_global_routing_layer_adjustment met4 0
