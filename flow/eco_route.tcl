@@ -10,58 +10,28 @@ set_global_routing_layer_adjustment met4 0.10
 file delete -force {*}[glob -nocomplain $out/congestion*.rpt]
 global_route -congestion_report_file $out/congestion.rpt -allow_congestion
 # The detailed router refuses guides that global routing left congested (DRT-0352). The third ECO attempt's
-# first repair round left four gcells one track over in the heap logic, where wires kept from before fill all
-# but one or two tracks; global routing asked for no adjustment there (GRT-0704), and with met3 and met4 at
-# their full capacity one gcell stayed over, among nets that had all lost their wires already. So, up to three
-# times: every signal net whose guides cross a congested gcell loses its kept wires too, and global routing
-# runs again with met3 and met4 at no adjustment.
-proc congested_boxes {file} {
-    set boxes {}
+# first repair round left four gcells one track over among the heap's small logic cells (a horizontal capacity
+# of one or two tracks there); with met3 and met4 at no adjustment, and again after the routed signal nets
+# through those gcells had lost their wires (79 nets), the same four gcells stayed over. Global routing
+# therefore runs again with less adjustment, step by step: met3 and met4 at none, then met1 and met2 at 0.2,
+# then every layer at none. The detailed router takes the tracks that the adjustment held back.
+proc congested {file} {
     if {![file exists $file]} {
-        return $boxes
+        return 0
     }
     set channel [open $file]
-    foreach line [split [read $channel] \n] {
-        if {[regexp {^\s*bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-            lappend boxes [lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * 1000)}}]
-        } elseif {[regexp {bbox} $line]} {
-            close $channel
-            error "eco: unread line in $file: $line"
-        }
-    }
+    set text [read $channel]
     close $channel
-    return $boxes
+    return [regexp {violation type} $text]
 }
-for {set attempt 1} {$attempt <= 3 && [llength [congested_boxes $out/congestion.rpt]]} {incr attempt} {
-    set boxes [congested_boxes $out/congestion.rpt]
-    set ripped 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
-            continue
-        }
-        set crosses 0
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            foreach congested $boxes {
-                lassign $congested x0 y0 x1 y1
-                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                    set crosses 1
-                    break
-                }
-            }
-            if {$crosses} {
-                break
-            }
-        }
-        if {$crosses} {
-            odb::dbWire_destroy [$net getWire]
-            incr ripped
-        }
+set relaxations {{met3 0 met4 0} {met1 0.2 met2 0.2} {met1 0 met2 0}}
+for {set attempt 1} {$attempt <= [llength $relaxations] && [congested $out/congestion.rpt]} {incr attempt} {
+    set relaxation [lindex $relaxations [expr {$attempt - 1}]]
+    foreach {layer adjustment} $relaxation {
+        set_global_routing_layer_adjustment $layer $adjustment
     }
-    puts "eco: global routing congested in [llength $boxes] gcells; $ripped routed signal nets through them lose their wires, met3 and met4 at no adjustment (attempt $attempt)"
+    puts "eco: global routing congested; again with $relaxation (attempt $attempt)"
     file rename -force $out/congestion.rpt $out/congestion_$attempt.rpt
-    set_global_routing_layer_adjustment met3 0
-    set_global_routing_layer_adjustment met4 0
     global_route -congestion_report_file $out/congestion.rpt -allow_congestion
 }
 set route_options [list -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1]
