@@ -149,24 +149,30 @@ $(BUILD)/eco/clock/$(DESIGN).odb: $(BUILD)/eco/clock/inputs.sha
 		$(BUILD)/eco/clock/clock_eco.txt
 
 $(BUILD)/eco/round1/inputs.sha: $(BUILD)/eco/clock/$(DESIGN).odb FORCE
-	$(call stamp,flow/eco.tcl $(ECO_TCL) $(BUILD)/eco/clock/$(DESIGN).odb)
+	$(call stamp,flow/eco.tcl flow/eco_routing.tcl $(ECO_TCL) $(BUILD)/eco/clock/$(DESIGN).odb)
 
 $(BUILD)/eco/round1/$(DESIGN).odb: $(BUILD)/eco/round1/inputs.sha
 	IN=$(BUILD)/eco/clock/$(DESIGN).odb OUT=$(BUILD)/eco/round1 $(OPENROAD) flow/extract.tcl \
 		> $(BUILD)/eco/round1/extract.txt 2>&1 || (tail -20 $(BUILD)/eco/round1/extract.txt; false)
 	IN=$(BUILD)/eco/clock/$(DESIGN).odb OUT=$(BUILD)/eco/round1 SDC=$(SDC) $(OPENROAD) flow/eco.tcl \
 		> $(BUILD)/eco/round1/log.txt 2>&1 || (tail -20 $(BUILD)/eco/round1/log.txt; false)
+	IN=$(BUILD)/eco/round1/placed.odb OUT=$(BUILD)/eco/round1 $(OPENROAD) flow/eco_routing.tcl \
+		> $(BUILD)/eco/round1/route.txt 2>&1 || (tail -20 $(BUILD)/eco/round1/route.txt; false)
 	@grep -E "^(worst slack|tns|eco:)|delay cells added" $(BUILD)/eco/round1/log.txt
+	@grep -E "^eco:" $(BUILD)/eco/round1/route.txt || true
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/eco/round1/$(DESIGN).odb FORCE
-	$(call stamp,flow/eco.tcl $(ECO_TCL) $(BUILD)/eco/round1/$(DESIGN).odb)
+	$(call stamp,flow/eco.tcl flow/eco_routing.tcl $(ECO_TCL) $(BUILD)/eco/round1/$(DESIGN).odb)
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	IN=$(BUILD)/eco/round1/$(DESIGN).odb OUT=$(BUILD)/eco $(OPENROAD) flow/extract.tcl \
 		> $(BUILD)/eco/extract.txt 2>&1 || (tail -20 $(BUILD)/eco/extract.txt; false)
 	IN=$(BUILD)/eco/round1/$(DESIGN).odb OUT=$(BUILD)/eco SDC=$(SDC) $(OPENROAD) flow/eco.tcl \
 		> $(BUILD)/eco/log.txt 2>&1 || (tail -20 $(BUILD)/eco/log.txt; false)
+	IN=$(BUILD)/eco/placed.odb OUT=$(BUILD)/eco $(OPENROAD) flow/eco_routing.tcl \
+		> $(BUILD)/eco/route.txt 2>&1 || (tail -20 $(BUILD)/eco/route.txt; false)
 	@grep -E "^(worst slack|tns|eco:)|delay cells added" $(BUILD)/eco/log.txt
+	@grep -E "^eco:" $(BUILD)/eco/route.txt || true
 
 # FINAL VIEWS
 # The database, DEF, netlist and extracted parasitics at both corners. With ECO=0 they come straight from

@@ -82,6 +82,5 @@ report_tns -max
 report_check_types -max_slew -max_capacitance -violators > $out/electrical_repaired.rpt
 
 # ROUTE AND FILL
-source flow/eco_route.tcl
-
-write_db $out/rubythroat.odb
+# In a session of its own (flow/eco_routing.tcl).
+write_db $out/placed.odb
