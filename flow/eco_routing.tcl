@@ -1,7 +1,7 @@
 # Routing of an ECO repair round (flow/eco.tcl), in an openroad session of its own on the round's placed
 # database. Routed in the repair session, the third ECO attempt's first round stopped in detailed routing on
-# congested guides (DRT-0352) whatever the global router's settings; the same placed database, read into a
-# fresh session, gave guides that the detailed router takes, with one gcell one track over in global routing.
+# congested guides (DRT-0352), and lower global-routing adjustments there still left a congested gcell; the same
+# placed database, read into a fresh session, gave guides that the detailed router read.
 read_db $::env(IN)
 set out $::env(OUT)
 set_thread_count $::env(THREADS)
