@@ -250,4 +250,93 @@ What is left and why:
   west, not the capture register in front of it (read from the final
   database); two repair rounds with a 10% capacitance margin left that wire.
 
+Closure run 3: reading the misses of closure run 2
+--------------------------------------------------
+
+Closure run 2's final database was read with sign-off's slow-corner SPEF
+(``layout/final.odb`` and ``parasitics/ss_100C_1v60.spef``), and its second
+repair round's log, in OpenROAD sessions of their own. Each miss has a cause
+that the repair rounds could not see:
+
+- **Setup.** The enable of ``u_reg_port.u_core.u_port_gate.u_cell_2`` leaves
+  the heap's logic at (2,124, 919) um and runs through six buffers, the
+  nearest of them (``place27894``) 478 um from the clone gate at (538, 710)
+  um, down to its last two logic cells (``_51651_``, ``nand2_4``, and
+  ``_51652_``, ``nand4_4``) beside the main gate in the south-west corner at
+  (349, 87) um, and back 620 um north-east through five buffers to the clone.
+  The resizer has no move that takes that detour out.
+- **Slew, clock.** 38 of the 51 pins are on two branch nets of the bank
+  gate's tree. ``clkbuf_1_1_0_u_heap.bank_clk`` (a ``clkbuf_16``) drove 17
+  SRAM leaves, leaf clones and pin repeaters on both heap SRAM rows, 780 x
+  1,400 um: 1.02 ns at its output. ``clkbuf_1_0_0_u_heap.bank_clk`` drove 14
+  over 800 x 566 um: 0.63 ns.
+- **Slew, signals.** ``wire42424`` to ``wire42426`` are ``clkbuf_1`` cells that
+  the second round's ``repair_design`` put on wires of 250 to 340 um. The
+  round's log reads ``EST-0027 no estimated parasitics. Using wire load
+  models`` before each repair: on extracted parasitics the resizer times the
+  nets that it makes with no wires. The placement estimate of the same
+  database reads 1.30 ns at ``wire40787/A`` (sign-off 1.24 ns). Net
+  ``net31428`` (a ``buf_12`` 423 um from its two loads) reads 0.93 ns
+  extracted against 0.22 ns on the estimate, which is what the resizer
+  follows on it. ``u_heap.level2_read_data1[14]`` (an ``sdfxtp_4``) drives a
+  ``buf_4`` 260 um away at 0.60 ns.
+- **Capacitance.** ``dout1[28]`` of ``u_heap.u_level2_bank2`` at (2,218, 510)
+  um drives ``wire41751``, a ``buf_4`` at (2,130, 517) um that a repair put
+  there; its capture register is behind that buffer.
+
+The fixes (2195a5a to 290dfec)
+-------------------------------
+
+Each is a rule that finds its cells by query, in the ECO stage:
+
+- ``flow/eco_clock.tcl``, wide branches: a branch net of the tree whose loads
+  see more than 0.6 ns on the estimate over more than 600 um has its loads
+  more than 200 um from the driver parted at the widest gap between them;
+  each side of two loads or more gets a ``clkbuf_16`` at its centre (a level
+  more). If that makes the design's latest register more than 0.05 ns later
+  on the estimate, or the slew no better, it is undone, and each side (halved
+  across if wider than 400 um) but the part nearest the driver gets a
+  ``clkbuf_16`` beside the driver, fed from the net above. The rule runs after
+  the wide leaves and again after the late branches, whose removals can hang
+  SRAM pin repeaters on a branch net again. A first form that parted the
+  loads by the driver's side along the longer axis cut the second net across
+  the rows and left 0.64 ns on the estimate; a level more on the first net
+  made its registers the latest (4.87 to 5.05 ns). Both trials on the release
+  run's routed database, stopped before routing.
+- ``flow/eco_repair.tcl``, in each repair round on extracted parasitics:
+  after ``repair_design``, a net whose far loads stay over 0.45 ns while its
+  driver's output is within it gets a ``buf_8`` half way to them, and a
+  register whose own output is over it gets a ``buf_4`` beside it for its
+  loads more than 50 um away; an SRAM output that drives a single buffer more
+  than 30 um away gets that buffer moved in front of the pin; a clock gate
+  whose enable has less than 0.05 ns of slack, and whose path passed more
+  than 200 um nearer the gate before its last logic cells, gets a copy of
+  those cells (at most three) beside the gate, fed from the nearest point of
+  the path through non-inverting buffers only. A trial on closure run 2's
+  second-round input (same database and parasitics, stopped before routing)
+  copied ``_51651_`` and ``_51652_`` beside ``u_cell_2`` and read +1.44 ns there
+  on the estimate.
+- ``flow/eco.tcl``: after the timing repairs, ``estimate_parasitics
+  -placement`` and ``repair_design`` once more, so that the nets the round made
+  are sized on an estimate of their wires. On the same trial, only clock nets
+  were left over the slew limit on the estimate.
+- Routing of the repair rounds. The first repair round of this run, with the
+  routing of 2195a5a, stopped in detailed routing on congested guides
+  (DRT-0352): global routing, run in the repair session, had left four gcells
+  one track over among the heap's small logic cells at about (1,760, 840) um.
+  Global routing again with met3 and met4 at no adjustment (its own hint,
+  GRT-0704) left one gcell over (2008291); taking out the wires of the nets
+  that the report named (none had wires left, 2edd88a), then of every routed
+  signal net through those gcells (79 nets, 54aec3a), left all four over; with
+  the adjustment lowered step by step to none on every layer (5cd31ba), one
+  gcell stayed over. Those runs were stopped by hand once their report showed
+  it, before the detailed router read the guides, so whether it would have
+  refused them is not known. The round's placed database, written and read
+  into a fresh session (trials, stopped once the guides were read), gave one
+  gcell over in global routing and guides that the detailed router read, with
+  one global-routing call and with two. Why the repair session's guides were
+  refused was not found. The rounds now route in a session of their own
+  (``flow/eco_routing.tcl``, 9da9a36 and 290dfec); the lower adjustments
+  stay as the fallback when a report names a congested gcell.
+
 .. _closure_run2_paths.txt: closure_run2_paths.txt

@@ -137,6 +137,16 @@ the macros.
      - 0
      - 0 (router), drc and lvs PASS
      - 516,271 cells + 1,919,686 macros (48.9%)
+   * - closure run 3, first starts (flow of 2195a5a to 5cd31ba), each stopped
+       in the first repair round's routing (`clock_eco`_)
+     - 345e48b (stages up to routing of b3b8407)
+     - ECO stage: clock step routed, first repair round repaired and placed
+     - -0.07 (round's estimate)
+     - -0.07
+     - +0.02 (round's estimate)
+     - 4 gcells 1 over; 1 gcell after lower adjustments
+     - DRT-0352 on congested guides (2195a5a); the later starts stopped by hand
+     - not recorded
 
 Timing rows up to global route use ideal clocks and estimated parasitics; the
 routed row is sign-off's, with extracted parasitics and propagated clocks. The

@@ -144,9 +144,16 @@ Open, each with a row in `signoff/pending` and its figure from closure run 2:
   database (41 buffers in closure run 2). Its rules are judged on the
   placement estimate, and each repair round balances the early leaves again on
   extracted parasitics.
-- Closure run 2 reused the release run's stages up to detailed routing by
-  their stamps; a clean checkout of 68babbf rebuilds them to the same inputs
-  but was not run end to end.
+- The closure runs reused the release run's stages up to detailed routing by
+  their stamps. A clean clone of 2195a5a, run with `make signoff THREADS=6`
+  and stopped after detailed routing, rebuilt the synthesized netlist and the
+  floorplan, power-grid, placement, clock-tree, global-route and routed
+  databases bit for bit (md5) as the release run's, which ran with eight
+  threads. The ECO stage and what follows it were not run from a clean clone.
+- The ECO repair rounds route in an openroad session of their own
+  (`flow/eco_routing.tcl`): routed in the repair session, the first round of
+  closure run 3 stopped once on congested guides (DRT-0352). Why that
+  session's guides were refused was not found (runs/clock_eco.rst).
 
 - After a strobe moves `ts_count` more than one step ahead of T,
   `spike_ready` stays high for two more edges, so a spike with the longest
