@@ -146,7 +146,7 @@ Open, each with a row in `signoff/pending` and its figure from closure run 2:
   extracted parasitics.
 - The closure runs reused the release run's stages up to detailed routing by
   their stamps. A clean clone of 2195a5a, run with `make signoff THREADS=6`
-  and stopped after detailed routing, rebuilt the synthesized netlist and the
+  and stopped in the ECO stage, rebuilt the synthesized netlist and the
   floorplan, power-grid, placement, clock-tree, global-route and routed
   databases bit for bit (md5) as the release run's, which ran with eight
   threads. The ECO stage and what follows it were not run from a clean clone.
