@@ -1,5 +1,5 @@
-Clock ECO and second repair round
-=================================
+Clock ECO and repair rounds
+===========================
 
 The release run (`release`_, flow of b3b8407) left four clock figures and two
 electrical ones open after its single ECO round:
@@ -338,5 +338,119 @@ Each is a rule that finds its cells by query, in the ECO stage:
   refused was not found. The rounds now route in a session of their own
   (``flow/eco_routing.tcl``, 9da9a36 and 290dfec); the lower adjustments
   stay as the fallback when a report names a congested gcell.
+
+Closure run 3
+-------------
+
+``make signoff THREADS=8`` on the release clone brought to 290dfec. As in
+closure run 2, the stages up to detailed routing kept their stamps and the
+run started at the ECO stage on the release run's routed database. Its clock
+step had already run on this flow (the rounds' routing session added since
+does not touch it), so ``make`` reused it by its stamp.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO step
+     - What it did
+     - Time
+   * - clock ECO
+     - as in closure run 2 (41 buffers and 31 dummies removed, 1 register
+       moved, 65 leaf clones and pin repeaters), and wide branches: both bank
+       gate branch nets a level more (load slew 0.974 and 0.755 ns to 0.394
+       and 0.395 ns on the estimate, latest register unchanged), and after the
+       late branches one of the new nets split beside its driver (0.707 to
+       0.384 ns; a level more there made the latest register 4.875 ns against
+       4.792 ns and was undone); 6 buffers out of late branches, 1 out of a
+       delay chain, 15 delay cells; spread on the estimate 1.241 -> 0.590 ns;
+       196 nets routed again
+     - 21 min
+   * - repair round 1
+     - extracted before: setup -0.91 ns (TNS -129.11), hold +0.03 ns;
+       balance 30 delay cells (spread 0.941 ns with derates); resizer 154
+       slew and 4 capacitance violations, 107 cells resized and 40 buffers;
+       10 far-load buffers (one of them for a register output); 3 buffers
+       moved to SRAM outputs (33 to 94 um from their pins); the enable's last
+       two cells copied beside ``u_port_gate.u_cell_2`` (slack -0.16 ns);
+       the resizer on the estimate: 65 slew and 3 capacitance violations, 53
+       resized, 31 buffers; 127 cells added, 228 resized, 3 moved, 2 removed,
+       878 nets routed again; -0.07 / +0.02 ns on the estimate after.
+       In the routing session, global routing left one gcell one track
+       over at every adjustment tried, and the detailed router read the
+       guides
+     - 5 min, route 17.5 min
+   * - repair round 2
+     - extracted before: setup -0.07 ns (TNS -0.31), hold +0.07 ns;
+       balance 4 delay cells (spread 0.734 ns with derates); 25 slew and 2
+       capacitance violations; no far load, SRAM output or enable met its
+       rule; setup repair -0.070 -> +0.094 ns, 8 hold buffers; 12 cells
+       added, 18 resized, 74 nets routed again; -0.05 / +0.05 ns on the
+       estimate after; global routing as in round 1 (one gcell one track
+       over)
+     - 2.5 min, route 21.5 min
+
+Sign-off (``signoff run``, 290dfec): SIGNOFF FAIL, 26 passed; failed: slack,
+electrical. Slack failed only on its pending row for setup, under which
+nothing failed any more; electrical on its pending row for slew, the same, and
+on one SRAM output over its capacitance limit at ss, under its pending row.
+The setup and slew rows are removed. With the pending list of this commit,
+``signoff run --only slack,clocks,electrical --out build/signoff/pending3`` on
+the same build read slack PASS (45 of 45), clocks PASS (16 of 16), electrical
+OPEN: SIGNOFF PARTIAL, 2 passed, open: electrical. Against closure run 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closure run 2 (68babbf)
+     - Closure run 3 (290dfec)
+   * - setup, func, ss
+     - -0.521 ns, 1 endpoint
+     - +0.092 ns (a cache group gate's enable), none missing
+   * - hold, worst (ff)
+     - +0.099 ns
+     - +0.099 ns
+   * - core_clk skew, ``scripts/clock_skew.tcl``, ss / ff
+     - 0.545 / 0.204 ns
+     - 0.580 / 0.227 ns (4.063 to 4.643 ns at ss)
+   * - clock-pin slew at tt
+     - 146 ps, none over 150 ps
+     - 147 ps, none over
+   * - port registers from the mean, ss
+     - 0.209 ns, none over 0.5 ns
+     - 0.200 ns, none over
+   * - slew over the limit, ss / tt / ff
+     - 51 / 23 / 6 pins, worst 1.238 ns
+     - 0 / 0 / 0 pins; worst 0.463 ns, an SRAM address pin at ss
+   * - capacitance over the limit
+     - 1 SRAM output at ss and tt, 29.06 fF
+     - 1 SRAM output at ss only, 28.40 fF (26.87 fF at tt)
+   * - placed cells, cell area, utilization
+     - 54,238; 516,271 um2; 48.9%
+     - 54,259; 516,100 um2; 48.9%
+   * - wire length
+     - 2.969 m
+     - 2.963 m
+   * - power at full load
+     - 86.97 mW (clock 9.01 mW)
+     - 86.92 mW (clock 9.08 mW)
+   * - IR drop, vccd1 / vssd1
+     - 0.788% / 0.803%
+     - 0.786% / 0.801%
+
+DRC, LVS, routing, antenna and every other check passed. Worst paths at each
+mode and corner: `closure_run3_paths.txt`_ (``scripts/worst_paths.py``).
+
+The one miss left: ``dout0[15]`` of ``u_frontend.u_synapse_bank0`` at
+28.40 fF against 27.56 fF at ss. The pin at (528, 1,497) um drives a
+``nand2_1`` (``_37578_``) and an antenna diode 82 um away at (610, 1,507) um,
+read from the final database. The rule for SRAM outputs moves a single buffer
+and left this net alone, and the resizer on extracted parasitics left it in
+both rounds. In the release run it read 28.81 fF and in closure run 2 it
+passed. It stays in ``signoff/pending`` after three attempts on SRAM output
+capacitance (capture registers in front of the read pins, a 10% capacitance
+margin in the repair rounds, buffers moved to the pins).
+
+.. _closure_run3_paths.txt: closure_run3_paths.txt
 
 .. _closure_run2_paths.txt: closure_run2_paths.txt

@@ -147,6 +147,16 @@ the macros.
      - 4 gcells 1 over; 1 gcell after lower adjustments
      - DRT-0352 on congested guides (2195a5a); the later starts stopped by hand
      - not recorded
+   * - closure run 3, ``make signoff`` from the ECO stage with the third
+       attempt's rules (`clock_eco`_)
+     - 345e48b (flow of 290dfec; stages up to routing of b3b8407)
+     - GDS, views, full sign-off
+     - +0.092
+     - 0
+     - +0.099 (ff)
+     - 1 gcell 1 over in each round's global route
+     - 0 (router), drc and lvs PASS
+     - 516,100 cells + 1,919,686 macros (48.9%)
 
 Timing rows up to global route use ideal clocks and estimated parasitics; the
 routed row is sign-off's, with extracted parasitics and propagated clocks. The

@@ -11,56 +11,59 @@ order. It is built on sky130hd at 75 MHz with the new SRAM release, in which the
 
 ![Routed layout](runs/rubythroat_routed.png)
 
-**Status: not signed off.** The latest full sign-off is closure run 2
-(runs/clock_eco.rst): `make signoff THREADS=8` with the ECO stage of 68babbf
-(a clock ECO and two repair rounds) on the routed database of the release run.
-Its verdict was SIGNOFF FAIL: 25 checks passed; clocks failed only on two
-pending rows under which nothing failed any more (now removed); slack and
-electrical stayed open. With the pending list as it now stands, the three
-checks on that build read: clocks PASS, slack and electrical OPEN
-(`signoff run --only slack,clocks,electrical`, f78a0c7). The misses left are
-listed below and in `signoff/pending`, each with its figure and cause. Release 1.0, the run of a
-clean checkout of b3b8407, is described in its own section.
+**Status: not signed off.** The latest full sign-off is closure run 3
+(runs/clock_eco.rst): `make signoff THREADS=8` with the ECO stage of 290dfec
+(a clock ECO and two repair rounds, with the third attempt's rules for the
+misses of closure run 2) on the routed database of the release run. Its
+verdict was SIGNOFF FAIL: 26 checks passed; slack and electrical failed on the
+pending rows for setup and slew, under which nothing failed any more (now
+removed), and electrical on one SRAM output 0.84 fF over its capacitance
+limit at ss, under its pending row. With the pending list as it now stands,
+`signoff run --only slack,clocks,electrical` on the same build read slack
+PASS, clocks PASS and electrical OPEN (one row). The one miss left is listed
+below and in `signoff/pending`, with its figure and cause. Release 1.0, the
+run of a clean checkout of b3b8407, is described in its own section.
 
 ## Targets and results
 
 Figures name the run that gave them and the commit it ran on. "Release run"
 is `make signoff THREADS=8` on a clean clone of b3b8407. "Closure run 2" is
-`make signoff THREADS=8` on that clone brought to 68babbf: the stages up to
-detailed routing kept their stamps, and the ECO stage and everything after it
-ran afresh (runs/clock_eco.rst). Every figure that rests on the SRAMs'
-typical-only view is an estimate.
+`make signoff THREADS=8` on that clone brought to 68babbf, and "closure run
+3" the same brought to 290dfec: in both, the stages up to detailed routing kept
+their stamps, and the ECO stage and everything after it ran afresh
+(runs/clock_eco.rst). Every figure that rests on the SRAMs' typical-only view
+is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, every mode, ss_100C_1v60, 5% OCV | slack >= 0 | -0.521 ns, 1 of 10,786 endpoints (func; clock-gate enable of a clone of the register port's gate; -0.104 ns on 3 in the release run) | closure run 2 |
-| hold, every mode, ss, tt and ff | slack >= 0 | met at every corner, worst +0.099 ns at ff | closure run 2 |
-| ingress to insert issue | <= 7 cycles | 7 | bench `+test=latency`, closure run 2 |
-| extract request to egress register | <= 4 cycles | 4 | bench `+test=latency`, closure run 2 |
+| setup, every mode, ss_100C_1v60, 5% OCV | slack >= 0 | +0.092 ns (func; the enable of a cache group's clock gate), none missing (-0.521 ns on 1 endpoint in closure run 2) | closure run 3 |
+| hold, every mode, ss, tt and ff | slack >= 0 | met at every corner, worst +0.099 ns at ff | closure run 3 |
+| ingress to insert issue | <= 7 cycles | 7 | bench `+test=latency`, closure run 3 |
+| extract request to egress register | <= 4 cycles | 4 | bench `+test=latency`, closure run 3 |
 | heap slot | 2 cycles | 2 | bench `+test=latency`, release run |
-| spikes in | one per 16 cycles | 16.0 cycles a spike | bench `+test=workload`, closure run 2 |
-| events out | one per 2 cycles | 2.0 cycles an event | bench `+test=workload`, closure run 2 |
+| spikes in | one per 16 cycles | 16.0 cycles a spike | bench `+test=workload`, closure run 3 |
+| events out | one per 2 cycles | 2.0 cycles an event | bench `+test=workload`, closure run 3 |
 | idle standard-cell power | <= 15% of full load | 9.81% (2.749 of 28.018 mW, final netlist, typical SPEF; estimate for the SRAMs) | `make idle-power-final`, closure run 2 |
-| core_clk skew | <= 0.7 ns | 0.545 ns at ss, 0.204 ns at ff (extracted; 1.165 ns at ss in the release run); capture registers at most 0.079 ns after their SRAM clock pin | `make skew`, closure run 2 |
-| clock-pin slew at tt | <= 150 ps | 146 ps, none over (607 ps on 137 pins in the release run) | closure run 2 |
-| port registers within 500 ps of the mean clock | <= 0.5 ns | 0.209 ns at ss, none over (0.755 ns in the release run) | closure run 2 |
-| slew and capacitance | Liberty limits | 51 pins over the slew limit at ss (worst 1.238 ns, a repair buffer on a long net, then SRAM read-leaf inputs at 1.03 to 1.08 ns; 23 at tt, 6 at ff), 1 SRAM output 1.5 fF over its capacitance limit (its net runs 88 um to a repair buffer) | closure run 2 |
-| static IR drop, 3 mW per SRAM | <= 3% per rail | 0.788% (14.2 mV) on vccd1 and 0.803% (14.4 mV) on vssd1, fed at the west, north and south points (estimate) | closure run 2 |
-| signals on met1 to met4, supply on met4 and met5 | | detailed route with no marker; routing and antenna checks pass | closure run 2 |
-| DRC and LVS | clean | pass (the kit's KLayout deck, 236 rules; LVS with the SRAMs as the kit's black boxes) | closure run 2 |
+| core_clk skew | <= 0.7 ns | 0.580 ns at ss, 0.227 ns at ff (extracted; 1.165 ns at ss in the release run); capture registers at most 0.092 ns after their SRAM clock pin | `make skew`, closure run 3 |
+| clock-pin slew at tt | <= 150 ps | 147 ps, none over (607 ps on 137 pins in the release run) | closure run 3 |
+| port registers within 500 ps of the mean clock | <= 0.5 ns | 0.200 ns at ss, none over (0.755 ns in the release run) | closure run 3 |
+| slew and capacitance | Liberty limits | no pin over the slew limit at any corner (51 at ss in closure run 2); 1 SRAM output over its capacitance limit at ss, 28.40 fF against 27.56 fF (a nand2 and an antenna diode 82 um from the pin), none at tt or ff | closure run 3 |
+| static IR drop, 3 mW per SRAM | <= 3% per rail | 0.786% (14.2 mV) on vccd1 and 0.801% (14.4 mV) on vssd1, fed at the west, north and south points (estimate) | closure run 3 |
+| signals on met1 to met4, supply on met4 and met5 | | detailed route with no marker; routing and antenna checks pass | closure run 3 |
+| DRC and LVS | clean | pass (the kit's KLayout deck, 236 rules; LVS with the SRAMs as the kit's black boxes) | closure run 3 |
 | utilization at the start | 45% | 44.88% at the floorplan | `make floorplan`, 717f2f5 |
-| outline | 2:1, long side horizontal; die area and aspect goals | die 3,228.74 x 1,615.68 um (5,216,611 um2, 1.998), core 3,188.26 x 1,593.92 um | `make floorplan`, closure run 2 |
-| size | about 34,000 cells | 38,264 synthesized cells at NEURONS = 256 (sign-off's size check) | `make synth`, closure run 2 |
-| scan | eight chains, one clock each | 720, 720, 719 x 5 on core_clk, 88 on reg_clk; shift passes through every chain on the final netlist | `make check-floorplan scan-shift`, closure run 2 |
+| outline | 2:1, long side horizontal; die area and aspect goals | die 3,228.74 x 1,615.68 um (5,216,611 um2, 1.998), core 3,188.26 x 1,593.92 um | `make floorplan`, closure run 3 |
+| size | about 34,000 cells | 38,264 synthesized cells at NEURONS = 256 (sign-off's size check) | `make synth`, closure run 3 |
+| scan | eight chains, one clock each | 720, 720, 719 x 5 on core_clk, 88 on reg_clk; shift passes through every chain on the final netlist | `make check-floorplan scan-shift`, closure run 3 |
 | four-state reset | no unknown control output after reset | pass | `scripts/reset_xcheck.sh`, closure run 2 |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | closure run 2 |
-| mutants | at least 85% of all, 70% of control | 30 of 30, 20 of 20 (no survivor) | closure run 2 |
+| coverage | 90% lines and branches | 100% lines, 99.6% branches | closure run 3 |
+| mutants | at least 85% of all, 70% of control | 30 of 30, 20 of 20 (no survivor) | closure run 3 |
 
-Sign-off's other checks passed in closure run 2 as in the release run: design,
+Sign-off's other checks passed in closure run 3 as in the release run: design,
 size, structure, equivalence (also on the clock-tree netlist with its cloned
 gates), bench and gate-level simulation on both netlists, coverage, mutants,
 crossings, grid, antenna, placement, macros, parasitics, corners, power
-(86.97 mW at full load, 58.94 mW of it the SRAMs at the locked 3 mW each),
+(86.92 mW at full load, 58.94 mW of it the SRAMs at the locked 3 mW each),
 routing, constraints and SDC.
 
 The RTL is frozen as it stands since 345e48b. The closure runs called for no
@@ -75,8 +78,9 @@ cells), macros 1,919,686 um2, at 45% and 2:1.
 ## Release 1.0
 
 The release as it was cut from b3b8407; its figures are those of the release
-run. Closure run 2 (above) has since met its clock misses, and its views in
-`build/rubythroat/views/` are made from that run's final database.
+run. The closure runs (above) have since met its clock, setup and slew
+misses, and the views in `build/rubythroat/views/` are made from closure run
+3's final database.
 
 - Release commit: b3b8407. `make signoff THREADS=8` ran on a clean clone of
   it, to GDS, the ECO stage, the views and the project's own checks, and then
@@ -114,27 +118,27 @@ notes for chip integration are in doc/integration.rst.
 
 ## Closed and open
 
-Closed, by closure run 2 unless named: the specification, models, RTL and
+Closed, by closure run 3 unless named: the specification, models, RTL and
 testbench (RTL frozen); scan stitching with its check and shift simulation;
-hold at every corner; the clock tree: core_clk skew 0.545 ns at ss and
-0.204 ns at ff, clock-pin slew at tt 146 ps, port registers within 0.209 ns of
-the mean (runs/clock_eco.rst); the cache write broadcast (release run); the
-gate-level reset runs; mutants with no survivor; routing with no marker, GDS,
-DRC, LVS and IR drop; idle power on the final netlist; the hand-off views with
-their read-back (release run, runs/handoff_views.rst); the pin order and its
-check (`make check-pins-bad`, 7ba39b3); the integration notes and the macro
-map. The two Murphi models pass (`make model`, f982b80). CI (`.ci/run` with an
-empty HOME) passed on a clean clone of f78a0c7 (exit 0, under 30 minutes).
+setup (+0.092 ns at ss) and hold at every corner; the clock tree: core_clk
+skew 0.580 ns at ss and 0.227 ns at ff, clock-pin slew at tt 147 ps, port
+registers within 0.200 ns of the mean; slew at every corner (no pin over);
+the cache write broadcast (release run); the gate-level reset runs; mutants
+with no survivor; routing with no marker, GDS, DRC, LVS and IR drop; idle
+power on the final netlist (closure run 2); the hand-off views with their
+read-back (release run, runs/handoff_views.rst); the pin order and its check
+(`make check-pins-bad`, 7ba39b3); the integration notes and the macro map. The
+two Murphi models pass (`make model`, f982b80). CI (`.ci/run` with an empty
+HOME) passed on a clean clone of f78a0c7 (exit 0, under 30 minutes).
 
-Open, each with a row in `signoff/pending` and its figure from closure run 2:
+Open, with its row in `signoff/pending` and its figure from closure run 3:
 
-- setup at ss, -0.521 ns on 1 endpoint, the enable of a clone of the register
-  port's clock gate: each repair round met its estimate and the route of its
-  changes lost 0.4 to 0.5 ns; a 0.4 ns margin found no further move, so the
-  cure is structural (runs/clock_eco.rst)
-- slew on 51 pins at ss (worst 1.238 ns), most of them the inputs of the heap
-  SRAMs' read leaves on the bank gate's branch nets
-- capacitance on 1 SRAM output (29.06 fF against 27.56 fF)
+- capacitance on 1 SRAM output at ss: `dout0[15]` of
+  `u_frontend.u_synapse_bank0` at 28.40 fF against 27.56 fF (26.87 fF at tt),
+  a `nand2_1` and an antenna diode 82 um from the pin. The ECO rule for SRAM
+  outputs moves only a single buffer, and the resizer left the net. Three
+  attempts on SRAM output capacitance took the misses from 47 pins to this
+  one (runs/clock_eco.rst).
 
 ## Known weaknesses
 
@@ -154,6 +158,13 @@ Open, each with a row in `signoff/pending` and its figure from closure run 2:
   (`flow/eco_routing.tcl`): routed in the repair session, the first round of
   closure run 3 stopped once on congested guides (DRT-0352). Why that
   session's guides were refused was not found (runs/clock_eco.rst).
+- Three runs of the ECO clock step on the same routed database, with flows
+  that differed only in the routing code for congested gcells (2195a5a,
+  54aec3a, 5cd31ba), wrote databases of two checksums: the first and third
+  alike, the second not. Whether the second reached that code was not read,
+  so whether the step repeats exactly is not known. Closure run 3 used the
+  third.
+- Clock-pin slew at tt is 147 ps against sign-off's 150 ps bar (closure run 3).
 
 - After a strobe moves `ts_count` more than one step ahead of T,
   `spike_ready` stays high for two more edges, so a spike with the longest
