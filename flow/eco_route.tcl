@@ -9,12 +9,13 @@ set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 file delete -force {*}[glob -nocomplain $out/congestion*.rpt]
 global_route -congestion_report_file $out/congestion.rpt -allow_congestion
-# The detailed router refuses guides that global routing left congested (DRT-0352). The third ECO attempt's
-# first repair round left four gcells one track over among the heap's small logic cells (a horizontal capacity
-# of one or two tracks there); with met3 and met4 at no adjustment, and again after the routed signal nets
-# through those gcells had lost their wires (79 nets), the same four gcells stayed over. Global routing
-# therefore runs again with less adjustment, step by step: met3 and met4 at none, then met1 and met2 at 0.2,
-# then every layer at none. The detailed router takes the tracks that the adjustment held back.
+# The third ECO attempt's first repair round, routed in its repair session, left four gcells one track over
+# among the heap's small logic cells (a capacity of one or two tracks there), and the detailed router refused
+# those guides (DRT-0352). With met3 and met4 at no adjustment one gcell stayed over; after the routed signal
+# nets through the gcells had lost their wires as well, all four. Global routing therefore runs again with less
+# adjustment, step by step: met3 and met4 at none, then met1 and met2 at 0.2, then every layer at none. In
+# closure run 3, where the rounds route in a session of their own (flow/eco_routing.tcl), one gcell stayed one
+# track over at every step, and the detailed router read the guides.
 proc congested {file} {
     if {![file exists $file]} {
         return 0
