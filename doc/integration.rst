@@ -8,9 +8,9 @@ between the spike router on its west side and the neuron accumulation block,
 which abuts its east edge. These notes give what the chip needs to place it,
 feed it, clock it, reset it and test it.
 
-The block is not signed off. Closure run 2 (``make signoff THREADS=8`` with the
-ECO stage of 68babbf on the release run's routed database) still misses the
-items under Open items. Every figure below that comes from a layout run names
+The block is not signed off. Closure run 3 (``make signoff THREADS=8`` with the
+ECO stage of 290dfec on the release run's routed database) still misses the
+item under Open items. Every figure below that comes from a layout run names
 that run; most come from the release run (b3b8407). The tables that hold run figures are listed at the end
 under Figures from the release run (b3b8407).
 
@@ -253,19 +253,19 @@ that the chip sees is therefore that mean arrival, measured from the pin:
      - Distance from the mean
    * - ``core_clk``
      - ss_100C_1v60
-     - 4.299 ns
-     - 4.090 ns
-     - 0.209 ns
+     - 4.302 ns
+     - 4.101 ns
+     - 0.200 ns
    * - ``core_clk``
      - tt_025C_1v80
-     - 2.412 ns
-     - 2.285 ns
-     - 0.127 ns
+     - 2.416 ns
+     - 2.293 ns
+     - 0.123 ns
    * - ``core_clk``
      - ff_n40C_1v95
-     - 1.595 ns
-     - 1.523 ns
-     - 0.071 ns
+     - 1.598 ns
+     - 1.528 ns
+     - 0.070 ns
    * - ``reg_clk``
      - ss_100C_1v60
      - 2.050 ns
@@ -273,7 +273,7 @@ that the chip sees is therefore that mean arrival, measured from the pin:
      - 0.018 ns
    * - ``reg_clk``
      - tt_025C_1v80
-     - 1.153 ns
+     - 1.152 ns
      - 1.163 ns
      - 0.010 ns
    * - ``reg_clk``
@@ -282,15 +282,16 @@ that the chip sees is therefore that mean arrival, measured from the pin:
      - 0.776 ns
      - 0.007 ns
 
-Closure run 2: sign-off's clocks check in ``make signoff THREADS=8`` with the
-ECO stage of 68babbf (run record Clock ECO and second repair round), extracted
+Closure run 3: sign-off's clocks check in ``make signoff THREADS=8`` with the
+ECO stage of 290dfec (run record Clock ECO and repair rounds), extracted
 parasitics, func mode (the shift mode gives the same figures). Every port
-register lies within 0.209 ns of the mean at ss_100C_1v60, against the
-specification's 0.5 ns. The skew over all sinks is 0.545 ns at ss_100C_1v60 and
-0.204 ns at ff_n40C_1v95 against 0.7 ns (``scripts/clock_skew.tcl``), and the
-clock-pin slew at tt_025C_1v80 is at most 146 ps against 150 ps. In the release
-run (b3b8407) the figures were 0.755 ns, 1.165 ns and 607 ps, with a mean of
-4.289 ns at ss_100C_1v60.
+register lies within 0.200 ns of the mean at ss_100C_1v60, against the
+specification's 0.5 ns. The skew over all sinks is 0.580 ns at ss_100C_1v60 and
+0.227 ns at ff_n40C_1v95 against 0.7 ns (``scripts/clock_skew.tcl``), and the
+clock-pin slew at tt_025C_1v80 is at most 147 ps against 150 ps. In closure run
+2 (68babbf) the figures were 0.209 ns, 0.545 ns and 146 ps; in the release run
+(b3b8407) 0.755 ns, 1.165 ns and 607 ps, with a mean of 4.289 ns at
+ss_100C_1v60.
 
 The chip's tree should meet the block as follows:
 
@@ -299,7 +300,7 @@ The chip's tree should meet the block as follows:
   block to the pin arrival plus that delay.
 * Any skew between those chip registers and the block's mean comes out of the
   budgets below. The spread of the block's own port registers about the mean
-  is covered by them up to 0.5 ns, which closure run 2 meets at every corner.
+  is covered by them up to 0.5 ns, which closure run 3 meets at every corner.
 * Drive each clock pin at least as strongly as a ``sky130_fd_sc_hd__buf_4``,
   which is the driver the block was timed with.
 * core_clk and reg_clk need no phase relation. Every crossing between them is
@@ -631,21 +632,17 @@ therefore an estimate, at ss_100C_1v60 and ff_n40C_1v95 in particular.
 Open items
 ----------
 
-Closure run 2 misses the following. Each stands in the pending list
+Closure run 3 misses the following. It stands in the pending list
 (``signoff/pending``) with its figure and cause:
 
-* Setup at ss_100C_1v60 misses by 0.521 ns on 1 of 10,786 endpoints, at the
-  ``GATE`` pin of ``u_reg_port.u_core.u_port_gate.u_cell_2``, a clone of the
-  register port's clock gate (0.104 ns on 3 endpoints in the release run).
-* Slew exceeds 0.5 ns on 51 pins at ss_100C_1v60 (23 at tt_025C_1v80, 6 at
-  ff_n40C_1v95), worst 1.238 ns at a repair buffer on a long net, then the
-  inputs of the heap SRAMs' read leaves at 1.03 to 1.08 ns.
-* Capacitance exceeds the limit on 1 SRAM output pin,
-  ``u_heap.u_level2_bank2.u_macro`` ``dout1[28]``, 29.06 fF against 27.56 fF at
-  ss_100C_1v60.
+* Capacitance exceeds the limit on 1 SRAM output pin at ss_100C_1v60,
+  ``u_frontend.u_synapse_bank0.u_macro`` ``dout0[15]``, 28.40 fF against
+  27.56 fF (26.87 fF at tt_025C_1v80). The pin drives a ``nand2_1`` and an
+  antenna diode 82 um away.
 
-The clock-pin slew, the port-register spread and the core_clk skew that the
-release run missed are met in closure run 2.
+Setup (+0.092 ns at ss_100C_1v60), slew (no pin over at any corner) and the
+clock-pin slew, port-register spread and core_clk skew that the release run
+missed are met in closure run 3.
 
 Two more items stand outside the pending list:
 
@@ -657,7 +654,7 @@ Two more items stand outside the pending list:
 
 Hold is met at every corner (worst +0.099 ns at ff_n40C_1v95), and the
 gate-level reset runs pass. Beyond these items, the SRAM-dependent figures rest
-on the typical-only view (Hand-off views). The views of closure run 2 were
+on the typical-only view (Hand-off views). The views of closure run 3 were
 built by ``make views`` in that run; the read-back recorded in Hand-off views
 is of the release run's views and was not repeated.
 
@@ -666,11 +663,11 @@ Figures from the release run (b3b8407)
 
 These figures come from the release run (``make signoff THREADS=8`` on
 b3b8407) and its own checks; the clock figures and the open items come from
-closure run 2 instead:
+closure run 3 instead:
 
 * Pins, the cells behind the pins.
 * Supply pins and the grid, the feed pin counts and the IR drop table.
 * Idle behaviour and power, the power table.
 * Scan, the chain lengths.
-* Clock inputs and Open items: closure run 2 (68babbf's ECO stage on the
+* Clock inputs and Open items: closure run 3 (290dfec's ECO stage on the
   release run's routed database).
