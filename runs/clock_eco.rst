@@ -438,8 +438,13 @@ OPEN: SIGNOFF PARTIAL, 2 passed, open: electrical. Against closure run 2:
      - 0.788% / 0.803%
      - 0.786% / 0.801%
 
-DRC, LVS, routing, antenna and every other check passed. Worst paths at each
-mode and corner: `closure_run3_paths.txt`_ (``scripts/worst_paths.py``).
+DRC, LVS, routing, antenna and every other check passed. The project's own
+checks in the same ``make signoff`` all passed: ``scripts/clock_skew.tcl``
+0.580 ns at ss and 0.227 ns at ff, capture registers at most 0.092 ns after
+their SRAM clock pin; idle power 9.82% (2.748 of 27.980 mW); floorplan and
+scan rules; scan shift through all eight chains; the four-state reset. Worst
+paths at each mode and corner: `closure_run3_paths.txt`_
+(``scripts/worst_paths.py``).
 
 The one miss left: ``dout0[15]`` of ``u_frontend.u_synapse_bank0`` at
 28.40 fF against 27.56 fF at ss. The pin at (528, 1,497) um drives a

@@ -43,7 +43,7 @@ is an estimate.
 | heap slot | 2 cycles | 2 | bench `+test=latency`, release run |
 | spikes in | one per 16 cycles | 16.0 cycles a spike | bench `+test=workload`, closure run 3 |
 | events out | one per 2 cycles | 2.0 cycles an event | bench `+test=workload`, closure run 3 |
-| idle standard-cell power | <= 15% of full load | 9.81% (2.749 of 28.018 mW, final netlist, typical SPEF; estimate for the SRAMs) | `make idle-power-final`, closure run 2 |
+| idle standard-cell power | <= 15% of full load | 9.82% (2.748 of 27.980 mW, final netlist, typical SPEF; estimate for the SRAMs) | `make idle-power-final`, closure run 3 |
 | core_clk skew | <= 0.7 ns | 0.580 ns at ss, 0.227 ns at ff (extracted; 1.165 ns at ss in the release run); capture registers at most 0.092 ns after their SRAM clock pin | `make skew`, closure run 3 |
 | clock-pin slew at tt | <= 150 ps | 147 ps, none over (607 ps on 137 pins in the release run) | closure run 3 |
 | port registers within 500 ps of the mean clock | <= 0.5 ns | 0.200 ns at ss, none over (0.755 ns in the release run) | closure run 3 |
@@ -55,7 +55,7 @@ is an estimate.
 | outline | 2:1, long side horizontal; die area and aspect goals | die 3,228.74 x 1,615.68 um (5,216,611 um2, 1.998), core 3,188.26 x 1,593.92 um | `make floorplan`, closure run 3 |
 | size | about 34,000 cells | 38,264 synthesized cells at NEURONS = 256 (sign-off's size check) | `make synth`, closure run 3 |
 | scan | eight chains, one clock each | 720, 720, 719 x 5 on core_clk, 88 on reg_clk; shift passes through every chain on the final netlist | `make check-floorplan scan-shift`, closure run 3 |
-| four-state reset | no unknown control output after reset | pass | `scripts/reset_xcheck.sh`, closure run 2 |
+| four-state reset | no unknown control output after reset | pass | `scripts/reset_xcheck.sh`, closure run 3 |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | closure run 3 |
 | mutants | at least 85% of all, 70% of control | 30 of 30, 20 of 20 (no survivor) | closure run 3 |
 
@@ -125,7 +125,7 @@ skew 0.580 ns at ss and 0.227 ns at ff, clock-pin slew at tt 147 ps, port
 registers within 0.200 ns of the mean; slew at every corner (no pin over);
 the cache write broadcast (release run); the gate-level reset runs; mutants
 with no survivor; routing with no marker, GDS, DRC, LVS and IR drop; idle
-power on the final netlist (closure run 2); the hand-off views with their
+power on the final netlist; the hand-off views with their
 read-back (release run, runs/handoff_views.rst); the pin order and its check
 (`make check-pins-bad`, 7ba39b3); the integration notes and the macro map. The
 two Murphi models pass (`make model`, f982b80). CI (`.ci/run` with an empty
