@@ -145,7 +145,7 @@ Open, with its row in `signoff/pending` and its figure from closure run 3:
 - The tree-building stage (`flow/cts.tcl`) still leaves the tree builder's
   leaves at the SRAM rows driving only dummy loads once the SRAM leaves take
   their registers; the ECO stage's clock step removes them on the routed
-  database (41 buffers in closure run 2). Its rules are judged on the
+  database (41 buffers in closure runs 2 and 3). Its rules are judged on the
   placement estimate, and each repair round balances the early leaves again on
   extracted parasitics.
 - The closure runs reused the release run's stages up to detailed routing by
@@ -164,7 +164,7 @@ Open, with its row in `signoff/pending` and its figure from closure run 3:
   alike, the second not. Whether the second reached that code was not read,
   so whether the step repeats exactly is not known. Closure run 3 used the
   third.
-- Clock-pin slew at tt is 147 ps against sign-off's 150 ps bar (closure run 3).
+- Clock-pin slew at tt is 147 ps against sign-off's 150 ps bar (closure run 3, 290dfec).
 
 - After a strobe moves `ts_count` more than one step ahead of T,
   `spike_ready` stays high for two more edges, so a spike with the longest
