@@ -97,7 +97,14 @@ while 1 {
     if {![llength $dead]} {
         break
     }
-    foreach inst [lsort -unique $dead] {
+    # Each cell once, in the order found. A sort of the handles, which are memory addresses, changed the order
+    # of removal from run to run, and with it the identifiers that the database gives the cells made later, so
+    # that the early-leaf balancing met the leaves in another order and the step did not repeat.
+    set unique {}
+    foreach inst $dead {
+        dict set unique [$inst getName] $inst
+    }
+    foreach inst [dict values $unique] {
         if {[string match clkload* [$inst getName]]} {
             incr removed
         } else {
