@@ -94,7 +94,7 @@ $(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(DESIGN).odb FORCE
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	IN=$(BUILD)/pdn/$(DESIGN).odb OUT=$(BUILD)/place SDC=$(SDC) PLACE_DENSITY=$(PLACE_DENSITY) \
 		$(OPENROAD) flow/place.tcl > $(BUILD)/place/log.txt 2>&1 || (tail -20 $(BUILD)/place/log.txt; false)
-	@grep -E "^(worst slack|tns)" $(BUILD)/place/log.txt
+	@grep -E "^(worst slack|tns|read data)" $(BUILD)/place/log.txt
 
 # CLOCK TREES
 cts: $(BUILD)/cts/$(DESIGN).odb
@@ -111,12 +111,13 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 groute: $(BUILD)/groute/$(DESIGN).odb
 
 $(BUILD)/groute/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
-	$(call stamp,flow/groute.tcl flow/corners.tcl flow/rc_corners.tcl $(SDC) $(BUILD)/cts/$(DESIGN).odb)
+	$(call stamp,flow/groute.tcl flow/macro_caps.tcl flow/corners.tcl flow/rc_corners.tcl $(SDC) $(BUILD)/cts/$(DESIGN).odb)
 
 $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha
 	IN=$(BUILD)/cts/$(DESIGN).odb OUT=$(BUILD)/groute SDC=$(SDC) $(OPENROAD) flow/groute.tcl \
 		> $(BUILD)/groute/log.txt 2>&1 || (tail -20 $(BUILD)/groute/log.txt; false)
 	@grep -E "^(worst slack|tns)" $(BUILD)/groute/log.txt | tail -4
+	@grep -E "^sram output capacitance" $(BUILD)/groute/log.txt
 	@grep -q "GRT-0119\|GRT-0116" $(BUILD)/groute/log.txt && (echo "global route overflows"; false) || true
 
 # DETAILED ROUTE
@@ -208,7 +209,7 @@ timing: $(BUILD)/final/$(DESIGN).odb
 	for mode in func shift; do for corner in slow fast typical; do \
 		DB=$(BUILD)/final/$(DESIGN).odb SPEF=$(BUILD)/final/$(DESIGN)_$$corner.spef MODE=$$mode CORNER=$$corner \
 		OUT=$(BUILD)/timing $(OPENROAD) flow/timing.tcl > $(BUILD)/timing/$${mode}_$$corner.log 2>&1 || exit 1; \
-		grep -E "^(mode|worst slack|tns)" $(BUILD)/timing/$${mode}_$$corner.log; done; done
+		grep -E "^(mode|worst slack|tns|sram output capacitance)" $(BUILD)/timing/$${mode}_$$corner.log; done; done
 
 # Clock skew of core_clk and the read capture registers, at both corners.
 skew: $(BUILD)/final/$(DESIGN).odb

@@ -65,6 +65,8 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_c
     -fields {slew cap fanout} > $out/setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+source flow/macro_caps.tcl
+report_macro_output_caps "global route estimate" {slow typical fast}
 
 # ANTENNAS
 # The margin keeps nets clear of the limit once the detailed router has moved their wires.

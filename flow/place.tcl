@@ -55,10 +55,40 @@ detailed_placement
 foreach inst $held {
     $inst setPlacementStatus FIRM
 }
+# The read-data loads stay where they stand, but as placed cells, so that a later repair may resize them and
+# legalization then shift them a site or two.
+foreach inst $front_loads {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 
 # REPORTS
+# The farthest load of any SRAM output pin.
+set farthest {0 ""}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal] || $load eq $iterm} {
+                continue
+            }
+            set box [[$load getInst] getBBox]
+            set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - [$pin xCenter]) +
+                abs(([$box yMin] + [$box yMax]) / 2 - [$pin yCenter])) / double($dbu)}]
+            if {$distance > [lindex $farthest 0]} {
+                set farthest [list $distance "[$macro getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+}
+puts [format "read data: farthest load %.1f um from its SRAM output pin (%s)" {*}$farthest]
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max

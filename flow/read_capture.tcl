@@ -78,6 +78,127 @@ proc free_x {row_y x width} {
     return $x
 }
 
+# READ-DATA LOADS
+# Every SRAM output pin drives a short net: its one load, the capture multiplexer or the first gate of the
+# read logic, stands in the row nearest the pin, centred on it where the row is free, and the capture
+# registers take the rows behind. A pin with more than one load, or whose load also takes another SRAM
+# output, drives one buffer placed so instead. Left to the placer, these loads stood up to 116 um from their
+# pins, and after routing one such net needed an antenna diode and reached 28.4 fF against the pin's
+# 27.56 fF limit at the slow corner.
+proc row_free {row_y x width} {
+    global occupied
+    if {![dict exists $occupied $row_y]} {
+        return 1
+    }
+    foreach span [dict get $occupied $row_y] {
+        lassign $span left right
+        if {$x < $right && $x + $width > $left} {
+            return 0
+        }
+    }
+    return 1
+}
+# The free site nearest x in the row, within 15 um either way; empty if none.
+proc nearest_free {row_y row_left row_right x width} {
+    global site_width dbu
+    set x [expr {$row_left + ($x - $row_left) / $site_width * $site_width}]
+    for {set step 0} {$step * $site_width <= 15 * $dbu} {incr step} {
+        foreach candidate [list [expr {$x - $step * $site_width}] [expr {$x + $step * $site_width}]] {
+            if {$candidate >= $row_left && $candidate + $width <= $row_right && [row_free $row_y $candidate $width]} {
+                return $candidate
+            }
+        }
+    }
+    return ""
+}
+# Rows beside the macro on the side of the pin, nearest first: {y distance orient xMin xMax}.
+proc facing_rows {macro pin_y} {
+    global block
+    set macro_box [$macro getBBox]
+    set below [expr {abs($pin_y - [$macro_box yMin]) < abs($pin_y - [$macro_box yMax])}]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$below && [$box yMax] <= [$macro_box yMin]} {
+            lappend rows [list [$box yMin] [expr {[$macro_box yMin] - [$box yMax]}] [$row getOrient] [$box xMin] [$box xMax]]
+        } elseif {!$below && [$box yMin] >= [$macro_box yMax]} {
+            lappend rows [list [$box yMin] [expr {[$box yMin] - [$macro_box yMax]}] [$row getOrient] [$box xMin] [$box xMax]]
+        }
+    }
+    return [lsort -integer -index 1 $rows]
+}
+proc place_in_front {macro iterm inst} {
+    global occupied front_rows
+    set pin_box [$iterm getBBox]
+    set width [[$inst getMaster] getWidth]
+    set port [string index [[$iterm getMTerm] getName] 4]
+    foreach row [facing_rows $macro [$pin_box yCenter]] {
+        lassign $row row_y distance orient row_left row_right
+        set x [nearest_free $row_y $row_left $row_right [expr {[$pin_box xCenter] - $width / 2}] $width]
+        if {$x ne ""} {
+            $inst setLocation $x $row_y
+            $inst setOrient $orient
+            $inst setPlacementStatus FIRM
+            dict lappend occupied $row_y [list $x [expr {$x + $width}]]
+            dict set front_rows [$macro getName].$port $row_y 1
+            return
+        }
+    }
+    error "read capture: no free site in front of [$macro getName]/[[$iterm getMTerm] getName]"
+}
+
+# Loads of each SRAM output net, and the SRAM outputs that feed each load cell.
+set front_rows {}
+set front_loads {}
+set sram_inputs {}
+set pin_loads {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                lappend loads $load
+                dict incr sram_inputs [[$load getInst] getName]
+            }
+        }
+        if {[llength $loads]} {
+            lappend pin_loads [list $macro $iterm $loads]
+        }
+    }
+}
+set moved_loads 0
+set buffers 0
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+foreach entry $pin_loads {
+    lassign $entry macro iterm loads
+    set inst [[lindex $loads 0] getInst]
+    if {[llength $loads] == 1 && [dict get $sram_inputs [$inst getName]] == 1} {
+        place_in_front $macro $iterm $inst
+        lappend front_loads $inst
+        incr moved_loads
+        continue
+    }
+    set name [string map {[ _ ] ""} "[regsub {\.u_macro$} [$macro getName] ""].[[$iterm getMTerm] getName]"]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+    set net [odb::dbNet_create $block ${name}_buffered]
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+    [$buffer findITerm A] connect [$iterm getNet]
+    [$buffer findITerm X] connect $net
+    place_in_front $macro $iterm $buffer
+    lappend front_loads $buffer
+    incr buffers
+}
+puts "read data: $moved_loads loads and $buffers buffers placed in front of the SRAM output pins"
+
 set owners {}
 set reached {}
 foreach macro [$block getInsts] {
@@ -116,24 +237,19 @@ foreach macro [$block getInsts] {
             lappend captures [list $pending_register [lindex $captures end 1]]
         }
 
-        # Rows facing the pins, nearest first.
+        # Rows facing the pins, nearest first, behind those of the read-data loads.
         set pin_y [[[$macro findITerm "dout$port\[0\]"] getBBox] yCenter]
-        set below [expr {abs($pin_y - [$macro_box yMin]) < abs($pin_y - [$macro_box yMax])}]
         set left [lindex $captures 0 1]
         set right [lindex $captures end 1]
         set rows {}
-        foreach row [$block getRows] {
-            set box [$row getBBox]
-            if {[$box xMin] > $left || [$box xMax] < $right} {
+        foreach row [facing_rows $macro $pin_y] {
+            lassign $row row_y distance orient row_left row_right
+            if {$row_left > $left || $row_right < $right ||
+                [dict exists $front_rows [$macro getName].$port $row_y]} {
                 continue
             }
-            if {$below && [$box yMax] <= [$macro_box yMin]} {
-                lappend rows [list [$box yMin] [expr {[$macro_box yMin] - [$box yMax]}] [$row getOrient] [$box xMin]]
-            } elseif {!$below && [$box yMin] >= [$macro_box yMax]} {
-                lappend rows [list [$box yMin] [expr {[$box yMin] - [$macro_box yMax]}] [$row getOrient] [$box xMin]]
-            }
+            lappend rows $row
         }
-        set rows [lsort -integer -index 1 $rows]
 
         # Enough rows for the registers over the pins' span plus a register width on each side.
         set total 0

@@ -42,4 +42,6 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -forma
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
     -fields {slew cap fanout} > ${prefix}_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.rpt
+source flow/macro_caps.tcl
+report_macro_output_caps "extracted, $corner" {}
 report_clock_skew
