@@ -264,11 +264,49 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/final/$(DESIGN).odb flow/timing_model.tcl con
 	DB=$< MODE=$* CORNER=ss_100C_1v60 CONSTRAINTS=$@ $(OPENROAD) flow/timing_model.tcl > $(VIEWS)/sdc_$*.log 2>&1 \
 		|| (tail -20 $(VIEWS)/sdc_$*.log; false)
 
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb flow/timing_model.tcl $(SDC)
-	@mkdir -p $(VIEWS)
-	DB=$< SPEF=$(BUILD)/final/$(DESIGN)_$(RC_$*).spef MODE=func CORNER=$* MODEL=$@ $(OPENROAD) flow/timing_model.tcl \
+# The timing model of a corner: the block's port figures (flow/model_ports.tcl), the model as OpenSTA writes it
+# (flow/timing_model.tcl), the same figures of that model, the model padded until it is no more optimistic than
+# the block (flow/model_margin.tcl), and the check of the padded model's figures. The steps' files stay in
+# views/model/.
+MODEL_TCL = flow/timing_model.tcl flow/model_ports.tcl flow/model_margin.tcl $(SDC)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb $(MODEL_TCL)
+	@mkdir -p $(VIEWS)/model
+	VIEW=block CORNER=$* DB=$< SPEF=$(BUILD)/final/$(DESIGN)_$(RC_$*).spef TABLE=$(VIEWS)/model/block_$*.txt \
+		$(OPENROAD) flow/model_ports.tcl > $(VIEWS)/model/block_$*.log 2>&1 || (tail -20 $(VIEWS)/model/block_$*.log; false)
+	DB=$< SPEF=$(BUILD)/final/$(DESIGN)_$(RC_$*).spef MODE=func CORNER=$* PORTS=$(VIEWS)/model/block_$*.txt \
+		MODEL=$(VIEWS)/model/raw_$*.lib $(OPENROAD) flow/timing_model.tcl \
 		> $(VIEWS)/func_$*.log 2>&1 || (tail -20 $(VIEWS)/func_$*.log; false)
 	@grep -E "^(mode|worst slack)" $(VIEWS)/func_$*.log
+	VIEW=model CORNER=$* MODEL=$(VIEWS)/model/raw_$*.lib TABLE=$(VIEWS)/model/raw_$*.txt \
+		sta -no_splash -exit flow/model_ports.tcl > $(VIEWS)/model/raw_$*.log 2>&1 || (tail -20 $(VIEWS)/model/raw_$*.log; false)
+	tclsh flow/model_margin.tcl pad $(VIEWS)/model/block_$*.txt $(VIEWS)/model/raw_$*.txt $(VIEWS)/model/raw_$*.lib \
+		$(VIEWS)/model/padded_$*.lib > $(VIEWS)/model/margins_$*.txt
+	@tail -1 $(VIEWS)/model/margins_$*.txt
+	VIEW=model CORNER=$* MODEL=$(VIEWS)/model/padded_$*.lib TABLE=$(VIEWS)/model/padded_$*.txt \
+		sta -no_splash -exit flow/model_ports.tcl > $(VIEWS)/model/padded_$*.log 2>&1 || (tail -20 $(VIEWS)/model/padded_$*.log; false)
+	tclsh flow/model_margin.tcl check $(VIEWS)/model/block_$*.txt $(VIEWS)/model/padded_$*.txt \
+		> $(VIEWS)/model/check_$*.txt || (cat $(VIEWS)/model/check_$*.txt; false)
+	@tail -1 $(VIEWS)/model/check_$*.txt
+	cp $(VIEWS)/model/padded_$*.lib $@
+
+# The model check passes the padded model's figures and fails those of the model as written (fixtures).
+.PHONY: check-model-tables
+check-model-tables:
+	mkdir -p $(BUILD)/bad
+	tclsh flow/model_margin.tcl check tests/cases/model_block.txt tests/cases/model_padded.txt
+	! tclsh flow/model_margin.tcl check tests/cases/model_block.txt tests/cases/model_raw.txt > $(BUILD)/bad/model_tables.txt
+	cat $(BUILD)/bad/model_tables.txt
+	grep -q "^FAIL spike_valid setup_rise: model" $(BUILD)/bad/model_tables.txt
+	grep -q "^FAIL model more optimistic than the block" $(BUILD)/bad/model_tables.txt
+
+# The model check must fail on the model as OpenSTA writes it, whose setup and hold arcs lack the derates.
+.PHONY: check-model-bad
+check-model-bad: $(VIEWS)/$(DESIGN)_ss_100C_1v60.lib
+	mkdir -p $(BUILD)/bad
+	! tclsh flow/model_margin.tcl check $(VIEWS)/model/block_ss_100C_1v60.txt $(VIEWS)/model/raw_ss_100C_1v60.txt \
+		> $(BUILD)/bad/check_model.txt
+	grep -q "^FAIL model more optimistic than the block" $(BUILD)/bad/check_model.txt
 
 $(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/final/$(DESIGN).odb
 	@mkdir -p $(VIEWS)
@@ -307,6 +345,7 @@ ci-flow: $(BUILD)/place/$(DESIGN).odb
 	DB=$< SDC=$(SHIFT_SDC) $(OPENROAD) flow/checks.tcl
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift-placed
+	$(MAKE) check-model-tables
 
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	DB=$< FLOORPLAN_DB=$(BUILD)/floorplan/$(DESIGN).odb $(OPENROAD) scripts/check_floorplan.tcl
