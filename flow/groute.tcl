@@ -19,6 +19,35 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
+# LEGALIZATION
+# The placement stage fixes the SRAM capture registers (FIRM). A repair that resizes one of them frees it for
+# the legalizer, which then fixes it again: with the read-data loads in the row in front of the pins, the
+# capture rows stand closer, and a level 2 capture register upsized in its row stopped the legalizer on the
+# overlap (DPL-0033).
+set block [ord::get_db_block]
+set fixed_masters {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        dict set fixed_masters [$inst getName] [[$inst getMaster] getName]
+    }
+}
+proc legalize {} {
+    set freed {}
+    dict for {name master} $::fixed_masters {
+        set inst [$::block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+            $inst setPlacementStatus PLACED
+            lappend freed $inst
+        }
+    }
+    detailed_placement
+    foreach inst $freed {
+        $inst setPlacementStatus FIRM
+        dict set ::fixed_masters [$inst getName] [[$inst getMaster] getName]
+    }
+    puts "legalize: [llength $freed] resized fixed cells legalized with the rest"
+}
+
 # GLOBAL ROUTE
 global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
@@ -31,7 +60,7 @@ report_worst_slack -min
 # buffered as at placement.
 repair_design -max_wire_length 500
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -allow_congestion
 
 # Timing is repaired on the placement estimate, which matches extraction within 3% in the sum over the
@@ -44,7 +73,7 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
-detailed_placement
+legalize
 global_route -congestion_report_file $out/congestion.rpt -allow_congestion
 
 # REPORTS
