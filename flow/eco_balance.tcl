@@ -124,6 +124,19 @@ proc leaf_earliest {net times} {
     }
     return $earliest
 }
+proc leaf_latest {net times} {
+    set latest ""
+    foreach load [loads_of $net] {
+        set name [string map {\\ ""} "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        if {[dict exists $times $name]} {
+            set time [dict get $times $name]
+            if {$latest eq "" || $time > $latest} {
+                set latest $time
+            }
+        }
+    }
+    return $latest
+}
 proc insert_delay {leaf base master} {
     # The first free name: each balancing pass adds its own cells.
     for {set index 0} {[$::block findInst "${base}$index"] ne "NULL" || [$::block findNet "${base}${index}_net"] ne "NULL"} {incr index} {
@@ -158,6 +171,10 @@ proc balance_early {label} {
     set median [summary "$label, before" $times]
     set early_limit [expr {$median - 0.25}]
     set target [expr {$median - 0.1}]
+    # No size may make a family's latest register later than the latest of all before the balancing: in the
+    # release run 1.1's clock step, an SRAM leaf family with one early member took a weak delay cell in front
+    # of each member, and its 16 other registers moved from the middle to 5.23 ns, 0.28 ns after the latest.
+    set latest_limit [tcl::mathfunc::max {*}[dict values $times]]
     # A leaf and the clones cut from it (named _split) form a family that takes one delay cell size, so that an
     # SRAM's capture registers stay within 0.1 ns after its clock pin.
     set families {}
@@ -206,26 +223,40 @@ proc balance_early {label} {
             set times [arrivals]
             foreach entry $cells {
                 lassign $entry family members
-                dict set trials $family $master [tcl::mathfunc::min {*}[lmap member $members {
-                    leaf_earliest [[output_of [lindex $member 0]] getNet] $times}]]
+                set nets [lmap member $members {[output_of [lindex $member 0]] getNet}]
+                dict set trials $family $master [list \
+                    [tcl::mathfunc::min {*}[lmap net $nets {leaf_earliest $net $times}]] \
+                    [tcl::mathfunc::max {*}[lmap net $nets {leaf_latest $net $times}]]]
             }
         }
         set early {}
         foreach entry $cells {
             lassign $entry family members earliest names
             set best ""
-            dict for {master time} [dict get $trials $family] {
+            set fallback ""
+            dict for {master figures} [dict get $trials $family] {
+                lassign $figures time latest
+                if {$fallback eq "" || $latest < [lindex $fallback 3]} {
+                    set fallback [list 0 $master $time $latest]
+                }
+                if {$latest > $latest_limit} {
+                    continue
+                }
                 set miss [expr {abs($time - $target)}]
                 if {$best eq "" || $miss < [lindex $best 0]} {
-                    set best [list $miss $master $time]
+                    set best [list $miss $master $time $latest]
                 }
             }
-            lassign $best miss master time
+            # With no size within the limit, the one that leaves the family's latest register earliest.
+            if {$best eq ""} {
+                set best $fallback
+            }
+            lassign $best miss master time latest
             foreach name $names {
                 replace_cell [get_cells $name] $master
             }
-            note [format "early leaf %s (%d): %.3f ns, with %s %.3f ns (target %.3f)" $family [llength $members] \
-                $earliest $master $time $target]
+            note [format "early leaf %s (%d): %.3f ns, with %s %.3f ns (target %.3f), latest %.3f ns (limit %.3f)" \
+                $family [llength $members] $earliest $master $time $target $latest $latest_limit]
             if {$time < $early_limit} {
                 lappend early [list $family $members $time]
             }

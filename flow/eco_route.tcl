@@ -36,10 +36,40 @@ for {set attempt 1} {$attempt <= [llength $relaxations] && [congested $out/conge
     global_route -congestion_report_file $out/congestion.rpt -allow_congestion
 }
 set route_options [list -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_options
+# The detailed router can stop on a pin that it finds no access point for (DRT-1231), on a net that the edit
+# did not touch: the release run 1.1's clock step stopped so on the reset pin of a heap register. The net of
+# that pin loses its wires, and the router runs again, up to three times.
+proc eco_detailed_route {options} {
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$options} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {$attempt > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+            error $message
+        }
+        set slash [string last / $pin]
+        set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco: no instance for the pin $pin that the router found no access point for"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco: no net on the pin $pin that the router found no access point for"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco: no access point on $pin; the wires of [$net getName] removed, detailed routing again (attempt [expr {$attempt + 1}])"
+    }
+}
+eco_detailed_route $route_options
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2
-    detailed_route {*}$route_options
+    eco_detailed_route $route_options
 }
 check_antennas -report_file $out/antenna.rpt
 
