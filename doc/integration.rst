@@ -8,9 +8,8 @@ between the spike router on its west side and the neuron accumulation block,
 which abuts its east edge. These notes give what the chip needs to place it,
 feed it, clock it, reset it and test it.
 
-The block is not signed off. Closure run 3 (``make signoff THREADS=8`` with the
-ECO stage of 290dfec on the release run's routed database) still misses the
-item under Open items. Every figure below that comes from a layout run names
+The block is not signed off. Release run 1.1 (``make signoff THREADS=8`` on a
+clean clone, e8eeba7) misses the items under Open items. Every figure below that comes from a layout run names
 that run; most come from the release run (b3b8407). The tables that hold run figures are listed at the end
 under Figures from the release run (b3b8407).
 
@@ -623,51 +622,82 @@ final database that ``make final`` builds, so the views change with every full
 run. The views of the release run were made and read back as the run record
 Hand-off views describes.
 
-The Liberty models rest on the SRAMs' typical-only view. The kit ships the
-32x256 and 8x1024 macros with a tt_025C_1v80 Liberty view only, which the flow
-derates by 10% at the other corners. Every SRAM-dependent figure of the models
-(arcs through the macros' read and write paths, and the SRAM part of power) is
-therefore an estimate, at ss_100C_1v60 and ff_n40C_1v95 in particular.
+Timing models
+-------------
+
+The Liberty models of release 1.1 are padded against the block at each corner
+(run record Hand-off views, section Timing models of release 1.1). ``make
+views`` times every port of the block and of its model with the block's
+functional SDC (5% OCV, the SRAMs' 10%, 0.4 ns of setup and 0.05 ns of hold
+uncertainty) and zero port budgets, and raises the model's arcs until no
+figure of any port, for a rising or a falling signal, is more optimistic than
+the block's:
+
+* Input setup and hold arcs carry what OpenSTA's model writer leaves out, the
+  derates on the data path and the capture clock, plus 1 ps. The largest
+  margin added per interface and corner is in the run record.
+* Output clock-to-output arcs are raised until the latest arrival is no
+  earlier than the block's, plus 0.1 ps. One table serves both the latest and
+  the earliest arrival, so an output's earliest arrival is then later than
+  the block's by up to the same amount; the check allows 0.5 ps there, the
+  one place where a model may be more optimistic than the block.
+* The figures hold as the read-back times the model: with the block's SDC
+  read at the top, so that the chip's 5% derate applies to the model's
+  delay arcs, and the chip's driving cell to its clock pins. A chip that times
+  the model without a late derate on its arcs reads the clock-to-output
+  arcs about 5% early, and one that adds ``-cell_check`` derates counts the
+  setup and hold derates twice.
+
+Which arcs rest on the SRAMs' typical-only view: the kit ships the 32x256 and
+8x1024 macros with a tt_025C_1v80 Liberty view only, which the flow derates by
+10% at every corner. At each of the three corners the block's read-back
+searched, for every port, for a timed path from an input to an SRAM pin or
+through an SRAM output, and from an SRAM output to an output; it found none,
+so no port arc of the models holds SRAM delay. Inside the block, the paths
+into and out of the SRAMs, and the SRAM part of power, rest on the typical
+view and are estimates at ss_100C_1v60 and ff_n40C_1v95.
 
 Open items
 ----------
 
-Closure run 3 misses the following. It stands in the pending list
-(``signoff/pending``) with its figure and cause:
+Release run 1.1 (``make signoff THREADS=8``, e8eeba7) misses the following.
+Each stands in the pending list (``signoff/pending``) with its figure and
+cause:
 
-* Capacitance exceeds the limit on 1 SRAM output pin at ss_100C_1v60,
-  ``u_frontend.u_synapse_bank0.u_macro`` ``dout0[15]``, 28.40 fF against
-  27.56 fF (26.87 fF at tt_025C_1v80). The pin drives a ``nand2_1`` and an
-  antenna diode 82 um away.
+* Setup at ss_100C_1v60: -0.325 ns on 215 of 10,784 endpoints, the enables of
+  the register port's and the heap counters' clock gates and the cache write
+  broadcast. A chip that times the block with these views sees the same.
+* Slew over 0.5 ns on 6 pins at ss_100C_1v60, clock-tree buffer inputs of the
+  front end's gate (up to 0.642 ns) and the ``clk0`` pin of
+  ``u_heap.u_level2_bank1`` (0.623 ns).
+* Clock-pin slew over 150 ps at tt_025C_1v80 on 13 register clock pins, up to
+  153.7 ps.
 
-Setup (+0.092 ns at ss_100C_1v60), slew (no pin over at any corner) and the
-clock-pin slew, port-register spread and core_clk skew that the release run
-missed are met in closure run 3.
+The SRAM output capacitance that closure run 3 missed is met: every read-data
+net's load stands in front of its pin, and the worst carries 20.75 fF against
+27.56 fF at ss_100C_1v60.
 
-Two more items stand outside the pending list:
+Outside the pending list:
 
 * Design review row R4-1. After a jump of ``ts_count``, ``spike_ready`` stays
   high for two more edges (Design review).
-* The Liberty models carry no derate on their setup and hold arcs, so the input
-  arcs are up to about 0.7 ns optimistic (run record Hand-off views, section
-  Read-back).
+* An output's earliest arrival in the timing models may be later than the
+  block's by up to 0.5 ps (Timing models above).
 
-Hold is met at every corner (worst +0.099 ns at ff_n40C_1v95), and the
-gate-level reset runs pass. Beyond these items, the SRAM-dependent figures rest
-on the typical-only view (Hand-off views). The views of closure run 3 were
-built by ``make views`` in that run; the read-back recorded in Hand-off views
-is of the release run's views and was not repeated.
+Beyond these items, the SRAM-dependent figures rest on the typical-only view
+(Timing models above).
 
 Figures from the release run (b3b8407)
 --------------------------------------
 
 These figures come from the release run (``make signoff THREADS=8`` on
-b3b8407) and its own checks; the clock figures and the open items come from
-closure run 3 instead:
+b3b8407) and its own checks; the clock figures come from closure run 3, and
+the timing models and the open items from release run 1.1, instead:
 
 * Pins, the cells behind the pins.
 * Supply pins and the grid, the feed pin counts and the IR drop table.
 * Idle behaviour and power, the power table.
 * Scan, the chain lengths.
-* Clock inputs and Open items: closure run 3 (290dfec's ECO stage on the
-  release run's routed database).
+* Clock inputs: closure run 3 (290dfec's ECO stage on the release run's
+  routed database).
+* Timing models and Open items: release run 1.1 (e8eeba7).

@@ -459,3 +459,102 @@ margin in the repair rounds, buffers moved to the pins).
 .. _closure_run3_paths.txt: closure_run3_paths.txt
 
 .. _closure_run2_paths.txt: closure_run2_paths.txt
+
+Repeatability of the ECO stage
+------------------------------
+
+Two runs of the ECO clock step on the same routed database, one in closure
+run 3 (eight threads) and one in a clean clone of 2195a5a (six threads), had
+written databases of different checksums. Their reports, ``clock_eco.txt``,
+first differ in the early-leaf balancing: the same leaves, with the same
+figures, listed in another order, and then 196 against 197 nets to route
+again. The leaves are met in the order of the database's instances, which
+depends on the identifiers that the database gives new cells, and those
+reuse the identifiers of removed cells in the order of removal. The first
+step removed dead tree cells in the order of ``lsort -unique`` over their Tcl
+handles, which are memory addresses and change from run to run. Since cc1c3e3
+the step removes them once each in the order found.
+
+To see whether anything else differs, the ECO stage (``make eco THREADS=4``)
+ran twice side by side, from the same commit (cc1c3e3), each in a clone whose
+build held copies of closure run 3's stages up to detailed routing
+(``/var/cache`` folders, not kept). Compared with ``md5sum``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Run A against run B
+   * - ``eco/clock/clock_eco.txt`` and ``log.txt`` (less times)
+     - identical
+   * - ``eco/clock/rubythroat.odb``
+     - identical (c3727976...)
+   * - ``eco/round1/placed.odb`` (the first round's repairs, before routing)
+     - identical (44b81f9b...)
+   * - ``eco/round1/routed_*.spef``
+     - identical but for the ``*DATE`` line
+   * - ``eco/round1/rubythroat.odb`` (routed)
+     - identical (8b28cadf...)
+   * - ``eco/placed.odb`` (the second round's repairs, before routing)
+     - identical (cb9b1c7f...)
+   * - ``eco/rubythroat.odb`` (the ECO stage's result)
+     - identical (48bfb18b...)
+
+The first database or report that differed is therefore the clock step's,
+its cause was the handle sort, and with it removed the whole stage repeats
+exactly at a pinned thread count: every database of both runs has the same
+checksum, and no difference was found inside a tool. The runs used four
+threads each; the release run uses eight, and was not repeated at eight.
+The stages before the ECO stage had already been seen to repeat bit for bit
+(a clean clone of 2195a5a against closure run 3, README).
+
+What the clock step aims at, against extraction
+-----------------------------------------------
+
+The clock step judges every edit on the placement estimate at the slow
+corner (flow/rc_corners.tcl), without the SDC's derates. Its bars are relative
+to the median arrival (leaves earlier than 0.25 ns before it get a delay cell
+aimed at 0.1 ns before it; chains and branches above registers later than
+0.3 ns after it are cut) and, for slew, 0.6 ns at the inputs of a branch
+net's loads and 150 um of span on a leaf. It sets no bar of its own for
+core_clk skew or for the clock-pin slew at tt, the two sign-off figures that
+the release runs came closest to. ``scripts/clock_estimate.tcl`` reads both
+on the final database, once on the same estimate and once on the extracted
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closure run 3 (290dfec), estimate / extraction
+     - Release run 1.1 (e8eeba7), estimate / extraction
+     - Bar
+   * - core_clk and SRAM clock arrivals, spread at ss
+     - 0.626 / 0.580 ns
+     - 1.031 / 0.705 ns
+     - 0.7 ns (project's skew check)
+   * - worst register clock-pin slew at tt
+     - 140.3 / 147.4 ps
+     - 146.1 / 153.7 ps
+     - 150 ps (sign-off)
+   * - worst register clock-pin slew at ss
+     - 234.8 / 237.4 ps
+     - 243.0 / 249.2 ps
+     -
+   * - worst SRAM clock-pin slew at ss
+     - 386.7 / 426.7 ps
+     - 386.8 / 623.2 ps
+     - 0.5 ns (SDC)
+
+So the step aims at no margin for these figures, and none covers the step
+from the estimate to extraction. The estimate reads the spread higher than
+extraction (by 0.05 and 0.33 ns), which leaves skew on the safe side, but it
+reads the clock-pin slew at tt 7.1 and 7.6 ps low: closure run 3 passed with
+2.6 ps to spare, and release run 1.1 missed by 3.7 ps on 13 pins. The SRAM
+clock pin of ``u_heap.u_level2_bank1`` read 0.62 ns extracted where the
+estimate put every SRAM clock pin under 0.39 ns. With the ECO stage now
+repeating exactly, a run of the same commit gives the same figures, but a
+change anywhere before the ECO stage can move them either way. The next
+attempt would give the leaf rule a bar of 135 ps at tt on the estimate (the
+limit less twice the gap measured here), judged at tt, and a bar for the SRAM
+clock pins' slew well under 0.5 ns.

@@ -23,6 +23,10 @@ output. An earlier read-back was made on the views of the first full sign-off
 run (``make signoff ECO=0`` on 4100f0a, see First full sign-off run). The
 sections below note where the release run's views behave differently.
 
+Release 1.1 builds its timing models in a new way, which the section Timing
+models of release 1.1 at the end describes with their read-back. The sections
+on release 1.0's models and their read-back stay as that release's record.
+
 Views
 -----
 
@@ -124,8 +128,8 @@ identical to the one written at ss. It picks other reference pins
 (``u_heap.count_left[65]$_DFFE_PN0P_/CLK`` and ``reg_ack$_DFFE_PN0P_/CLK``)
 and is the same in every other line. ``make views`` writes the SDC at ss only.
 
-Timing models
--------------
+Timing models of release 1.0
+----------------------------
 
 The models are OpenSTA's ``write_timing_model`` of the functional mode. Each
 holds 89 setup and 87 hold arcs (every input but the clocks and the scan
@@ -168,8 +172,8 @@ SRAM delay there. The same search finds register paths to 476 of the 547 SRAM
 input pins and 358 endpoints behind the SRAM outputs, so it does see the
 macros.
 
-Read-back
----------
+Read-back of release 1.0
+------------------------
 
 The abstract was read as integration would read it. ``scripts/readback_lef.tcl``
 reads the technology LEF, the cell LEF and the abstract, writes a top with one
@@ -186,7 +190,7 @@ edges, an unconnected pin or a routing layer without an obstruction::
     vssd1 GROUND 127 ports, connected to VGND
     PASS abstract read back: 176 signal pins, supply pins, obstructions on met1 to met5
 
-``scripts/readback_model.tcl`` reads each model in OpenSTA 3.1.0 with the
+``scripts/readback_model.tcl`` (removed since; ``flow/model_ports.tcl`` took its place) read each model in OpenSTA 3.1.0 with the
 corner's cell library, links a top with one instance, reads
 ``constraints/rubythroat_func.sdc`` unchanged with ``::clock_tree_built`` set,
 and reports the worst slack of the port paths per interface. With
@@ -423,3 +427,233 @@ Not checked
   clock-to-output arcs, which look derated.
 - The Liberty models were parsed by Yosys (``read_liberty -lib``) and read by
   OpenSTA, and by no other tool.
+
+Timing models of release 1.1
+----------------------------
+
+The models of release 1.1 are built by ``make views`` in five steps a corner,
+each in a session of its own, and the files of each step stay in
+``views/model/``:
+
+1. ``flow/model_ports.tcl`` with ``VIEW=block`` times the final database with
+   the corner's SPEF and the functional SDC, as ``flow/timing.tcl`` does (5%
+   OCV, the SRAMs' 10%, 0.4 ns setup and 0.05 ns hold uncertainty), with every
+   port budget set to zero against its clock's edge at the block's clock port
+   and no reference pin. For each port and for a rising and a falling signal
+   it writes the input setup and hold slack, or the latest and earliest output
+   arrival, and whether any path of the port reaches or passes an SRAM
+   (``block_CORNER.txt``). It also writes the slew that the SDC's driving
+   cell gives each clock port.
+2. ``flow/timing_model.tcl`` writes the model with OpenSTA's
+   ``write_timing_model`` (``raw_CORNER.lib``), from the SDC with the clock
+   ports' driving cell replaced by those slews.
+3. ``flow/model_ports.tcl`` with ``VIEW=model`` reads that model in OpenSTA
+   with the corner's cell library, links a top with one instance whose ports
+   carry the block's names, reads the same SDC with the same zero budgets and
+   writes the same figures (``raw_CORNER.txt``).
+4. ``flow/model_margin.tcl pad`` raises each input's setup and hold arcs, per
+   transition, by what the model's slack exceeds the block's, plus 1 ps, and
+   moves each output's clock-to-output table up until its latest arrival is
+   no earlier than the block's, plus 0.1 ps (``margins_CORNER.txt``,
+   ``padded_CORNER.lib``).
+5. ``flow/model_ports.tcl`` reads the padded model again (``padded_CORNER.txt``)
+   and ``flow/model_margin.tcl check`` fails the target if any figure of any
+   port and transition is more optimistic than the block's
+   (``check_CORNER.txt``).
+
+Both views see the same SDC, so the chip's clock reaches the model's clock
+pins through the same driving cell as it reaches the block's, and the
+figures mean the same thing in both: the slack that a port leaves when its
+signal changes exactly at the clock edge at the block's pin.
+
+Why the clock ports: written with the SDC's driving cell on the clock ports,
+as release 1.0's models were, the clock-to-output arcs held that cell's delay
+at the block's clock input load, 0.08 ns at ss in a trial on closure run 3's
+database, and the chip counts its own driver once more. Written with no
+driving cell, the clock ports had no slew and the arcs came out 0.03 ns early.
+With the slew alone, the outputs' latest and earliest arrivals came within
+0.2 ps of the block's in that trial. The writer also runs before any report:
+with the worst slacks reported first, the same session wrote clock-to-output
+arcs 0.03 to 0.07 ns later, with a spread between latest and earliest
+arrival that no longer matched the block's.
+
+One table serves an arc's latest and its earliest arrival, and the chip's
+derates set the spread between them, so an output cannot be made pessimistic
+on both by moving its table. After step 4 every output's earliest arrival is
+later than the block's by at most the margin that its latest needed; the
+check allows that by 0.5 ps and counts the figures where it is used. That is
+the one place where the models are allowed to be more optimistic than the
+block.
+
+Read-back of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release run 1.1 (e8eeba7) built the models in its ``make views``, in the
+order above, after sign-off. Each cell of the tables below gives the block's
+figure, the padded model's and the model's as written, in ns: for input setup
+and hold the worst slack over the interface's inputs and both transitions,
+for the outputs the latest and the earliest arrival after the clock edge at
+the block's clock port. The margin column gives the largest amount added to
+any arc of the interface. No port of any interface has a path that reaches
+or passes an SRAM at any corner.
+
+.. Generated by scripts/model_table.py from the views of release run 1.1 (e8eeba7).
+
+ss_100C_1v60 (block / padded model / model as written, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input setup slack
+     - Input hold slack
+     - Latest output arrival
+     - Earliest output arrival
+     - Margin added (setup, hold, output)
+     - Paths through an SRAM
+   * - spike
+     - +12.252 / +12.251 / +12.407
+     - -3.772 / -3.773 / -3.465
+     - +6.690 / +6.690 / +6.690
+     - +5.873 / +5.873 / +5.873
+     - 0.242, 0.330, 0.000
+     - 0 of 24 ports
+   * - event
+     - +11.885 / +11.884 / +12.296
+     - -3.393 / -3.394 / -3.060
+     - +6.825 / +6.825 / +6.825
+     - +5.855 / +5.855 / +5.855
+     - 0.412, 0.349, 0.000
+     - 0 of 42 ports
+   * - timestep
+     - +11.902 / +11.901 / +12.291
+     - -1.592 / -1.593 / -1.178
+     - n/a
+     - n/a
+     - 0.405, 0.588, 0
+     - 0 of 9 ports
+   * - register
+     - +37.933 / +37.932 / +38.073
+     - -1.418 / -1.419 / -1.268
+     - +3.827 / +3.827 / +3.827
+     - +2.992 / +2.992 / +2.992
+     - 0.190, 0.221, 0.000
+     - 0 of 79 ports
+   * - scan
+     - +14.273 / +14.272 / +14.508
+     - -3.588 / -3.589 / -3.186
+     - n/a
+     - n/a
+     - 0.286, 0.414, 0
+     - 0 of 16 ports
+
+tt_025C_1v80 (block / padded model / model as written, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input setup slack
+     - Input hold slack
+     - Latest output arrival
+     - Earliest output arrival
+     - Margin added (setup, hold, output)
+     - Paths through an SRAM
+   * - spike
+     - +12.659 / +12.658 / +12.743
+     - -2.190 / -2.191 / -2.016
+     - +3.665 / +3.665 / +3.665
+     - +3.231 / +3.231 / +3.231
+     - 0.137, 0.187, 0.000
+     - 0 of 24 ports
+   * - event
+     - +12.581 / +12.580 / +12.804
+     - -1.981 / -1.982 / -1.793
+     - +3.751 / +3.751 / +3.751
+     - +3.240 / +3.240 / +3.240
+     - 0.224, 0.197, 0.000
+     - 0 of 42 ports
+   * - timestep
+     - +12.463 / +12.462 / +12.675
+     - -0.943 / -0.944 / -0.712
+     - n/a
+     - n/a
+     - 0.224, 0.330, 0
+     - 0 of 9 ports
+   * - register
+     - +38.855 / +38.854 / +38.927
+     - -0.861 / -0.861 / -0.777
+     - +2.052 / +2.052 / +2.052
+     - +1.618 / +1.618 / +1.618
+     - 0.098, 0.116, 0.000
+     - 0 of 79 ports
+   * - scan
+     - +13.753 / +13.752 / +13.887
+     - -2.085 / -2.086 / -1.852
+     - n/a
+     - n/a
+     - 0.157, 0.234, 0
+     - 0 of 16 ports
+
+ff_n40C_1v95 (block / padded model / model as written, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input setup slack
+     - Input hold slack
+     - Latest output arrival
+     - Earliest output arrival
+     - Margin added (setup, hold, output)
+     - Paths through an SRAM
+   * - spike
+     - +12.796 / +12.795 / +12.850
+     - -1.483 / -1.484 / -1.368
+     - +2.405 / +2.405 / +2.405
+     - +2.116 / +2.116 / +2.116
+     - 0.090, 0.125, 0.000
+     - 0 of 24 ports
+   * - event
+     - +12.758 / +12.757 / +12.905
+     - -1.348 / -1.349 / -1.223
+     - +2.477 / +2.478 / +2.478
+     - +2.141 / +2.141 / +2.141
+     - 0.148, 0.131, 0.000
+     - 0 of 42 ports
+   * - timestep
+     - +12.642 / +12.641 / +12.781
+     - -0.663 / -0.664 / -0.509
+     - n/a
+     - n/a
+     - 0.147, 0.219, 0
+     - 0 of 9 ports
+   * - register
+     - +39.144 / +39.143 / +39.191
+     - -0.610 / -0.611 / -0.555
+     - +1.345 / +1.345 / +1.345
+     - +1.064 / +1.064 / +1.064
+     - 0.063, 0.075, 0.000
+     - 0 of 79 ports
+   * - scan
+     - +13.505 / +13.504 / +13.592
+     - -1.419 / -1.420 / -1.263
+     - n/a
+     - n/a
+     - 0.104, 0.157, 0
+     - 0 of 16 ports
+
+The check passed at every corner: 648 figures of 170 ports, none more
+optimistic than the block's; every output's earliest arrival used the 0.5 ps
+allowance, by at most 0.2 ps (``check_CORNER.txt``). The scan outputs have
+no timed path in functional mode, and the resets are bounded by a maximum
+delay that ignores clock latency, so neither is compared.
+
+The check was seen to fail on a bad input: ``make check-model-bad`` runs it
+on the model as written at ss, which gave ``FAIL model more optimistic than
+the block in 433 figures`` (the first ``spike_valid`` setup, 0.122 ns), and
+``make check-model-tables`` does the same on committed fixtures in CI.
+
+Not checked for release 1.1's models: any tool but OpenSTA 3.1.0 reading
+them; timing with other derates at the top than the block's SDC applies; the
+shift mode, which has no model.

@@ -157,6 +157,16 @@ the macros.
      - 1 gcell 1 over in each round's global route
      - 0 (router), drc and lvs PASS
      - 516,100 cells + 1,919,686 macros (48.9%)
+   * - release run 1.1, ``make signoff THREADS=8`` on a clean clone
+       (`release_1_1`_)
+     - 345e48b (flow of 802e470 to e8eeba7)
+     - GDS, views, full sign-off, ``--release``
+     - -0.325
+     - -18.22
+     - +0.101 (ff)
+     - none at global route
+     - 0 (router), drc and lvs PASS
+     - 517,674 cells + 1,919,686 macros
 
 Timing rows up to global route use ideal clocks and estimated parasitics; the
 routed row is sign-off's, with extracted parasitics and propagated clocks. The
@@ -168,6 +178,7 @@ Model checking and mutant runs are recorded in `models`_.
 .. _closure: closure.rst
 .. _release: release.rst
 .. _clock_eco: clock_eco.rst
+.. _release_1_1: release_1_1.rst
 .. _first_routed: first_routed.rst
 .. _signoff: signoff.rst
 .. _clock_tree: clock_tree.rst
