@@ -112,6 +112,12 @@ and run beside the first: **SIGNOFF FAIL**, 26 passed; failed: slack, clocks and
 items and figures as the first run (the record check, which the first run does
 not apply, passes). It took 46 min.
 
+With the pending list as committed after the run (the capacitance row
+removed, rows added for setup, slew and the clock-pin slew), ``signoff run
+--only slack,clocks,electrical -j 8`` on the same build gave slack, clocks
+and electrical OPEN, each failing item under its row and no row without one
+(5 min).
+
 SRAM output capacitance
 -----------------------
 

@@ -16,7 +16,8 @@ THREADS=8` from a clean clone (runs/release_1_1.rst). Its verdict is
 SIGNOFF FAIL: 25 checks passed; slack, electrical and clocks failed.
 Setup misses by 0.325 ns at ss on 215 endpoints, six clock-tree pins are over
 the slew limit at ss, and 13 clock pins are over 150 ps at tt. Each stands in
-`signoff/pending` with its figure and cause. The SRAM output capacitance that
+`signoff/pending` with its figure and cause; with those rows, `signoff run
+--only slack,clocks,electrical` on the same build reads all three OPEN. The SRAM output capacitance that
 was the one miss of closure run 3 is met: every SRAM output's load stands in
 front of its pin, and the worst read-data net carries 20.75 fF against
 27.56 fF at ss. Of the project's own scripts, the skew and read-capture check
