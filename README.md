@@ -35,30 +35,30 @@ rests on the SRAMs' typical-only view is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, every mode, ss_100C_1v60, 5% OCV | slack >= 0 | -0.325 ns (func; 215 of 10,784 endpoints, 18.22 ns in all: clock-gate enables of the register port and the heap counters, and the cache write broadcast); +0.092 ns in closure run 3 | release run 1.1 |
-| hold, every mode, ss, tt and ff | slack >= 0 | met at every corner, worst +0.101 ns at ff (+0.483 ns at ss, +0.181 ns at tt) | release run 1.1 |
-| ingress to insert issue | <= 7 cycles | 7 | bench `+test=latency`, release run 1.1 |
-| extract request to egress register | <= 4 cycles | 4 | bench `+test=latency`, release run 1.1 |
-| heap slot | 2 cycles | 2 | bench `+test=latency`, release run |
-| spikes in | one per 16 cycles | 16.0 cycles a spike | bench `+test=workload`, release run 1.1 |
-| events out | one per 2 cycles | 2.0 cycles an event | bench `+test=workload`, release run 1.1 |
-| idle standard-cell power | <= 15% of full load | 10.07% (2.896 of 28.765 mW, final netlist, typical SPEF; estimate for the SRAMs) | `make idle-power-final`, release run 1.1 |
-| core_clk skew | <= 0.7 ns | 0.705 ns at ss (FAIL, 5 ps over), 0.287 ns at ff; read capture registers up to 0.635 ns after their SRAM clock pin (FAIL at 3 ports at ss and 2 at ff, against 0.1 ns); 0.580 ns and 0.092 ns in closure run 3 | `make skew`, release run 1.1 |
-| clock-pin slew at tt | <= 150 ps | 153.7 ps, 13 of 5,123 pins over (147 ps, none over, in closure run 3) | release run 1.1 |
-| port registers within 500 ps of the mean clock | <= 0.5 ns | 0.241 ns at ss, none over | release run 1.1 |
-| slew | Liberty limits | 6 pins over 0.5 ns at ss, worst 0.642 ns on a clock-tree buffer input of the front end's gate and 0.623 ns at an SRAM clock pin; none at tt or ff | release run 1.1 |
-| SRAM output capacitance | Liberty limit, 27.56 fF | no pin over: worst 20.75 fF at ss, margin 6.81 fF, extracted (23.28 fF at ss on the global-route estimate); 28.40 fF, 1 pin over, in closure run 3 | release run 1.1 |
-| static IR drop, 3 mW per SRAM | <= 3% per rail | 0.795% (14.3 mV) on vccd1 and 0.811% (14.6 mV) on vssd1, fed at the west, north and south points (estimate) | release run 1.1 |
-| signals on met1 to met4, supply on met4 and met5 | | detailed route with no marker; routing and antenna checks pass | release run 1.1 |
-| DRC and LVS | clean | pass (the kit's KLayout deck; LVS with the SRAMs as the kit's black boxes) | release run 1.1 |
-| timing models | no figure more optimistic than the block | met at ss, tt and ff: 648 figures of 170 ports, none more optimistic but the earliest output arrivals, later than the block's by at most 0.2 ps within a 0.5 ps allowance; input arcs padded by up to 0.41 ns (setup) and 0.59 ns (hold) at ss (0.7 ns optimistic in release 1.0) | `make views`, release run 1.1 |
+| setup, every mode, ss_100C_1v60, 5% OCV | slack >= 0 | -0.325 ns (func; 215 of 10,784 endpoints, 18.22 ns in all: clock-gate enables of the register port and the heap counters, and the cache write broadcast); +0.092 ns in closure run 3 | release run 1.1 (e8eeba7) |
+| hold, every mode, ss, tt and ff | slack >= 0 | met at every corner, worst +0.101 ns at ff (+0.483 ns at ss, +0.181 ns at tt) | release run 1.1 (e8eeba7) |
+| ingress to insert issue | <= 7 cycles | 7 | bench `+test=latency`, release run 1.1 (e8eeba7) |
+| extract request to egress register | <= 4 cycles | 4 | bench `+test=latency`, release run 1.1 (e8eeba7) |
+| heap slot | 2 cycles | 2 | bench `+test=latency`, release run (b3b8407) |
+| spikes in | one per 16 cycles | 16.0 cycles a spike | bench `+test=workload`, release run 1.1 (e8eeba7) |
+| events out | one per 2 cycles | 2.0 cycles an event | bench `+test=workload`, release run 1.1 (e8eeba7) |
+| idle standard-cell power | <= 15% of full load | 10.07% (2.896 of 28.765 mW, final netlist, typical SPEF; estimate for the SRAMs) | `make idle-power-final`, release run 1.1 (e8eeba7) |
+| core_clk skew | <= 0.7 ns | 0.705 ns at ss (FAIL, 5 ps over), 0.287 ns at ff; read capture registers up to 0.635 ns after their SRAM clock pin (FAIL at 3 ports at ss and 2 at ff, against 0.1 ns); 0.580 ns and 0.092 ns in closure run 3 | `make skew`, release run 1.1 (e8eeba7) |
+| clock-pin slew at tt | <= 150 ps | 153.7 ps, 13 of 5,123 pins over (147 ps, none over, in closure run 3) | release run 1.1 (e8eeba7) |
+| port registers within 500 ps of the mean clock | <= 0.5 ns | 0.241 ns at ss, none over | release run 1.1 (e8eeba7) |
+| slew | Liberty limits | 6 pins over 0.5 ns at ss, worst 0.642 ns on a clock-tree buffer input of the front end's gate and 0.623 ns at an SRAM clock pin; none at tt or ff | release run 1.1 (e8eeba7) |
+| SRAM output capacitance | Liberty limit, 27.56 fF | no pin over: worst 20.75 fF at ss, margin 6.81 fF, extracted (23.28 fF at ss on the global-route estimate); 28.40 fF, 1 pin over, in closure run 3 | release run 1.1 (e8eeba7) |
+| static IR drop, 3 mW per SRAM | <= 3% per rail | 0.795% (14.3 mV) on vccd1 and 0.811% (14.6 mV) on vssd1, fed at the west, north and south points (estimate) | release run 1.1 (e8eeba7) |
+| signals on met1 to met4, supply on met4 and met5 | | detailed route with no marker; routing and antenna checks pass | release run 1.1 (e8eeba7) |
+| DRC and LVS | clean | pass (the kit's KLayout deck; LVS with the SRAMs as the kit's black boxes) | release run 1.1 (e8eeba7) |
+| timing models | no figure more optimistic than the block | met at ss, tt and ff: 648 figures of 170 ports, none more optimistic but the earliest output arrivals, later than the block's by at most 0.2 ps within a 0.5 ps allowance; input arcs padded by up to 0.41 ns (setup) and 0.59 ns (hold) at ss (0.7 ns optimistic in release 1.0) | `make views`, release run 1.1 (e8eeba7) |
 | utilization at the start | 45% | 44.88% at the floorplan | `make floorplan`, 717f2f5 |
-| outline | 2:1, long side horizontal; die area and aspect goals | die 3,228.74 x 1,615.68 um (5,216,611 um2, 1.998), core 3,188.26 x 1,593.92 um | `make floorplan`, release run 1.1 |
-| size | about 34,000 cells | 38,274 synthesized cells at NEURONS = 256 (sign-off's size check) | `make synth`, release run 1.1 |
-| scan | eight chains, one clock each | 720, 720, 719 x 5 on core_clk, 88 on reg_clk; shift passes through every chain on the final netlist | `make check-floorplan scan-shift`, release run 1.1 |
-| four-state reset | no unknown control output after reset | pass | `scripts/reset_xcheck.sh`, release run 1.1 |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | release run 1.1 |
-| mutants | at least 85% of all, 70% of control | 30 of 30, 20 of 20 (no survivor) | release run 1.1 |
+| outline | 2:1, long side horizontal; die area and aspect goals | die 3,228.74 x 1,615.68 um (5,216,611 um2, 1.998), core 3,188.26 x 1,593.92 um | `make floorplan`, release run 1.1 (e8eeba7) |
+| size | about 34,000 cells | 38,274 synthesized cells at NEURONS = 256 (sign-off's size check) | `make synth`, release run 1.1 (e8eeba7) |
+| scan | eight chains, one clock each | 720, 720, 719 x 5 on core_clk, 88 on reg_clk; shift passes through every chain on the final netlist | `make check-floorplan scan-shift`, release run 1.1 (e8eeba7) |
+| four-state reset | no unknown control output after reset | pass | `scripts/reset_xcheck.sh`, release run 1.1 (e8eeba7) |
+| coverage | 90% lines and branches | 100% lines, 99.6% branches | release run 1.1 (e8eeba7) |
+| mutants | at least 85% of all, 70% of control | 30 of 30, 20 of 20 (no survivor) | release run 1.1 (e8eeba7) |
 
 Sign-off's other checks passed in release run 1.1: design, size, structure, equivalence, bench and gate-level simulation on both netlists, coverage, mutants, crossings, grid, antenna, placement, macros, parasitics, corners, power (87.65 mW at full load on the workload run, tt), IR drop, routing, exceptions, constraints, SDC, DRC and LVS. The placed standard cells take 517,674 um2 beside the macros' 1,919,686 um2, with 2.999 m of signal wire.
 
@@ -128,7 +128,7 @@ capacitance limit, which release 1.1 meets.
 
 ## Closed and open
 
-Closed, by release run 1.1 unless named: the specification, models, RTL and
+Closed, by release run 1.1 (e8eeba7) unless named: the specification, models, RTL and
 testbench (RTL frozen); scan stitching with its check and shift simulation;
 SRAM output capacitance (every read-data load in front of its pin; worst
 20.75 fF against 27.56 fF at ss); hold at every corner; the ECO stage repeats
@@ -155,8 +155,8 @@ in `signoff/pending` and its figure above, and the project's skew and read-captu
 - The ECO stage was repeated at four threads, on closure run 3's routed
   database; the release run used eight, and its ECO stage was not repeated.
 - An output's earliest arrival in the timing models is later than the
-  block's by up to the margin its latest arrival needed (at most 0.3 ps in
-  the trial on closure run 3's database; the check allows 0.5 ps), because
+  block's by up to the margin its latest arrival needed (at most 0.2 ps in
+  release run 1.1, e8eeba7; the check allows 0.5 ps), because
   one table serves both. The models match the block only with the chip's 5%
   derate applied to their arcs, as the read-back applies it.
 - The release run's detailed routing in the ECO clock step stopped twice on
