@@ -202,3 +202,20 @@ clock-to-output figure of any port is more optimistic than the block's, but
 for the earliest output arrivals, which use the 0.5 ps allowance by at most
 0.2 ps. The largest margins added at ss were 0.41 ns on input setup and
 0.59 ns on input hold; the output arcs needed at most 0.3 ps.
+
+The worst setup path, read afterwards
+-------------------------------------
+
+``runs/release_1_1_paths.txt`` (the worst func path at ss) shows where the
+0.325 ns of the worst setup miss comes from on the clock side: the launching
+register ``insert_neuron[0]`` is clocked at 4.722 ns, the capturing clone of
+the register port's gate at 3.425 ns (16.758 ns less the 13.333 ns period), a
+1.30 ns difference against the path. The launch clock passes
+``clkbuf_2_1_0_u_frontend.gated_clk`` (380 fF, 0.573 ns slew, 0.644 ns) and
+then ``clkbuf_2_1_0_u_frontend.gated_clk_level_high`` (0.632 ns), the level
+buffer that the ECO clock step's wide-branch rule added; that buffer's input is
+also the worst pin of the electrical slew miss (0.642 ns). Splitting that
+branch in parallel instead of adding a level, or taking the level buffer out
+where its branch's registers launch into early gate clones, would cut the
+launch latency of this path and the slew at once. This was read from the
+committed report only; no run has tried it.

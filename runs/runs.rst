@@ -167,6 +167,15 @@ the macros.
      - none at global route
      - 0 (router), drc and lvs PASS
      - 517,674 cells + 1,919,686 macros
+   * - clean clone of b25c155 to detailed route (`rerun_b25c155`_)
+     - 345e48b (flow of b25c155)
+     - synthesis to detailed route; ECO and sign-off not run to their end
+     - n/a (not extracted)
+     - n/a
+     - +0.10 (clock-tree estimate)
+     - none at global route
+     - 0 (router)
+     - not read
 
 Timing rows up to global route use ideal clocks and estimated parasitics; the
 routed row is sign-off's, with extracted parasitics and propagated clocks. The
@@ -179,6 +188,7 @@ Model checking and mutant runs are recorded in `models`_.
 .. _release: release.rst
 .. _clock_eco: clock_eco.rst
 .. _release_1_1: release_1_1.rst
+.. _rerun_b25c155: rerun_b25c155.rst
 .. _first_routed: first_routed.rst
 .. _signoff: signoff.rst
 .. _clock_tree: clock_tree.rst

@@ -114,6 +114,14 @@ The models and their read-back are recorded in runs/handoff_views.rst
 (Timing models of release 1.1), and the notes for chip integration, with the
 margin that each model carries, are in doc/integration.rst.
 
+A later clean clone of b25c155 on a new machine of the same kind repeated
+every stage figure of release run 1.1 from synthesis to detailed routing, in
+41 minutes on 8 threads; its ECO stage and sign-off did not run to their end,
+so it gives no sign-off reading (runs/rerun_b25c155.rst). The worst setup
+path of release run 1.1 launches from a register whose clock passes the ECO
+clock step's wide-branch level buffer, the same buffer whose input carries the
+worst clock slew (runs/release_1_1.rst, The worst setup path, read afterwards).
+
 ## Release 1.0
 
 Release commit b3b8407, run as `make signoff THREADS=8` on a clean clone, then
