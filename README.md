@@ -146,13 +146,20 @@ corner but for the 0.5 ps allowance on the earliest output arrival
 (runs/handoff_views.rst); routing with no marker, GDS, DRC and LVS pass, IR drop; the pin
 order and its check; the integration notes and the macro map. The two Murphi
 models pass (`make model`, f982b80). CI (`.ci/run` with an empty HOME) passed
-on a clean clone of 609aaa8 (exit 0, 35 minutes).
+on a clean clone of 609aaa8 (exit 0, 35 minutes) and on b25c155 (1,446 s).
 
 Open: setup at ss, slew at ss and the clock-pin slew at tt, each with its row
-in `signoff/pending` and its figure above, and the project's skew and read-capture check (`make skew`), which fails at 0.705 ns and 0.635 ns.
+in `signoff/pending` and its figure above, and the project's skew and read-capture check (`make skew`), which fails at 0.705 ns and 0.635 ns. No run after release run 1.1 has reached sign-off: the clean clone of b25c155
+(runs/rerun_b25c155.rst) stopped in its ECO stage.
 
 ## Known weaknesses
 
+- The ECO clock step's wide-branch rule can add a buffer level under a branch
+  whose registers launch into early clock-gate copies: in release run 1.1 the
+  level buffer under `clkbuf_2_1_0_u_frontend.gated_clk` added 0.632 ns to the
+  launch clock of the worst setup path, and its input carries the worst clock
+  slew, 0.642 ns at ss (runs/release_1_1.rst, The worst setup path, read
+  afterwards). The rule judges a level by the design's latest register only.
 - The ECO clock step judges its edits on the placement estimate at ss and
   sets no bar for core_clk skew or the clock-pin slew at tt; extraction reads
   the tt clock-pin slew 7 to 8 ps above that estimate (runs/clock_eco.rst).
