@@ -26,6 +26,11 @@ source flow/eco_repair.tcl
 set report [open $out/balance.txt w]
 set balance_estimate 0
 source flow/eco_balance.tcl
+# Clock nets over the slew bars on the extracted parasitics, split at the end of the round.
+set slow_clocks [slow_clock_nets 0.45 0.140]
+foreach entry $slow_clocks {
+    note [format "slow clock net %s: %.3f ns at ss on its loads, %.3f ns at tt on its clock pins" {*}$entry]
+}
 
 # REPAIR
 set_routing_layers -signal met1-met4 -clock met3-met4
@@ -38,7 +43,6 @@ foreach inst [$block getInsts] {
 # Early clock leaves first, on the extracted parasitics (flow/eco_balance.tcl), so that the repairs see the
 # clock arrivals that will be routed.
 balance_early "clock balance on extracted parasitics"
-close $report
 # The margins reach the two SRAM outputs that the first ECO stage left 1.2 fF over their 27.56 fF limit, whose
 # wires the extraction had read just under it before they were routed again.
 repair_design -slew_margin 10 -cap_margin 10
@@ -54,6 +58,13 @@ repair_timing -hold -hold_margin 0.1
 # placement estimate of every net, which read those nets as the extraction did.
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+# The slow clock nets found on extraction, split after the repairs, so that the repairs and the balancing
+# above worked on extracted clock arrivals; the halves are routed with the round.
+foreach entry $slow_clocks {
+    note [split_clock_net [lindex $entry 0]]
+}
+note "slow clock nets: [llength $slow_clocks]"
+close $report
 # Only new, resized and moved cells move; the rest stay locked, so that their nets keep their wires.
 set locked $masters
 foreach name $moved {

@@ -265,3 +265,140 @@ proc balance_early {label} {
     note "$label: delay cells added in front of early leaves: $delays"
     return $delays
 }
+
+# SLOW CLOCK NETS
+# Release run 1.1 failed sign-off on the clock nets' slews after both repair rounds: 6 pins over 0.5 ns at ss
+# (worst 0.642 ns) and 13 clock pins over 150 ps at tt (worst 153.7 ps), which no step of the repair rounds
+# looks at, since the resizer leaves clock nets alone. Each round therefore reads, on the extracted
+# parasitics, every clock net whose loads see more than 0.45 ns at ss, or whose clock pins see more than
+# 140 ps at tt, and splits it at the end of the round (split_clock_net).
+
+# The worst slew at a pin at one corner, in ns.
+proc corner_slew {pin corner} {
+    set scenes [sta::find_scenes_matching $corner]
+    if {![llength $scenes]} {
+        error "eco: no scene $corner"
+    }
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+        foreach rf {rise fall} {
+            set slew [$vertex slew_scenes_string $rf $scenes max 0 6]
+            if {![string is double -strict $slew]} {
+                error "eco: unread slew '$slew' at [get_full_name $pin]"
+            }
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    return $worst
+}
+# Names of the clock nets over either bar, with their figures: {name ss_load_slew tt_clock_pin_slew}.
+proc slow_clock_nets {ss_limit tt_limit} {
+    set found {}
+    foreach net [$::block getNets] {
+        if {![is_clock_net $net] || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set ss 0.0
+        set tt 0.0
+        foreach load [loads_of $net] {
+            set inst [$load getInst]
+            set pin [get_pins [string map {\\ ""} "[$inst getName]/[[$load getMTerm] getName]"]]
+            set ss [expr {max($ss, [corner_slew $pin slow])}]
+            if {![is_tree_cell $inst]} {
+                set tt [expr {max($tt, [corner_slew $pin typical])}]
+            }
+        }
+        if {$ss > $ss_limit || $tt > $tt_limit} {
+            lappend found [list [$net getName] $ss $tt]
+        }
+    }
+    return $found
+}
+# A net driven by a buffer of the tree is split in two at the median of its loads along the longer side of
+# their extent: the half farther from the driver gets a copy of the driver at its centre, fed from the
+# driver's input net. A clock gate below its largest size is sized up to sdlclkp_4. Anything else is only
+# reported.
+proc split_clock_net {name} {
+    set net [$::block findNet $name]
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sky130_fd_sc_hd__sdlclkp_* $master]} {
+        if {$master eq "sky130_fd_sc_hd__sdlclkp_4"} {
+            return "clock gate [$inst getName] already at its largest size; not repaired"
+        }
+        replace_cell [get_cells [string map {\\ ""} [$inst getName]]] sky130_fd_sc_hd__sdlclkp_4
+        touch $net
+        touch [[$inst findITerm CLK] getNet]
+        return "clock gate [$inst getName] sized up from $master"
+    }
+    set loads [loads_of $net]
+    if {![is_tree_cell $inst] || [llength $loads] < 2} {
+        return "driver [$inst getName] ($master) with [llength $loads] loads; not repaired"
+    }
+    set sinks {}
+    foreach load $loads {
+        lassign [$load getAvgXY] found x y
+        lappend sinks [list $load $x $y]
+    }
+    set by_x [lsort -real -index 1 $sinks]
+    set by_y [lsort -real -index 2 $sinks]
+    set axis [expr {[lindex $by_x end 1] - [lindex $by_x 0 1] >= [lindex $by_y end 2] - [lindex $by_y 0 2] ? 1 : 2}]
+    set sorted [expr {$axis == 1 ? $by_x : $by_y}]
+    set middle [expr {[llength $sorted] / 2}]
+    lassign [[output_of $inst] getAvgXY] found driver_x driver_y
+    set halves {}
+    foreach half [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]] {
+        set x 0.0
+        set y 0.0
+        foreach sink $half {
+            set x [expr {$x + [lindex $sink 1]}]
+            set y [expr {$y + [lindex $sink 2]}]
+        }
+        set x [expr {$x / [llength $half]}]
+        set y [expr {$y / [llength $half]}]
+        lappend halves [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $half]
+    }
+    lassign [lindex [lsort -real -index 0 $halves] end] distance x y half
+    set source [[input_of $inst] getNet]
+    # Behind a balancing delay cell that drives this buffer alone, the copy gets a copy of the delay cell too,
+    # so that both halves keep the delay.
+    set delay NULL
+    set delay_driver [$source getFirstOutput]
+    if {$delay_driver ne "NULL" && [llength [loads_of $source]] == 1 &&
+        [regexp {_delay[0-9]+$} [[$delay_driver getInst] getName]]} {
+        set delay [$delay_driver getInst]
+    }
+    set clone_name "[$inst getName]_slew"
+    for {set index 1} {[$::block findInst $clone_name] ne "NULL" || [$::block findNet "${clone_name}_net"] ne "NULL"} {incr index} {
+        set clone_name "[$inst getName]_slew$index"
+    }
+    set clone [odb::dbInst_create $::block [$inst getMaster] $clone_name]
+    set clone_net [odb::dbNet_create $::block "${clone_name}_net"]
+    $clone_net setSigType CLOCK
+    if {$delay ne "NULL"} {
+        set delay_copy [odb::dbInst_create $::block [$delay getMaster] "${clone_name}_delay"]
+        set delay_net [odb::dbNet_create $::block "${clone_name}_delay_net"]
+        $delay_net setSigType CLOCK
+        [input_of $delay_copy] connect [[input_of $delay] getNet]
+        [output_of $delay_copy] connect $delay_net
+        [input_of $clone] connect $delay_net
+        place_at $delay_copy $x [expr {$y + 2720}]
+        touch [[input_of $delay] getNet]
+        touch $delay_net
+    } else {
+        [input_of $clone] connect $source
+    }
+    [output_of $clone] connect $clone_net
+    foreach sink $half {
+        set load [lindex $sink 0]
+        $load disconnect
+        $load connect $clone_net
+    }
+    place_at $clone $x $y
+    touch $net
+    touch $source
+    touch $clone_net
+    return [format "%s split: %d of %d loads to %s (%s) at their centre, %.0f um from the driver" $name \
+        [llength $half] [llength $sinks] $clone_name $master [expr {$distance / 1000.0}]]
+}

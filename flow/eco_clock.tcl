@@ -338,16 +338,16 @@ foreach macro [$block getInsts] {
 note "leaf clones added: $cloned"
 # Wide branches. A branch net of the tree whose loads see a slew over 0.6 ns on the estimate and spread over
 # more than 600 um is cut: its loads more than 200 um from the driver are parted in two at the widest gap
-# between them (across the SRAM rows on the bank gate's nets). First each side of two loads or more gets a clkbuf_16 at its centre that
-# drives them (a level more); if that makes the design's latest register later by more than 0.05 ns on the
-# estimate, or the slew no better, it is undone; then each side, halved across if wider than 400 um, gets a
-# clkbuf_16 beside the driver, fed from the net above, but for the part nearest the driver, which keeps it
-# (the driver split in parallel, no level more), judged the same way. Closure run 2 read
-# 1.02 ns at ss on the bank gate's branch net that fed the SRAM leaves and their clones on both SRAM rows
-# (780 x 1,400 um), whose registers are among the latest, so that a level more made them later still (4.87 to
-# 5.05 ns on the estimate); clones at the groups' centres, tried before, loaded the net above instead. The estimate reads these nets 0.1 to 0.2 ns slower than the extraction (1.22
-# and 0.73 ns against 1.02 and 0.64 ns), and the front end's branch nets, which pass at 0.52 ns, stay below
-# the 0.6 ns bar.
+# between them (across the SRAM rows on the bank gate's nets). First the driver is split in parallel, with no
+# level more: each side, halved across if wider than 400 um, gets a clkbuf_16 beside the driver, fed from the
+# net above, but for the part nearest the driver, which keeps it. If that makes the design's latest register,
+# or the branch's own latest register, later by more than 0.05 ns on the estimate, or the slew no better, it
+# is undone, and each side of two loads or more gets a clkbuf_16 at its centre that drives them (a level
+# more), judged the same way. Closure run 2 read 1.02 ns at ss on the bank gate's branch net that fed the SRAM
+# leaves and their clones on both SRAM rows (780 x 1,400 um), whose registers are among the latest, so that a
+# level more made them later still (4.87 to 5.05 ns on the estimate); clones at the groups' centres, tried
+# before, loaded the net above instead. The estimate reads these nets 0.1 to 0.2 ns slower than the
+# extraction (1.22 and 0.73 ns against 1.02 and 0.64 ns).
 proc net_worst_slew {net} {
     set worst 0.0
     foreach load [loads_of $net] {
@@ -414,6 +414,24 @@ proc branch_unsplit {net added} {
         odb::dbNet_destroy $buffer_net
     }
 }
+# The latest clock arrival under a net of the tree: its registers and SRAM clock pins, through tree cells.
+proc cone_latest {net times} {
+    set latest 0.0
+    foreach load [loads_of $net] {
+        set inst [$load getInst]
+        if {[is_tree_cell $inst]} {
+            if {![is_dummy $inst]} {
+                set latest [expr {max($latest, [cone_latest [[output_of $inst] getNet] $times])}]
+            }
+            continue
+        }
+        set name [string map {\\ ""} "[$inst getName]/[[$load getMTerm] getName]"]
+        if {[dict exists $times $name]} {
+            set latest [expr {max($latest, [dict get $times $name])}]
+        }
+    }
+    return $latest
+}
 proc split_wide_branches {label} {
     global block
     set times [arrivals]
@@ -450,6 +468,7 @@ proc split_wide_branches {label} {
         set inst [lindex $entry 0]
         set net [[output_of $inst] getNet]
         set latest_before [tcl::mathfunc::max {*}[dict values $times]]
+        set branch_before [cone_latest $net $times]
         set slew_before [net_worst_slew $net]
         lassign [[output_of $inst] getAvgXY] found driver_x driver_y
         set far {}
@@ -520,20 +539,32 @@ proc split_wide_branches {label} {
             }
         }
         set kept 0
-        foreach {mode groups} [list level $level parallel $parallel] {
+        # The driver split first: it adds no level. In release run 1.1 the level came first and was kept for
+        # the front end's gated branch, since the design's latest register stayed where it was; its registers
+        # then launched 0.63 ns later through the new level, into the early clock pins of the register port's
+        # gate clones (the worst setup path, -0.325 ns), and the level buffer's input held the worst slew at ss
+        # (0.642 ns once extracted, 0.51 ns on this estimate). Each mode is now also judged by the branch's own
+        # latest register.
+        foreach {mode groups} [list parallel $parallel level $level] {
             if {![llength $groups]} {
                 continue
             }
             set added [branch_split $inst $groups $mode]
             set times_after [arrivals]
             set latest_after [tcl::mathfunc::max {*}[dict values $times_after]]
+            set branch_after [cone_latest $net $times_after]
             set slew_after [net_worst_slew $net]
             foreach buffer $added {
                 set slew_after [expr {max($slew_after, [net_worst_slew [[output_of $buffer] getNet]])}]
+                if {$mode eq "parallel"} {
+                    set branch_after [expr {max($branch_after, [cone_latest [[output_of $buffer] getNet] $times_after])}]
+                }
             }
-            set text [format "wide branch %s: load slew %.3f ns, %.3f ns with %d buffers (%s), latest register %.3f -> %.3f ns" \
-                [$inst getName] $slew_before $slew_after [llength $added] $mode $latest_before $latest_after]
-            if {$latest_after > $latest_before + 0.05 || $slew_after >= $slew_before} {
+            set text [format "wide branch %s: load slew %.3f ns, %.3f ns with %d buffers (%s), latest register %.3f -> %.3f ns, in the branch %.3f -> %.3f ns" \
+                [$inst getName] $slew_before $slew_after [llength $added] $mode $latest_before $latest_after \
+                $branch_before $branch_after]
+            if {$latest_after > $latest_before + 0.05 || $branch_after > $branch_before + 0.05 ||
+                $slew_after >= $slew_before} {
                 branch_unsplit $net $added
                 set times [arrivals]
                 note "$text; undone"
