@@ -304,7 +304,7 @@ proc slow_clock_nets {ss_limit tt_limit} {
             set inst [$load getInst]
             set pin [get_pins [string map {\\ ""} "[$inst getName]/[[$load getMTerm] getName]"]]
             set ss [expr {max($ss, [corner_slew $pin slow])}]
-            if {![is_tree_cell $inst]} {
+            if {![is_tree_cell $inst] && ![[$inst getMaster] isBlock]} {
                 set tt [expr {max($tt, [corner_slew $pin typical])}]
             }
         }
@@ -315,8 +315,8 @@ proc slow_clock_nets {ss_limit tt_limit} {
     return $found
 }
 # A net driven by a buffer of the tree is split in two at the median of its loads along the longer side of
-# their extent: the half farther from the driver gets a copy of the driver at its centre, fed from the
-# driver's input net. A clock gate below its largest size is sized up to sdlclkp_4. Anything else is only
+# their extent: the half farther from the driver gets a copy of the driver beside it, fed from the driver's
+# input net. A clock gate below its largest size is sized up to sdlclkp_4. Anything else is only
 # reported.
 proc split_clock_net {name} {
     set net [$::block findNet $name]
@@ -369,6 +369,12 @@ proc split_clock_net {name} {
         [regexp {_delay[0-9]+$} [[$delay_driver getInst] getName]]} {
         set delay [$delay_driver getInst]
     }
+    # The copy stands beside the driver, so that the net above does not run out to it. In the first trial the
+    # copies stood at their halves' centres, up to 926 um out, and the next extraction read the nets above
+    # them at up to 1.86 ns at ss (a clock gate's output that fed such a copy 454 um away), with setup at
+    # -2.77 ns and hold at -1.60 ns.
+    lassign [$inst getLocation] x y
+    set y [expr {$y + 2720}]
     set clone_name "[$inst getName]_slew"
     for {set index 1} {[$::block findInst $clone_name] ne "NULL" || [$::block findNet "${clone_name}_net"] ne "NULL"} {incr index} {
         set clone_name "[$inst getName]_slew$index"
@@ -399,6 +405,6 @@ proc split_clock_net {name} {
     touch $net
     touch $source
     touch $clone_net
-    return [format "%s split: %d of %d loads to %s (%s) at their centre, %.0f um from the driver" $name \
+    return [format "%s split: %d of %d loads to %s (%s) beside the driver; their centre %.0f um from it" $name \
         [llength $half] [llength $sinks] $clone_name $master [expr {$distance / 1000.0}]]
 }
