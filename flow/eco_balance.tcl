@@ -263,7 +263,115 @@ proc balance_early {label} {
         }
     }
     note "$label: delay cells added in front of early leaves: $delays"
+    align_captures $label $delay_cells
     return $delays
+}
+
+# READ CAPTURE
+# An SRAM port's capture registers may be clocked at most 0.1 ns after its clock pin (the project's skew and
+# read-capture check). The wide-leaf rule cuts an SRAM port's leaf into a family, and the family takes one
+# delay cell size; but once the wide-branch rule had split a branch in parallel, the members of one family
+# hung under different branch buffers, and in the first trial the registers of u_synapse_bank1's port 1
+# came 0.21 ns after its clock pin on the clock step's estimate. Each family member other than the one that
+# clocks the pin, whose latest register is more than 0.08 ns after the pin, gets the delay cell size in front
+# of it that brings that register nearest the pin without passing it by more than 0.05 ns (else the
+# smallest), all sizes tried at once, one timing update a size.
+proc pin_family_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        return NULL
+    }
+    set driver [[$net getFirstOutput] getInst]
+    # A repeater beside the pin hangs on a member's net.
+    if {[string match *_repeater [$driver getName]]} {
+        set above [[input_of $driver] getNet]
+        if {$above eq "NULL" || [$above getFirstOutput] eq "NULL"} {
+            return NULL
+        }
+        set driver [[$above getFirstOutput] getInst]
+    }
+    return $driver
+}
+proc align_captures {label delay_cells} {
+    set times [arrivals]
+    set clones {}
+    foreach inst [$::block getInsts] {
+        if {[regexp {^(.*)_split[0-9]+$} [$inst getName] -> family]} {
+            dict lappend clones $family $inst
+        }
+    }
+    set members {}
+    foreach macro [$::block getInsts] {
+        if {![[$macro getMaster] isBlock]} {
+            continue
+        }
+        foreach port {clk0 clk1} {
+            set iterm [$macro findITerm $port]
+            set driver [pin_family_driver $iterm]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set pin_name [string map {\\ ""} "[$macro getName]/$port"]
+            set family [regsub {_split[0-9]+$} [$driver getName] ""]
+            set family_insts [expr {[dict exists $clones $family] ? [dict get $clones $family] : {}}]
+            if {[$::block findInst $family] ne "NULL"} {
+                lappend family_insts [$::block findInst $family]
+            }
+            foreach inst $family_insts {
+                if {$inst eq $driver} {
+                    continue
+                }
+                set delay [[input_of $inst] getNet]
+                set delay [expr {$delay eq "NULL" ? "NULL" : [$delay getFirstOutput]}]
+                if {$delay eq "NULL" || ![regexp {_delay[0-9]+$} [[$delay getInst] getName]]} {
+                    continue
+                }
+                set latest [leaf_latest [[output_of $inst] getNet] $times]
+                if {$latest ne "" && $latest > [dict get $times $pin_name] + 0.08} {
+                    lappend members [list $inst [[$delay getInst] getName] $pin_name]
+                }
+            }
+        }
+    }
+    if {![llength $members]} {
+        note "$label: read capture families aligned: 0"
+        return 0
+    }
+    set trials {}
+    foreach master $delay_cells {
+        foreach member $members {
+            replace_cell [get_cells [string map {\\ ""} [lindex $member 1]]] $master
+        }
+        set times [arrivals]
+        foreach member $members {
+            lassign $member inst delay pin_name
+            dict set trials $delay $master [list [leaf_latest [[output_of $inst] getNet] $times] [dict get $times $pin_name]]
+        }
+    }
+    foreach member $members {
+        lassign $member inst delay pin_name
+        set best ""
+        set fallback ""
+        dict for {master figures} [dict get $trials $delay] {
+            lassign $figures latest pin_time
+            set lag [expr {$latest - $pin_time}]
+            if {$fallback eq "" || $lag < [lindex $fallback 1]} {
+                set fallback [list $master $lag]
+            }
+            if {$lag <= 0.05 && ($best eq "" || abs($lag) < abs([lindex $best 1]))} {
+                set best [list $master $lag]
+            }
+        }
+        if {$best eq ""} {
+            set best $fallback
+        }
+        lassign $best master lag
+        replace_cell [get_cells [string map {\\ ""} $delay]] $master
+        note [format "read capture %s: member %s behind %s, now %s, latest register %.3f ns after the pin" \
+            $pin_name [$inst getName] $delay $master $lag]
+    }
+    note "$label: read capture families aligned: [llength $members]"
+    return [llength $members]
 }
 
 # SLOW CLOCK NETS
