@@ -132,9 +132,11 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	@grep -E "Number of violations|antenna" $(BUILD)/route/log.txt | tail -3
 
 # ECO
-# Three steps on the routed database, each routed again before the next: the clock ECO (flow/eco_clock.tcl),
-# then two rounds of repair on freshly extracted parasitics of every corner (flow/eco.tcl). The first ECO
-# stage had one round, after which the new wires left setup 0.10 ns short and 84 pins over the slew limit.
+# Four steps on the routed database, each routed again before the next: the clock ECO (flow/eco_clock.tcl),
+# then three rounds of repair on freshly extracted parasitics of every corner (flow/eco.tcl). The first ECO
+# stage had one round, after which the new wires left setup 0.10 ns short and 84 pins over the slew limit;
+# with two rounds, the second round's own edits went unchecked: in one trial its extraction read a net of the
+# register port gate's enable rerouted from 89 to 438 fF, at -2.09 ns, and its repair ended at -1.15 ns.
 eco: $(BUILD)/eco/$(DESIGN).odb
 
 ECO_TCL = flow/extract.tcl flow/eco_nets.tcl flow/eco_repair.tcl flow/eco_balance.tcl flow/eco_route.tcl flow/views.tcl flow/corners.tcl \
@@ -162,13 +164,26 @@ $(BUILD)/eco/round1/$(DESIGN).odb: $(BUILD)/eco/round1/inputs.sha
 	@grep -E "^(worst slack|tns|eco:)|delay cells added" $(BUILD)/eco/round1/log.txt
 	@grep -E "^eco:" $(BUILD)/eco/round1/route.txt || true
 
-$(BUILD)/eco/inputs.sha: $(BUILD)/eco/round1/$(DESIGN).odb FORCE
+$(BUILD)/eco/round2/inputs.sha: $(BUILD)/eco/round1/$(DESIGN).odb FORCE
 	$(call stamp,flow/eco.tcl flow/eco_routing.tcl $(ECO_TCL) $(BUILD)/eco/round1/$(DESIGN).odb)
 
+$(BUILD)/eco/round2/$(DESIGN).odb: $(BUILD)/eco/round2/inputs.sha
+	IN=$(BUILD)/eco/round1/$(DESIGN).odb OUT=$(BUILD)/eco/round2 $(OPENROAD) flow/extract.tcl \
+		> $(BUILD)/eco/round2/extract.txt 2>&1 || (tail -20 $(BUILD)/eco/round2/extract.txt; false)
+	IN=$(BUILD)/eco/round1/$(DESIGN).odb OUT=$(BUILD)/eco/round2 SDC=$(SDC) $(OPENROAD) flow/eco.tcl \
+		> $(BUILD)/eco/round2/log.txt 2>&1 || (tail -20 $(BUILD)/eco/round2/log.txt; false)
+	IN=$(BUILD)/eco/round2/placed.odb OUT=$(BUILD)/eco/round2 $(OPENROAD) flow/eco_routing.tcl \
+		> $(BUILD)/eco/round2/route.txt 2>&1 || (tail -20 $(BUILD)/eco/round2/route.txt; false)
+	@grep -E "^(worst slack|tns|eco:)|delay cells added" $(BUILD)/eco/round2/log.txt
+	@grep -E "^eco:" $(BUILD)/eco/round2/route.txt || true
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/eco/round2/$(DESIGN).odb FORCE
+	$(call stamp,flow/eco.tcl flow/eco_routing.tcl $(ECO_TCL) $(BUILD)/eco/round2/$(DESIGN).odb)
+
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
-	IN=$(BUILD)/eco/round1/$(DESIGN).odb OUT=$(BUILD)/eco $(OPENROAD) flow/extract.tcl \
+	IN=$(BUILD)/eco/round2/$(DESIGN).odb OUT=$(BUILD)/eco $(OPENROAD) flow/extract.tcl \
 		> $(BUILD)/eco/extract.txt 2>&1 || (tail -20 $(BUILD)/eco/extract.txt; false)
-	IN=$(BUILD)/eco/round1/$(DESIGN).odb OUT=$(BUILD)/eco SDC=$(SDC) $(OPENROAD) flow/eco.tcl \
+	IN=$(BUILD)/eco/round2/$(DESIGN).odb OUT=$(BUILD)/eco SDC=$(SDC) $(OPENROAD) flow/eco.tcl \
 		> $(BUILD)/eco/log.txt 2>&1 || (tail -20 $(BUILD)/eco/log.txt; false)
 	IN=$(BUILD)/eco/placed.odb OUT=$(BUILD)/eco $(OPENROAD) flow/eco_routing.tcl \
 		> $(BUILD)/eco/route.txt 2>&1 || (tail -20 $(BUILD)/eco/route.txt; false)
