@@ -469,6 +469,29 @@ proc split_clock_net {name} {
     }
     lassign [lindex [lsort -real -index 0 $halves] end] distance x y half
     set source [[input_of $inst] getNet]
+    # The copy loads the net above. A clock gate that drives that net is sized up to sdlclkp_4; a net above
+    # that already reads over 0.35 ns at ss and whose driver can grow no more is left alone. In the second
+    # trial, a cache group gate's output net took a copy in each of two rounds and read 0.625 ns at ss at
+    # sign-off.
+    set above [$source getFirstOutput]
+    if {$above ne "NULL"} {
+        set above_inst [$above getInst]
+        set above_master [[$above_inst getMaster] getName]
+        set above_slew 0.0
+        foreach load [loads_of $source] {
+            set pin [get_pins [string map {\\ ""} "[[$load getInst] getName]/[[$load getMTerm] getName]"]]
+            set above_slew [expr {max($above_slew, [corner_slew $pin slow])}]
+        }
+        if {[string match sky130_fd_sc_hd__sdlclkp_* $above_master] && $above_master ne "sky130_fd_sc_hd__sdlclkp_4"} {
+            replace_cell [get_cells [string map {\\ ""} [$above_inst getName]]] sky130_fd_sc_hd__sdlclkp_4
+            touch $source
+            touch [[$above_inst findITerm CLK] getNet]
+        } elseif {$above_slew > 0.35 && ($above_master in {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__clkbuf_16} ||
+                  ![is_tree_cell $above_inst])} {
+            return [format "%s: the net above, %s, reads %.3f ns at ss and its driver %s can grow no more; not split" \
+                $name [$source getName] $above_slew $above_master]
+        }
+    }
     # Behind a balancing delay cell that drives this buffer alone, the copy gets a copy of the delay cell too,
     # so that both halves keep the delay.
     set delay NULL
