@@ -125,7 +125,7 @@ if {$command eq "check"} {
 
 # PAD
 # Margins by pin, timing type and table. An output's table of one transition moves up until its latest arrival
-# is no earlier than the block's, with 0.1 ps to spare.
+# is no earlier than the block's, with 0.1 ps to spare, or down (below) where its earliest is the later.
 set margins {}
 set outputs {}
 foreach entry $comparison {
@@ -148,6 +148,10 @@ foreach entry $comparison {
         }
     }
 }
+# An output whose earliest arrival comes later than the block's while its latest has room moves down, as far
+# as the earliest needs and the latest allows with its 0.1 ps guard: the views of trial B (eco_trials_1_1)
+# stopped on reg_ack at ss, whose unpadded model read 0.7 ps later than the block at the earliest and 0.7 ps
+# later at the latest, and which the pad step had left as it was.
 dict for {key bounds} $outputs {
     lassign $key port transition
     if {![dict exists $bounds lower]} {
@@ -156,6 +160,11 @@ dict for {key bounds} $outputs {
     set lower [dict get $bounds lower]
     if {$lower > -$output_guard} {
         dict set margins $port delay cell_$transition [expr {$lower + $output_guard}]
+    } elseif {[dict exists $bounds upper] && [dict get $bounds upper] < 0} {
+        set margin [expr {max([dict get $bounds upper], $lower + $output_guard)}]
+        if {$margin < 0} {
+            dict set margins $port delay cell_$transition $margin
+        }
     }
 }
 
