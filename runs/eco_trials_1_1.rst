@@ -76,11 +76,16 @@ slew at tt is read on registers only.
 - Project checks on that build: ``make skew`` FAIL, 0.818 ns at ss (latest
   5.200 ns at ``u_heap.cache_stamps[813]``, under the same gate) and 0.301 ns
   at ff; read capture FAIL at one port at ss, port 1 of
-  ``u_heap.u_level2_bank0``, 0.122 ns. ``make views`` stopped at ss: the
-  padded model's earliest rise at ``reg_ack`` is 0.7 ps later than the
-  block's, against the check's 0.5 ps allowance (the model carries one table
-  for the latest and earliest arrival; padding the latest moved the earliest
-  with it). ``make scan-shift`` passed on every chain; idle power 9.78%.
+  ``u_heap.u_level2_bank0``, 0.122 ns. ``make views`` stopped at ss: in 66
+  figures, the earliest rise and fall of 33 outputs of the register
+  interface (``reg_ack``, ``reg_rdata``), the padded model's earliest arrival
+  came later than the block's by more than the check's 0.5 ps allowance, by
+  up to 0.8 ps (``reg_rdata[9]``). The unpadded model already read them so,
+  with its latest arrivals later than the block's too, and the pad step only
+  moved tables up. Since 0a3aa11 it moves such an output's table down as far
+  as its latest arrival allows; on trial B's tables at ss the check then
+  passes, with 150 earliest arrivals within the allowance (the padded model
+  read again with ``flow/model_ports.tcl``). ``make scan-shift`` passed on every chain; idle power 9.78%.
 
 What the next run takes from them
 ---------------------------------
