@@ -910,10 +910,20 @@ The ECO stage changes the tree once more on the routed database
 * A buffer that only repeats the clock above late registers, and one buffer of
   the tree builder's delay chain above the free synchronizer stages, are taken
   out where that brings the registers earlier.
+* A branch net whose loads see more than 0.6 ns on the estimate over more than
+  600 um is split: first in parallel (a second ``clkbuf_16`` beside the driver,
+  fed from the net above), then, if that makes the branch's latest register or
+  the design's later by more than 0.05 ns or the slew no better, by a level.
 * A leaf more than 0.25 ns before the median core_clk register gets a delay
   cell (``clkbuf_2`` or ``clkdlybuf4s15/18/25/50_1``) ahead of it, first on
-  the placement estimate and then, in each of the two repair rounds, on the
-  extracted parasitics.
+  the placement estimate and then, in each of the three repair rounds, on the
+  extracted parasitics. A member of an SRAM port's leaf family whose registers
+  come more than 0.08 ns after the SRAM clock pin then takes the delay cell
+  size that brings them nearest the pin.
+* Each repair round splits every clock net that extraction reads over 0.45 ns
+  at ss on its loads, or over 140 ps at tt on its register clock pins: a copy
+  of the driver beside it takes the farther half of the loads, and a clock gate
+  that drives the net above is sized up to ``sdlclkp_4``.
 
 .. list-table::
    :header-rows: 1
