@@ -514,8 +514,11 @@ proc split_clock_net {name} {
     set clone_net [odb::dbNet_create $::block "${clone_name}_net"]
     $clone_net setSigType CLOCK
     if {$delay ne "NULL"} {
-        set delay_copy [odb::dbInst_create $::block [$delay getMaster] "${clone_name}_delay"]
-        set delay_net [odb::dbNet_create $::block "${clone_name}_delay_net"]
+        # Named as the balancing names its delay cells, so that a later round finds it as one: release run
+        # 1.1b's third round took a copy named ..._delay for a plain driver, and fed a second clkbuf_16 from
+        # it, at 0.506 ns at ss.
+        set delay_copy [odb::dbInst_create $::block [$delay getMaster] "${clone_name}_delay0"]
+        set delay_net [odb::dbNet_create $::block "${clone_name}_delay0_net"]
         $delay_net setSigType CLOCK
         [input_of $delay_copy] connect [[input_of $delay] getNet]
         [output_of $delay_copy] connect $delay_net
