@@ -657,3 +657,48 @@ the block in 433 figures`` (the first ``spike_valid`` setup, 0.122 ns), and
 Not checked for release 1.1's models: any tool but OpenSTA 3.1.0 reading
 them; timing with other derates at the top than the block's SDC applies; the
 shift mode, which has no model.
+
+Timing models of release run 1.1b
+---------------------------------
+
+Release run 1.1b (flow of 781c8c6, models padded by the pad step of 0a3aa11)
+built the models in the same way, with one change to the pad step: an output
+whose unpadded earliest arrival comes later than the block's, while its latest
+arrival is later than the block's too, has its table moved down, as far as
+the earliest needs and the latest allows with its 0.1 ps guard. The views of
+ECO trial B, made with the earlier pad step, had stopped at ss on 66 such
+figures (33 outputs of the register interface, by up to 0.8 ps; run record ECO
+trials on release run 1.1's routed database).
+
+At every corner the check passed: ``PASS model no more optimistic than the
+block: 648 figures of 170 ports``; 498 tables of 162 ports were padded, and
+150 earliest output arrivals used the 0.5 ps allowance. The largest margins
+(``margins_CORNER.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Input setup, largest
+     - Input hold, largest
+     - Output tables moved up, largest
+     - Output tables moved down, largest
+   * - ss_100C_1v60
+     - +0.413 ns (``event_ready``)
+     - +0.588 ns (``ts_count[0]``)
+     - +0.3 ps (``event_valid``)
+     - -1.1 ps (``reg_rdata[26]``)
+   * - tt_025C_1v80
+     - +0.225 ns (``event_ready``)
+     - +0.330 ns (``ts_count[0]``)
+     - +0.2 ps (``spike_ready``)
+     - -0.6 ps (``reg_ack``)
+   * - ff_n40C_1v95
+     - +0.148 ns (``event_ready``)
+     - +0.219 ns (``ts_count[0]``)
+     - +0.1 ps (``spike_ready``)
+     - -0.4 ps (``reg_ack``)
+
+The check's own failure on a bad input is as for release 1.1 (``make
+check-model-tables`` passed here on the committed fixtures). Not checked: as
+for release 1.1's models.

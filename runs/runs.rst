@@ -176,6 +176,34 @@ the macros.
      - none at global route
      - 0 (router)
      - not read
+   * - ECO trial A on release run 1.1's routed database (`eco_trials_1_1`_)
+     - 345e48b (flow of 7dc4dbd)
+     - ECO round 2 on extraction; stopped there
+     - -2.77 (round 2's extraction)
+     - -3,507.71
+     - -1.60
+     - none at global route
+     - not read
+     - not read
+   * - ECO trial B (`eco_trials_1_1`_)
+     - 345e48b (flow of ae62fd0)
+     - GDS, full sign-off, project scripts
+     - -0.409
+     - -23.12
+     - +0.005 (ff)
+     - none at global route
+     - 0 (router), drc and lvs PASS
+     - 521,070 cells + 1,919,686 macros
+   * - release run 1.1b, ``make signoff THREADS=8`` on a clean clone
+       (`release_1_1b`_)
+     - 345e48b (flow of 781c8c6)
+     - GDS, views, full sign-off, ``--release``
+     - -0.427
+     - -1.11
+     - +0.094 (ff)
+     - none at global route
+     - 0 (router), drc and lvs PASS
+     - 522,759 cells + 1,919,686 macros
 
 Timing rows up to global route use ideal clocks and estimated parasitics; the
 routed row is sign-off's, with extracted parasitics and propagated clocks. The
@@ -189,6 +217,8 @@ Model checking and mutant runs are recorded in `models`_.
 .. _clock_eco: clock_eco.rst
 .. _release_1_1: release_1_1.rst
 .. _rerun_b25c155: rerun_b25c155.rst
+.. _eco_trials_1_1: eco_trials_1_1.rst
+.. _release_1_1b: release_1_1b.rst
 .. _first_routed: first_routed.rst
 .. _signoff: signoff.rst
 .. _clock_tree: clock_tree.rst
