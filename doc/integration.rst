@@ -8,8 +8,8 @@ between the spike router on its west side and the neuron accumulation block,
 which abuts its east edge. These notes give what the chip needs to place it,
 feed it, clock it, reset it and test it.
 
-The block is not signed off. Release run 1.1 (``make signoff THREADS=8`` on a
-clean clone, e8eeba7) misses the items under Open items. Every figure below that comes from a layout run names
+The block is not signed off. Release run 1.1b (``make signoff THREADS=8`` on a
+clean clone, flow of 781c8c6) misses the items under Open items. Every figure below that comes from a layout run names
 that run; most come from the release run (b3b8407). The tables that hold run figures are listed at the end
 under Figures from the release run (b3b8407).
 
@@ -625,8 +625,8 @@ Hand-off views describes.
 Timing models
 -------------
 
-The Liberty models of release 1.1 are padded against the block at each corner
-(run record Hand-off views, section Timing models of release 1.1). ``make
+The Liberty models of release run 1.1b are padded against the block at each
+corner (run record Hand-off views, section Timing models of release run 1.1b). ``make
 views`` times every port of the block and of its model with the block's
 functional SDC (5% OCV, the SRAMs' 10%, 0.4 ns of setup and 0.05 ns of hold
 uncertainty) and zero port budgets, and raises the model's arcs until no
@@ -637,10 +637,13 @@ the block's:
   derates on the data path and the capture clock, plus 1 ps. The largest
   margin added per interface and corner is in the run record.
 * Output clock-to-output arcs are raised until the latest arrival is no
-  earlier than the block's, plus 0.1 ps. One table serves both the latest and
-  the earliest arrival, so an output's earliest arrival is then later than
-  the block's by up to the same amount; the check allows 0.5 ps there, the
-  one place where a model may be more optimistic than the block.
+  earlier than the block's, plus 0.1 ps, or lowered, where the earliest
+  arrival is later than the block's and the latest has room, as far as the
+  latest allows (by up to 1.1 ps at ss). One table serves both the latest and
+  the earliest arrival, so an output's earliest arrival can stay later than
+  the block's; the check allows 0.5 ps there, the one place where a model may
+  be more optimistic than the block. In release run 1.1b every one of the 150
+  earliest-arrival figures of the outputs uses it, at each corner.
 * The figures hold as the read-back times the model: with the block's SDC
   read at the top, so that the chip's 5% derate applies to the model's
   delay arcs, and the chip's driving cell to its clock pins. A chip that times
@@ -660,22 +663,22 @@ view and are estimates at ss_100C_1v60 and ff_n40C_1v95.
 Open items
 ----------
 
-Release run 1.1 (``make signoff THREADS=8``, e8eeba7) misses the following.
-Each stands in the pending list (``signoff/pending``) with its figure and
-cause:
+Release run 1.1b (``make signoff THREADS=8``, flow of 781c8c6) misses the
+following. Each stands in the pending list (``signoff/pending``) with its
+figure and cause:
 
-* Setup at ss_100C_1v60: -0.325 ns on 215 of 10,784 endpoints, the enables of
-  the register port's and the heap counters' clock gates and the cache write
-  broadcast. A chip that times the block with these views sees the same.
-* Slew over 0.5 ns on 6 pins at ss_100C_1v60, clock-tree buffer inputs of the
-  front end's gate (up to 0.642 ns) and the ``clk0`` pin of
-  ``u_heap.u_level2_bank1`` (0.623 ns).
-* Clock-pin slew over 150 ps at tt_025C_1v80 on 13 register clock pins, up to
-  153.7 ps.
+* Setup at ss_100C_1v60: -0.427 ns on 17 of 10,784 endpoints, the enable of a
+  clone of the register port's clock gate, then the cache write broadcast. A
+  chip that times the block with these views sees the same.
+* Slew over 0.5 ns on 5 pins at ss_100C_1v60, up to 0.577 ns, on cells that
+  the last repair round added.
 
-The SRAM output capacitance that closure run 3 missed is met: every read-data
-net's load stands in front of its pin, and the worst carries 20.75 fF against
-27.56 fF at ss_100C_1v60.
+The project's own skew and read-capture check also fails in that run: core_clk
+skew 0.756 ns at ss_100C_1v60 against 0.7 ns, and the read capture registers
+of port 1 of ``u_heap.u_root_bank`` and ``u_heap.u_level2_bank0`` up to
+0.184 ns after their SRAM clock pin against 0.1 ns. The clock-pin slew at
+tt_025C_1v80 is met there (134.4 ps), and the SRAM output capacitance too
+(22.00 fF against 27.56 fF at ss_100C_1v60).
 
 Outside the pending list:
 
@@ -692,7 +695,7 @@ Figures from the release run (b3b8407)
 
 These figures come from the release run (``make signoff THREADS=8`` on
 b3b8407) and its own checks; the clock figures come from closure run 3, and
-the timing models and the open items from release run 1.1, instead:
+the timing models and the open items from release run 1.1b, instead:
 
 * Pins, the cells behind the pins.
 * Supply pins and the grid, the feed pin counts and the IR drop table.
@@ -700,4 +703,4 @@ the timing models and the open items from release run 1.1, instead:
 * Scan, the chain lengths.
 * Clock inputs: closure run 3 (290dfec's ECO stage on the release run's
   routed database).
-* Timing models and Open items: release run 1.1 (e8eeba7).
+* Timing models and Open items: release run 1.1b (flow of 781c8c6).
