@@ -11,56 +11,59 @@ order. It is built on sky130hd at 75 MHz with the new SRAM release, in which the
 
 ![Routed layout](runs/rubythroat_routed.png)
 
-**Status: not signed off.** Release 1.1 (e8eeba7) was run as `make signoff
-THREADS=8` from a clean clone (runs/release_1_1.rst). Its verdict is
-SIGNOFF FAIL: 25 checks passed; slack, electrical and clocks failed.
-Setup misses by 0.325 ns at ss on 215 endpoints, six clock-tree pins are over
-the slew limit at ss, and 13 clock pins are over 150 ps at tt. Each stands in
-`signoff/pending` with its figure and cause; with those rows, `signoff run
---only slack,clocks,electrical` on the same build reads all three OPEN. The SRAM output capacitance that
-was the one miss of closure run 3 is met: every SRAM output's load stands in
-front of its pin, and the worst read-data net carries 20.75 fF against
-27.56 fF at ss. Of the project's own scripts, the skew and read-capture check
-fails (core_clk skew 0.705 ns against 0.7 ns at ss; read capture registers up
-to 0.635 ns after their SRAM clock pin against 0.1 ns). The timing models are now padded against the block at each
-corner. `signoff run --release` on the same build: SIGNOFF FAIL, 26 passed (the record check passes under the release bars); failed: slack, clocks, electrical, on the same items.
+**Status: not signed off.** Release run 1.1b, `make signoff THREADS=8` from a
+clean clone with the flow of 781c8c6 (runs/release_1_1b.rst), gave SIGNOFF
+FAIL: 26 checks passed; slack and electrical failed. Setup misses by 0.427 ns
+at ss on 17 endpoints, the enable of a clone of the register port's clock gate
+first; 5 pins are over the 0.5 ns slew limit at ss, on cells that the last ECO
+repair round added. Each stands in `signoff/pending` with its figure and
+cause; with those rows, `signoff run --only slack,clocks,electrical` on the
+same build reads slack and electrical OPEN and clocks PASS. The clock-pin slew
+at tt, one of release run 1.1's misses, is met (134.4 ps against 150 ps), and
+so is the SRAM output capacitance. Of the project's own scripts, the skew and
+read-capture check fails (core_clk skew 0.756 ns against 0.7 ns at ss; read
+capture registers of two SRAM ports up to 0.184 ns after their clock pin
+against 0.1 ns); the timing models, the floorplan and scan checks, the scan
+shift, idle power and reset pass. `signoff run --release` on the same build:
+SIGNOFF FAIL, 27 passed (the record check passes); failed: slack, electrical.
 
 ## Targets and results
 
-Every figure names the run that gave it. "Release run 1.1" is `make signoff
-THREADS=8` on a clean clone of main that ended at e8eeba7 (runs/release_1_1.rst
-lists which stages ran at which commit). "Closure run 3" (290dfec) and
-"release run" (b3b8407, release 1.0) are the earlier runs. Every figure that
-rests on the SRAMs' typical-only view is an estimate.
+Every figure names the run that gave it. "Release run 1.1b" is `make signoff
+THREADS=8` on a clean clone of main, run with the flow of 781c8c6
+(runs/release_1_1b.rst lists which commit each stage ran at). "Release run
+1.1" (e8eeba7), "closure run 3" (290dfec) and "release run" (b3b8407, release
+1.0) are the earlier runs. Every figure that rests on the SRAMs' typical-only
+view is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, every mode, ss_100C_1v60, 5% OCV | slack >= 0 | -0.325 ns (func; 215 of 10,784 endpoints, 18.22 ns in all: clock-gate enables of the register port and the heap counters, and the cache write broadcast); +0.092 ns in closure run 3 | release run 1.1 (e8eeba7) |
-| hold, every mode, ss, tt and ff | slack >= 0 | met at every corner, worst +0.101 ns at ff (+0.483 ns at ss, +0.181 ns at tt) | release run 1.1 (e8eeba7) |
-| ingress to insert issue | <= 7 cycles | 7 | bench `+test=latency`, release run 1.1 (e8eeba7) |
-| extract request to egress register | <= 4 cycles | 4 | bench `+test=latency`, release run 1.1 (e8eeba7) |
-| heap slot | 2 cycles | 2 | bench `+test=latency`, release run (b3b8407) |
-| spikes in | one per 16 cycles | 16.0 cycles a spike | bench `+test=workload`, release run 1.1 (e8eeba7) |
-| events out | one per 2 cycles | 2.0 cycles an event | bench `+test=workload`, release run 1.1 (e8eeba7) |
-| idle standard-cell power | <= 15% of full load | 10.07% (2.896 of 28.765 mW, final netlist, typical SPEF; estimate for the SRAMs) | `make idle-power-final`, release run 1.1 (e8eeba7) |
-| core_clk skew | <= 0.7 ns | 0.705 ns at ss (FAIL, 5 ps over), 0.287 ns at ff; read capture registers up to 0.635 ns after their SRAM clock pin (FAIL at 3 ports at ss and 2 at ff, against 0.1 ns); 0.580 ns and 0.092 ns in closure run 3 | `make skew`, release run 1.1 (e8eeba7) |
-| clock-pin slew at tt | <= 150 ps | 153.7 ps, 13 of 5,123 pins over (147 ps, none over, in closure run 3) | release run 1.1 (e8eeba7) |
-| port registers within 500 ps of the mean clock | <= 0.5 ns | 0.241 ns at ss, none over | release run 1.1 (e8eeba7) |
-| slew | Liberty limits | 6 pins over 0.5 ns at ss, worst 0.642 ns on a clock-tree buffer input of the front end's gate and 0.623 ns at an SRAM clock pin; none at tt or ff | release run 1.1 (e8eeba7) |
-| SRAM output capacitance | Liberty limit, 27.56 fF | no pin over: worst 20.75 fF at ss, margin 6.81 fF, extracted (23.28 fF at ss on the global-route estimate); 28.40 fF, 1 pin over, in closure run 3 | release run 1.1 (e8eeba7) |
-| static IR drop, 3 mW per SRAM | <= 3% per rail | 0.795% (14.3 mV) on vccd1 and 0.811% (14.6 mV) on vssd1, fed at the west, north and south points (estimate) | release run 1.1 (e8eeba7) |
-| signals on met1 to met4, supply on met4 and met5 | | detailed route with no marker; routing and antenna checks pass | release run 1.1 (e8eeba7) |
-| DRC and LVS | clean | pass (the kit's KLayout deck; LVS with the SRAMs as the kit's black boxes) | release run 1.1 (e8eeba7) |
-| timing models | no figure more optimistic than the block | met at ss, tt and ff: 648 figures of 170 ports, none more optimistic but the earliest output arrivals, later than the block's by at most 0.2 ps within a 0.5 ps allowance; input arcs padded by up to 0.41 ns (setup) and 0.59 ns (hold) at ss (0.7 ns optimistic in release 1.0) | `make views`, release run 1.1 (e8eeba7) |
+| setup, every mode, ss_100C_1v60, 5% OCV | slack >= 0 | -0.427 ns (func; 17 of 10,784 endpoints, 1.109 ns in all: the enable of a clone of the register port's clock gate, then the cache write broadcast); -0.325 ns in release run 1.1 (e8eeba7), +0.092 ns in closure run 3 | release run 1.1b (781c8c6) |
+| hold, every mode, ss, tt and ff | slack >= 0 | met at every corner, worst +0.094 ns at ff (+0.461 ns at ss, +0.183 ns at tt) | release run 1.1b (781c8c6) |
+| ingress to insert issue | <= 7 cycles | 7 | bench `+test=latency`, release run 1.1b (781c8c6) |
+| extract request to egress register | <= 4 cycles | 4 | bench `+test=latency`, release run 1.1b (781c8c6) |
+| heap slot | 2 cycles | 2 | bench `+test=latency`, release run 1.1b (781c8c6) |
+| spikes in | one per 16 cycles | 16.0 cycles a spike | bench `+test=workload`, release run 1.1b (781c8c6) |
+| events out | one per 2 cycles | 2.0 cycles an event | bench `+test=workload`, release run 1.1b (781c8c6) |
+| idle standard-cell power | <= 15% of full load | 9.50% (3.026 of 31.843 mW, final netlist, typical SPEF; estimate for the SRAMs) | `make idle-power-final`, release run 1.1b (781c8c6) |
+| core_clk skew | <= 0.7 ns | 0.756 ns at ss (FAIL), 0.257 ns at ff; read capture registers up to 0.184 ns after their SRAM clock pin (FAIL at 2 ports at ss, none at ff, against 0.1 ns); 0.705 ns and 0.635 ns in release run 1.1 (e8eeba7) | `make skew`, release run 1.1b (781c8c6) |
+| clock-pin slew at tt | <= 150 ps | 134.4 ps, none over (153.7 ps on 13 pins in release run 1.1, e8eeba7) | release run 1.1b (781c8c6) |
+| port registers within 500 ps of the mean clock | <= 0.5 ns | 0.209 ns at ss, none over | release run 1.1b (781c8c6) |
+| slew | Liberty limits | 5 pins over 0.5 ns at ss, worst 0.577 ns on a gate clone fed from a `buf_2` 190 um away, both added by the last repair round, and 0.506 ns on two clock copies fed from one delay cell; none at tt or ff | release run 1.1b (781c8c6) |
+| SRAM output capacitance | Liberty limit, 27.56 fF | no pin over: worst 22.00 fF at ss, margin 5.56 fF, extracted; 28.40 fF, 1 pin over, in closure run 3 | `make timing`, release run 1.1b (781c8c6) |
+| static IR drop, 3 mW per SRAM | <= 3% per rail | 0.858% (15.4 mV) on vccd1 and 0.872% (15.7 mV) on vssd1, fed at the west, north and south points (estimate) | release run 1.1b (781c8c6) |
+| signals on met1 to met4, supply on met4 and met5 | | detailed route with no marker; routing and antenna checks pass | release run 1.1b (781c8c6) |
+| DRC and LVS | clean | pass (the kit's KLayout deck; LVS with the SRAMs as the kit's black boxes) | release run 1.1b (781c8c6) |
+| timing models | no figure more optimistic than the block | met at ss, tt and ff: 648 figures of 170 ports, none more optimistic but the 150 earliest output arrivals, each within the 0.5 ps allowance; input arcs padded by up to 0.41 ns (setup) and 0.59 ns (hold) at ss (0.7 ns optimistic in release 1.0) | `make views`, release run 1.1b (781c8c6) |
 | utilization at the start | 45% | 44.88% at the floorplan | `make floorplan`, 717f2f5 |
-| outline | 2:1, long side horizontal; die area and aspect goals | die 3,228.74 x 1,615.68 um (5,216,611 um2, 1.998), core 3,188.26 x 1,593.92 um | `make floorplan`, release run 1.1 (e8eeba7) |
-| size | about 34,000 cells | 38,274 synthesized cells at NEURONS = 256 (sign-off's size check) | `make synth`, release run 1.1 (e8eeba7) |
-| scan | eight chains, one clock each | 720, 720, 719 x 5 on core_clk, 88 on reg_clk; shift passes through every chain on the final netlist | `make check-floorplan scan-shift`, release run 1.1 (e8eeba7) |
-| four-state reset | no unknown control output after reset | pass | `scripts/reset_xcheck.sh`, release run 1.1 (e8eeba7) |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | release run 1.1 (e8eeba7) |
-| mutants | at least 85% of all, 70% of control | 30 of 30, 20 of 20 (no survivor) | release run 1.1 (e8eeba7) |
+| outline | 2:1, long side horizontal; die area and aspect goals | die 3,228.74 x 1,615.68 um (5,216,611 um2, 1.998), core 3,188.26 x 1,593.92 um | `make floorplan`, release run 1.1b (781c8c6) |
+| size | about 34,000 cells | 38,264 synthesized cells at NEURONS = 256 (sign-off's figure; 36,102 cells, buffers and ties aside, in its size check) | `make synth`, release run 1.1b (781c8c6) |
+| scan | eight chains, one clock each | 720, 720, 719 x 5 on core_clk, 88 on reg_clk; shift passes through every chain on the final netlist | `make check-floorplan scan-shift`, release run 1.1b (781c8c6) |
+| four-state reset | no unknown control output after reset | pass | `scripts/reset_xcheck.sh`, release run 1.1b (781c8c6) |
+| coverage | 90% lines and branches | 100% lines, 99.6% branches | release run 1.1b (781c8c6) |
+| mutants | at least 85% of all, 70% of control | 30 of 30, 20 of 20 (no survivor) | release run 1.1b (781c8c6) |
 
-Sign-off's other checks passed in release run 1.1: design, size, structure, equivalence, bench and gate-level simulation on both netlists, coverage, mutants, crossings, grid, antenna, placement, macros, parasitics, corners, power (87.65 mW at full load on the workload run, tt), IR drop, routing, exceptions, constraints, SDC, DRC and LVS. The placed standard cells take 517,674 um2 beside the macros' 1,919,686 um2, with 2.999 m of signal wire.
+Sign-off's other checks passed in release run 1.1b: design, size, structure, equivalence, bench and gate-level simulation on both netlists, coverage, mutants, crossings, grid, antenna, placement, macros, parasitics, corners, clocks, power (90.70 mW at full load on the workload run, tt), IR drop, routing, exceptions, constraints, SDC, RTL, DRC and LVS. The placed standard cells take 522,759 um2 beside the macros' 1,919,686 um2, with 3.046 m of signal wire.
 
 The RTL is frozen as it stands since 345e48b, and release 1.1 changes none of
 it. Later RTL changes need a reason from a report, a review finding or a
@@ -70,33 +73,47 @@ taps 51,465 um2 (41,132 cells), macros 1,919,686 um2, at 45% and 2:1.
 
 ## Release 1.1
 
-- Release commit: e8eeba7. `make signoff THREADS=8` ran on a clean clone of
-  main (to GDS, the ECO stage, the views and every project script) on a
-  machine of 15 cores; the clone was made at 802e470 and brought to 609aaa8
-  and then e8eeba7 after two stops in the tool, each time with the finished
-  stages kept by their stamps (runs/release_1_1.rst). The stages that ran took
-  about 4 h 20 min on 8 threads, 4 h 55 min from the first clone to the end of the own checks with the two stopped starts. Then `signoff run signoff/rubythroat.toml --release` on that
-  build: SIGNOFF FAIL, 26 passed (the record check passes under the release bars); failed: slack, clocks, electrical, on the same items.
-- Signed off: nothing, since the verdict is not SIGNOFF PASS. Every other check passes, among them DRC, LVS, equivalence, gate-level simulation, IR drop, power, routing and the SRAM output capacitance.
+Release 1.1 is not signed off. It was run twice from a clean clone; both
+verdicts were SIGNOFF FAIL.
+
+### Release run 1.1b (the current one)
+
+- Flow commit: 781c8c6; the records of the run were committed after it (from
+  bd70859 on). `make signoff THREADS=8` ran on a clean clone of main (to GDS,
+  the ECO stage, the views and every project script) on a machine of 15 cores.
+  The clone was made at ae62fd0 and `make route THREADS=8` took it to detailed
+  routing in 51 min, beside another run; it was then brought to 781c8c6 and `make signoff` took
+  1 h 23 min (ECO 51 min, sign-off 19 min); the stages up to detailed routing
+  kept their stamps (runs/release_1_1b.rst). Then `signoff run
+  signoff/rubythroat.toml --release` on that build: SIGNOFF FAIL, 27 passed
+  (the record check passes); failed: slack, electrical.
+- What changed against release run 1.1 (all in the ECO stage and the models'
+  pad step; runs/eco_trials_1_1.rst gives the trials): a wide clock branch is
+  split in parallel before a level is tried, judged by its own latest register
+  as well; a third repair round; each round splits the clock nets that
+  extraction reads over 0.45 ns at ss or 140 ps at tt, sizing up a clock gate
+  that drives the net above; SRAM leaf families are aligned to their SRAM
+  clock pin; an output's model table moves down where its earliest arrival is
+  the later.
+- Signed off: nothing, since the verdict is not SIGNOFF PASS. Every check but
+  slack and electrical passes, among them clocks (the tt clock-pin slew of
+  release run 1.1 is met), DRC, LVS, equivalence, gate-level simulation, IR
+  drop, power and routing.
 - Not signed off, each with its row in `signoff/pending`:
-  - setup at ss: -0.325 ns on 215 endpoints (the register port's clock-gate
-    enable, the heap counters' gate enables and the cache write broadcast).
-    Closure run 3 met these paths at +0.092 ns; from release 1.1's placement
-    they came out longer, and two repair rounds on extraction took them from
-    -0.55 ns to -0.33 ns.
-  - slew on 6 pins at ss, worst 0.642 ns on a buffer that the clock step added
-    on a branch of the front end's gate, and an SRAM clock pin at 0.623 ns.
-  - clock-pin slew at tt, 153.7 ps on 13 pins: the clock step sets no bar for
-    it, and extraction reads it 7 to 8 ps above the estimate that the step
-    judges by (runs/clock_eco.rst).
-- Project scripts that fail on this build: `scripts/clock_skew.tcl`
-  (`make skew`), core_clk skew 0.705 ns at ss against 0.7 ns, and read capture
-  registers of `u_frontend.u_synapse_bank1` and `u_synapse_bank0` (port 1)
-  and `u_heap.u_root_bank` up to 0.635 ns after their SRAM clock pin at ss,
-  against 0.1 ns. The clock step's early-leaf balancing gives an SRAM leaf
-  and its clones one delay cell size; for `u_synapse_bank1` no size kept the
-  family within the latest register and the step fell back to `clkbuf_2`.
-  How the lag arose inside the families was not traced.
+  - setup at ss: -0.427 ns on 17 endpoints. The worst is the enable of
+    `u_reg_port.u_core.u_port_gate.u_cell_1`: its last logic stands in the
+    south-west corner, about 500 um from this gate clone, and the path reaches
+    it over about 2,450 um of buffers; the third repair round stalled at
+    -0.139 ns on extraction, and its own routing left -0.427 ns.
+  - slew on 5 pins at ss, up to 0.577 ns, on cells that the third round
+    added and that no extraction read before sign-off.
+- Project scripts that fail on this build: `scripts/clock_skew.tcl` (`make
+  skew`), core_clk skew 0.756 ns at ss against 0.7 ns, and the read capture
+  registers of port 1 of `u_heap.u_root_bank` (0.184 ns) and
+  `u_heap.u_level2_bank0` (0.136 ns) after their SRAM clock pin at ss, against
+  0.1 ns. The views (with the models' check at every corner), the floorplan
+  and scan check, the scan shift, idle power (9.50%) and the four-state reset
+  pass.
 - Views, from the final database, by `make views` into `build/rubythroat/views/`:
 
 | view | file | make target |
@@ -111,16 +128,27 @@ taps 51,465 um2 (41,132 cells), macros 1,919,686 um2, at 45% and 2:1.
 | macro map | `doc/macro_map.rst` (committed) | |
 
 The models and their read-back are recorded in runs/handoff_views.rst
-(Timing models of release 1.1), and the notes for chip integration, with the
-margin that each model carries, are in doc/integration.rst.
+(Timing models of release run 1.1b), and the notes for chip integration, with
+the margin that each model carries, are in doc/integration.rst.
 
-A later clean clone of b25c155 on a new machine of the same kind repeated
-every stage figure of release run 1.1 from synthesis to detailed routing, in
-41 minutes on 8 threads; its ECO stage and sign-off did not run to their end,
-so it gives no sign-off reading (runs/rerun_b25c155.rst). The worst setup
-path of release run 1.1 launches from a register whose clock passes the ECO
-clock step's wide-branch level buffer, the same buffer whose input carries the
-worst clock slew (runs/release_1_1.rst, The worst setup path, read afterwards).
+The next attempt would copy the late enable's last logic beside the gate
+clone, fed by a new buffer chain from where the enable leaves the middle of
+the die, and let no edit of the last round reach sign-off unread
+(runs/release_1_1b.rst, What the next run would change). a55e396, committed
+after the run, names the delay cells that a split copies so that a later round
+finds them; no run has used it yet.
+
+### Release run 1.1 (e8eeba7)
+
+`make signoff THREADS=8` on a clean clone that ended at e8eeba7, 4 h 20 min
+of stages on 8 threads: SIGNOFF FAIL, 25 passed; failed: slack (-0.325 ns on
+215 endpoints), electrical (6 pins over 0.5 ns at ss) and clocks (153.7 ps at
+tt on 13 clock pins); `--release` FAIL, 26 passed. Its skew and read-capture
+check failed at 0.705 ns and 0.635 ns (runs/release_1_1.rst). Its worst setup
+path launched through a level buffer that the ECO clock step's wide-branch
+rule added, which carried the worst clock slew too; release run 1.1b splits
+that branch in parallel instead. A later clean clone of b25c155 repeated its
+stage figures to detailed routing (runs/rerun_b25c155.rst).
 
 ## Release 1.0
 
@@ -136,45 +164,55 @@ capacitance limit, which release 1.1 meets.
 
 ## Closed and open
 
-Closed, by release run 1.1 (e8eeba7) unless named: the specification, models, RTL and
-testbench (RTL frozen); scan stitching with its check and shift simulation;
-SRAM output capacitance (every read-data load in front of its pin; worst
-20.75 fF against 27.56 fF at ss); hold at every corner; the ECO stage repeats
-exactly at a pinned thread count (runs/clock_eco.rst, Repeatability of the
-ECO stage); timing models that are no more optimistic than the block at any
-corner but for the 0.5 ps allowance on the earliest output arrival
-(runs/handoff_views.rst); routing with no marker, GDS, DRC and LVS pass, IR drop; the pin
-order and its check; the integration notes and the macro map. The two Murphi
-models pass (`make model`, f982b80). CI (`.ci/run` with an empty HOME) passed
-on a clean clone of 609aaa8 (exit 0, 35 minutes) and on b25c155 (1,446 s).
+Closed, by release run 1.1b (flow of 781c8c6) unless named: the
+specification, models, RTL and testbench (RTL frozen); scan stitching with its
+check and shift simulation; SRAM output capacitance (worst 22.00 fF against
+27.56 fF at ss); hold at every corner; the clock-pin slew at tt (134.4 ps);
+timing models that are no more optimistic than the block at any corner but
+for the 0.5 ps allowance on the earliest output arrival
+(runs/handoff_views.rst); routing with no marker, GDS, DRC and LVS pass, IR
+drop; the pin order and its check; the integration notes and the macro map.
+The ECO stage repeated exactly at a pinned thread count (four threads, on
+closure run 3's routed database; runs/clock_eco.rst, Repeatability of the ECO
+stage); it was not repeated on this run. The two Murphi models pass (`make
+model`, f982b80). CI (`.ci/run` with an empty HOME) passed on a clean clone of
+609aaa8 (exit 0, 35 minutes) and on b25c155 (1,446 s).
 
-Open: setup at ss, slew at ss and the clock-pin slew at tt, each with its row
-in `signoff/pending` and its figure above, and the project's skew and read-capture check (`make skew`), which fails at 0.705 ns and 0.635 ns. No run after release run 1.1 has reached sign-off: the clean clone of b25c155
-(runs/rerun_b25c155.rst) stopped in its ECO stage.
+Open: setup at ss and slew at ss, each with its row in `signoff/pending` and
+its figure above, and the project's skew and read-capture check (`make
+skew`), which fails at 0.756 ns and 0.184 ns.
 
 ## Known weaknesses
 
-- The ECO clock step's wide-branch rule can add a buffer level under a branch
-  whose registers launch into early clock-gate copies: in release run 1.1 the
-  level buffer under `clkbuf_2_1_0_u_frontend.gated_clk` added 0.632 ns to the
-  launch clock of the worst setup path, and its input carries the worst clock
-  slew, 0.642 ns at ss (runs/release_1_1.rst, The worst setup path, read
-  afterwards). The rule judges a level by the design's latest register only.
+- The last ECO repair round's own edits reach sign-off unread: the
+  resizer times the nets that it makes with no wires, and the clock splits are
+  judged on the placement estimate. In release run 1.1b all five slew misses
+  came from that round.
+- The clock-net split in the repair rounds reads the clock-pin slew at tt on
+  every non-macro load, clock gates included, which sign-off's clock check
+  leaves out (it counts 5,123 pins, the flops), so it splits more nets than that check needs. A single far load
+  is not repaired by a split, and the rule reports it.
 - The ECO clock step judges its edits on the placement estimate at ss and
-  sets no bar for core_clk skew or the clock-pin slew at tt; extraction reads
-  the tt clock-pin slew 7 to 8 ps above that estimate (runs/clock_eco.rst).
-- The repair rounds did not close the clock-gate enables and the cache write
-  broadcast from release 1.1's placement. The enable copy rule copies the
-  last logic of a late enable only where a point of its path stands nearer
-  the gate; on the register port's gate none did.
+  sets no bar for core_clk skew; the repair rounds' splits and balancing move
+  SRAM clock pins and their capture registers apart again (skew 0.756 ns at
+  ss, read capture at two ports, in release run 1.1b).
+- The repair rounds did not close the register port gate's enable. The
+  enable copy rule copies the last logic of a late enable only where a point
+  of its path stands nearer the gate than that logic; for the clone
+  `u_cell_1` none did (517 against 501 um), although a copy fed from the
+  middle of the die would save about 900 um of path (runs/release_1_1b.rst).
+- A rerouted net in an ECO round can detour: in release run 1.1b, round 1's
+  routing took the enable's net from `wire40364` to `place27881` from 89 to
+  427 fF over the same 290 um, and round 2 began at -1.63 ns.
 - The ECO stage was repeated at four threads, on closure run 3's routed
-  database; the release run used eight, and its ECO stage was not repeated.
-- An output's earliest arrival in the timing models is later than the
-  block's by up to the margin its latest arrival needed (at most 0.2 ps in
-  release run 1.1, e8eeba7; the check allows 0.5 ps), because
-  one table serves both. The models match the block only with the chip's 5%
-  derate applied to their arcs, as the read-back applies it.
-- The release run's detailed routing in the ECO clock step stopped twice on
+  database; the release runs used eight, and their ECO stages were not
+  repeated.
+- An output's earliest arrival in the timing models can be later than the
+  block's, within the check's 0.5 ps allowance (all 150 such figures in
+  release run 1.1b), because one table serves both the latest and the
+  earliest arrival. The models match the block only with the chip's 5% derate
+  applied to their arcs, as the read-back applies it.
+- In release runs 1.1 and 1.1b the detailed routing of the ECO clock step stopped twice on
   a pin without an access point (DRT-1231), on reset pins of heap registers
   that the step had not touched; unrouting the pin's net and routing again
   went through the third time. Why the pins lost their access was not found.
