@@ -271,9 +271,12 @@ padded model's figures and fails those of the model as written).
 
 A stage is redone when the content of its inputs changes. `build/` is the
 only output folder. The thread count is pinned by `THREADS` (default 8).
-`make signoff` takes about four hours on 8 threads on a machine of 15 cores,
+`make signoff` takes about two hours on 8 threads on a machine of 15 cores,
 most of it in placement, detailed routing, the ECO stage and sign-off's DRC
-(release run 1.1: synthesis 1.4 min, placement 23, clock trees 8, global route 18, detailed route 54, ECO stage 81, final views and GDS 4, sign-off 48 with the `--release` run beside it).
+(release run 1.1b: placement 11 min, clock trees 3, global route 7, detailed
+route 22, ECO stage 51, final views and GDS 1, sign-off 19 with the
+`--release` run beside it, then the views and project scripts 12; release run
+1.1, on another machine of the kind, took about 4 h 20 min).
 
 ## Layout of the repository
 
