@@ -176,7 +176,8 @@ The ECO stage repeated exactly at a pinned thread count (four threads, on
 closure run 3's routed database; runs/clock_eco.rst, Repeatability of the ECO
 stage); it was not repeated on this run. The two Murphi models pass (`make
 model`, f982b80). CI (`.ci/run` with an empty HOME) passed on a clean clone of
-609aaa8 (exit 0, 35 minutes) and on b25c155 (1,446 s).
+609aaa8 (exit 0, 35 minutes) and on b25c155 (1,446 s); run here on a clean
+clone of ebccc8c with an empty HOME, it ended without an error in 18.5 min.
 
 Open: setup at ss and slew at ss, each with its row in `signoff/pending` and
 its figure above, and the project's skew and read-capture check (`make
