@@ -19,7 +19,7 @@ first; 5 pins are over the 0.5 ns slew limit at ss, on cells that the last ECO
 repair round added. Each stands in `signoff/pending` with its figure and
 cause; with those rows, `signoff run --only slack,clocks,electrical` on the
 same build reads slack and electrical OPEN and clocks PASS. The clock-pin slew
-at tt, one of release run 1.1's misses, is met (134.4 ps against 150 ps), and
+at tt, one of release run 1.1's (e8eeba7) misses, is met (134.4 ps against 150 ps), and
 so is the SRAM output capacitance. Of the project's own scripts, the skew and
 read-capture check fails (core_clk skew 0.756 ns against 0.7 ns at ss; read
 capture registers of two SRAM ports up to 0.184 ns after their clock pin
@@ -274,10 +274,10 @@ A stage is redone when the content of its inputs changes. `build/` is the
 only output folder. The thread count is pinned by `THREADS` (default 8).
 `make signoff` takes about two hours on 8 threads on a machine of 15 cores,
 most of it in placement, detailed routing, the ECO stage and sign-off's DRC
-(release run 1.1b: placement 11 min, clock trees 3, global route 7, detailed
+(release run 1.1b, flow of 781c8c6: placement 11 min, clock trees 3, global route 7, detailed
 route 22, ECO stage 51, final views and GDS 1, sign-off 19 with the
 `--release` run beside it, then the views and project scripts 12; release run
-1.1, on another machine of the kind, took about 4 h 20 min).
+1.1, e8eeba7, on another machine of the kind, took about 4 h 20 min).
 
 ## Layout of the repository
 
