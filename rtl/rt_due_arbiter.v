@@ -11,6 +11,10 @@ module rt_due_arbiter #(
     input  [NEURONS*16-1:0]  cache_stamps,
     input                    insert_slot,
     input                    issue,
+    input                    result_valid,       // extract stage 0 result registered
+    input  [7:0]             result_neuron,
+    input                    result_last,
+    input  [7:0]             result_root,        // timestep of the promoted root
     output reg               pick_valid,
     output reg [7:0]         pick_neuron,
     output reg               stale
@@ -25,6 +29,11 @@ module rt_due_arbiter #(
     wire               enable;
     wire [NEURONS-1:0] due_next;
     wire [NEURONS-1:0] stale_next;
+    wire [7:0]         result_age;
+    wire               result_age_carry;
+    wire               result_due;
+    wire               result_drop;
+    wire [NEURONS-1:0] due_pick;
     wire [WIDE-1:0]    due_wide;
     wire [15:0]        group_request;
     wire [63:0]        member_grant;
@@ -97,12 +106,36 @@ module rt_due_arbiter #(
         end
     end
 
+    // RESULT MASK
+    // The due bits trail the cache by an edge, so the pick made just after an extract's
+    // stage 0 still sees its neuron as due. When that extract emptied the heap or promoted
+    // a root that is not due, the neuron is left out of the pick. Otherwise the next
+    // extract would become an empty slot while other neurons are due.
+    rt_prefix_adder #(
+        .WIDTH (8)
+    ) u_result_age (
+        .a         (timestep_copy[0]),
+        .b         (~result_root),
+        .carry_in  (1'b1),
+        .sum       (result_age),
+        .carry_out (result_age_carry)
+    );
+
+    assign result_due = timestep_valid_copy[0] & ~result_age[7] & (|result_age[6:0]);
+    assign result_drop = result_valid & (result_last | ~result_due);
+
+    generate
+        for (n = 0; n < NEURONS; n = n + 1) begin : g_mask
+            assign due_pick[n] = due[n] & ~(result_drop & (result_neuron == n));
+        end
+    endgenerate
+
     // ROUND ROBIN
     generate
         if (WIDE > NEURONS) begin : g_pad
-            assign due_wide = {{(WIDE-NEURONS){1'b0}}, due};
+            assign due_wide = {{(WIDE-NEURONS){1'b0}}, due_pick};
         end else begin : g_full
-            assign due_wide = due;
+            assign due_wide = due_pick;
         end
     endgenerate
 

@@ -318,6 +318,10 @@ module rt_heap_engine #(
         .cache_stamps   (cache_stamps),
         .insert_slot    (insert_slot),
         .issue          (extract_issue),
+        .result_valid   (extract1_valid),
+        .result_neuron  (extract1_neuron),
+        .result_last    (extract1_last),
+        .result_root    (extract1_root[29:22]),
         .pick_valid     (pick_valid),
         .pick_neuron    (pick_neuron),
         .stale          (stale)

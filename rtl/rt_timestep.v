@@ -21,6 +21,9 @@ module rt_timestep (
     wire       timer_clk;
     wire [7:0] lag;
     wire       lag_carry;
+    wire [7:0] count_now;
+    wire [7:0] ingress_lag;
+    wire       ingress_lag_carry;
     wire       step_ready;
     wire       step;
     wire       load;
@@ -56,7 +59,24 @@ module rt_timestep (
     );
 
     assign lagging = |lag;
-    assign ingress_allowed = timestep_valid & ~(|lag[7:1]);
+
+    // INGRESS LAG
+    // A spike can transfer at the edge after a strobe, before the target has loaded. The
+    // lag is therefore taken against the count at the pins while the strobe is high, and
+    // against the captured count after it.
+    assign count_now = ts_strobe ? ts_count : last_count;
+
+    rt_prefix_adder #(
+        .WIDTH (8)
+    ) u_ingress_lag (
+        .a         (count_now),
+        .b         (~timestep),
+        .carry_in  (1'b1),
+        .sum       (ingress_lag),
+        .carry_out (ingress_lag_carry)
+    );
+
+    assign ingress_allowed = timestep_valid & ~(|ingress_lag[7:1]);
 
     // TIMESTEP
     assign load = strobe & ~timestep_valid;
