@@ -8,8 +8,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Scan shift: every scan flop takes SCD and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode at the shift period. scan_en is timed, so that both the shift and the capture step are covered:
+# it falls before the capture edge and rises after it.
 # Reset flops take the reset pins directly, bypassing the synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -43,6 +43,11 @@ set_output_delay {*}$core -max 10.0 $core_scan_outputs
 set_output_delay {*}$core -min 0.0 $core_scan_outputs
 set_input_delay {*}$register -max 10.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$register -min 0.0 [get_ports {scan_in[7]}]
+# scan_en reaches the scan flops and clock gates of both clocks.
+set_input_delay {*}$core -max 10.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+set_input_delay {*}$register -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$register -min 0.0 -add_delay [get_ports scan_en]
 set_output_delay {*}$register -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$register -min 0.0 [get_ports {scan_out[7]}]
 
