@@ -7,7 +7,10 @@ timestep strobe and count on the south edge, and the register port on the south
 edge. Everything on the first three is sampled at the rising edge of core_clk,
 and the register port at the rising edge of reg_clk. Every input but
 ``event_ready`` is registered at the pins before use (``ts_count`` is captured
-with ``ts_strobe``), and every output comes from a flop.
+with ``ts_strobe``), and every output comes from a flop. ``ts_strobe`` and
+``ts_count`` also reach the ``spike_ready`` flop through a compare with T, so
+that ``spike_ready`` falls at the edge after a strobe that moves the count
+ahead.
 
 Ports
 -----
@@ -26,7 +29,7 @@ Name            Dir Width Clock    Budget Description
 ``event_valid`` out 1     core_clk 5.3 ns an event is offered
 ``event_ready`` in  1     core_clk 5.3 ns the neuron block takes the event at this edge
 ``event_data``  out 40    core_clk 5.3 ns event, layout below
-``ts_strobe``   in  1     core_clk 6.0 ns one-cycle pulse, ``ts_count`` valid with it
+``ts_strobe``   in  1     core_clk 6.0 ns one-cycle pulse, ``ts_count`` valid with it. Every edge that samples it high is a strobe, so strobes may come on consecutive edges
 ``ts_count``    in  8     core_clk 6.0 ns chip timestep modulo 256
 ``reg_req``     in  1     reg_clk  16 ns  request level
 ``reg_ack``     out 1     reg_clk  16 ns  acknowledge level
@@ -35,15 +38,17 @@ Name            Dir Width Clock    Budget Description
 ``reg_wdata``   in  32    reg_clk  16 ns  write data
 ``reg_rdata``   out 32    reg_clk  16 ns  read data, valid while ``reg_ack`` is high
 ``scan_en``     in  1     both     10 ns  shift enable and clock gate test enable, low in functional mode
-``scan_mode``   in  1              10 ns  selects the raw reset pins, low in functional mode
+``scan_mode``   in  1     static         selects the raw reset pins, low in functional mode
 ``scan_in``     in  8     both     10 ns  chain inputs, seven chains on core_clk, one on reg_clk
 ``scan_out``    out 8     both     10 ns  chain outputs
 =============== === ===== ======== ====== ===============================================================
 
 The scan ports are on the north edge and the clocks and resets on the south
 edge. A budget is the external delay on that port against its clock, in both
-directions, and the scan budgets apply in the shift mode. Both resets are
-asserted asynchronously and released through a synchronizer.
+directions, and the scan budgets apply in the shift mode, whose clocks run at
+50 ns. The budget of ``scan_en`` covers its fall before a capture edge and its
+rise after it. ``scan_mode`` is held for a whole test and is not timed. Both
+resets are asserted asynchronously and released through a synchronizer.
 
 Spike ingress
 -------------
@@ -51,17 +56,22 @@ Spike ingress
 A spike transfers at a core_clk edge at which ``spike_valid`` and
 ``spike_ready`` are both high. The engine expands each spike into eight synapse
 entries, one every two cycles, so it accepts at most one spike per 16 cycles in
-steady state. ``spike_ready`` is low when any of these holds:
+steady state. ``spike_ready`` comes from a flop, and each condition below is
+taken at the edge that loads it. ``spike_ready`` is low when any of these holds:
 
 * The core is in reset, or its timestep is not loaded yet (no ``ts_strobe``
   since the core reset).
-* The engine timestep T lags the last ``ts_count`` by two or more steps.
+* The engine timestep T, as it stands before that edge, lags the last
+  ``ts_count`` by two or more steps, counting a strobe sampled at that edge.
 * The two-entry ingress buffer is full, which happens when a heap is full or the
   expansion is busy.
 * The ingress buffer holds a spike and ``spike_ready`` was high in the previous
   cycle. The engine cannot yet tell whether a spike transferred at that edge, so
   it keeps room for it and drops ``spike_ready`` for one cycle whether or not a
   transfer took place.
+
+Otherwise ``spike_ready`` is high. The router may withdraw or change an offer
+that has not transferred.
 
 With the buffer empty, ``spike_ready`` can stay high and take a spike at two
 consecutive edges. While the buffer holds a spike, ``spike_ready`` is high at
@@ -70,14 +80,15 @@ most every other cycle.
 The router must offer a spike within 127 timesteps of its source stamp and must
 stamp it no later than ``ts_count``. At the accepting edge,
 (C - ``spike_stamp[15:8]``) modulo 256 must lie in 0 to 127, where C is the last
-``ts_count`` strobed in. The engine does not check this, and a spike outside it
-can leave early, late or out of order.
+``ts_count`` strobed in before the accepting edge. The engine does not check
+this, and a spike outside it can leave early, late or out of order.
 
 Timestep
 --------
 
-``ts_strobe`` and ``ts_count`` are sampled together. With the strobe sampled at
-edge s, the target is loaded at s + 1. After a core reset the first strobe also
+``ts_strobe`` and ``ts_count`` are sampled together. A strobe may move
+``ts_count`` by any number of steps, and T steps toward it modulo 256. With the
+strobe sampled at edge s, the target is loaded at s + 1. After a core reset the first strobe also
 loads T at s + 1 and makes it valid. Every later strobe moves only the target,
 and T steps toward it by one at a time, at s + 2 at the earliest and at least 8
 core_clk edges after its previous step. T does not step while any heap root is
@@ -89,7 +100,9 @@ Event egress
 An event transfers at a core_clk edge at which ``event_valid`` and
 ``event_ready`` are both high. Once ``event_valid`` is high, it and
 ``event_data`` stay unchanged until that edge. ``event_data`` is undefined while
-``event_valid`` is low. The engine sends at most one event per two cycles.
+``event_valid`` is low. Extracts issue at most one per two cycles. After
+``event_ready`` has been low, the egress buffer sends the events that it holds
+on consecutive edges.
 
 ``event_ready`` is the one input that is not registered at the pin. It acts on
 the egress buffer at the same edge, so that the next event can be offered in the
@@ -133,9 +146,9 @@ leave in the order of their stamps as sent, counting the entries present when
 each extract issues. A stamp a is earlier than b when (a - b) modulo 2^16 has
 bit 15 set. Events of different neurons leave in any order.
 
-Both flags are fixed by the extract, which issues three core_clk edges before
-the event is loaded into the egress register, and they do not change while the
-event waits. ``last`` counts every insert issued before that extract, so an
+Both flags are fixed by the extract, against T as it stands one edge after the
+extract issues, and the event is loaded into the egress register three core_clk
+edges after the issue. The flags do not change while the event waits. ``last`` counts every insert issued before that extract, so an
 entry inserted later can still follow an event with ``last`` set.
 
 Lateness
@@ -146,9 +159,9 @@ With the age of a stamp s defined as (T - s[15:8]) modulo 256:
 * An event is never sent while its age is 0, that is during its own timestep.
   It becomes due at age 1.
 * ``late`` is set when the age is 2 or more at extraction.
-* An arrival that is 33 or more timesteps old when its insert issues is
-  clamped to {T - 32, 8'h00}, with the T of that cycle, and leaves with
-  ``late`` set. CLAMPED counts it.
+* An arrival that is 33 or more timesteps old against T as it stands two
+  edges before its insert issues is clamped to {T - 32, 8'h00} with that T,
+  and leaves with ``late`` set. CLAMPED counts it.
 * While any root is 33 or more timesteps old, because egress is stalled or the
   arbiter is behind, T stops and STATUS[2] is set. Once it clears, T catches up
   with ``ts_count`` at one step per 8 core_clk cycles, and ``spike_ready`` stays
@@ -179,7 +192,7 @@ engine first samples the new ``reg_req`` level. The master must still wait for
    * - Step
      - reg_clk edges
    * - ``reg_req`` high to ``reg_ack`` high, status or counter register,
-       unmapped address, or table write
+       unmapped address (0x200-0x3FF, 0x803-0xFFF), or table write
      - 4 to 6
    * - ``reg_req`` high to ``reg_ack`` high, table read
      - 5 to 7
@@ -242,15 +255,18 @@ Register map
    * - [0]
      - timestep loaded
    * - [1]
-     - T lags the target (the last ``ts_count`` strobed in)
+     - T differs from the target, which takes the captured count one edge
+       after the strobe
    * - [2]
      - a root is stale, so T is held
    * - [15:8]
      - T
    * - [23:16]
-     - last ``ts_count`` captured
+     - ``ts_count`` captured at the last strobe
    * - others
      - 0
+
+T and the count read 0 until the first strobe after a core reset.
 
 Writes to read-only addresses are acknowledged like any other access. A write to
 DROPPED or CLAMPED clears it whatever the data.
@@ -305,7 +321,8 @@ Where requests meet
        issued is not seen by it.
    * - Two inserts on one neuron
      - Both are kept. Each takes its place when it issues, so the second waits
-       only if the first filled the heap (seven entries). A full heap stops
+       only if the first filled the heap (seven entries), and then issues three
+       edges after the extract that frees a place issues. A full heap stops
        expansion, and ``spike_ready`` falls once the ingress buffer is full.
    * - Events of equal stamp
      - Order free, on one neuron or across neurons.

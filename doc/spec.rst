@@ -308,9 +308,15 @@ extract issues at the next edge: the group pointer to the picked group and that
 group's member pointer to the picked member. A pick without a credit is dropped
 and made again at the next insert edge with the same pointers.
 
-A due bit can still show a neuron that one of the last two extracts has emptied
-or moved to a later stamp, because the cache is written two edges after issue.
-Such a pick becomes an empty slot at stage 0.
+The cache is written two edges after an extract issues, and the due bits follow
+it one edge later, so the pick made at the insert edge after the write still
+sees the old root. At that edge the extract's stage 0 result is registered, and
+when the extract emptied the heap or promoted a root that is not due against the
+arbiter's copy of T, its neuron is masked out of the pick. A pick can still land
+on a neuron that the extract issued just before it empties or moves to a later
+stamp, but the pointers rule that neuron out while any other neuron is due, so
+such a pick is made only when no other due bit is set. It becomes an empty slot
+at stage 0.
 
 While the egress buffer gives a credit at every extract edge, an extract issues
 every two cycles. A neuron that stays due is then picked before any other member
@@ -472,9 +478,13 @@ least 8 core_clk cycles have passed since the last step. After a stall T
 therefore catches up at one step per 8 cycles, between strobes. Its clock gate
 is open on a strobe and while T differs from the target.
 
-``spike_ready`` is low while T is not valid or (target - T) modulo 256 is 2 or
-more. A lag of one step right after a strobe is normal and does not stop
-ingress. It is also low while the ingress buffer is full and during a core reset.
+``spike_ready`` is registered, and at each edge it is loaded low when T is not
+valid or when (C - T) modulo 256 is 2 or more, with T as it stands before the
+edge. C is ``ts_count`` at the pins while ``ts_strobe`` is high and the captured
+count otherwise, because the target loads one edge after the capture and a spike
+can transfer at the edge after a strobe. A lag of one step right after a strobe
+is normal and does not stop ingress. ``spike_ready`` is also low while the
+ingress buffer is full and during a core reset.
 
 Ages
 ~~~~
@@ -697,7 +707,9 @@ flow stitches them. Each chain reaches its ``scan_out`` through an AND with
 ``scan_mode``, so the outputs stay low in functional mode as in the RTL.
 ``scan_en`` is the shift enable and the clock gates' test enable, and
 ``scan_mode`` bypasses both reset synchronizers. Shift runs at 20 MHz with
-10 ns port budgets.
+10 ns port budgets. The shift mode's constraints time ``scan_en`` too, so its
+fall before a capture edge and its rise after it are checked at the shift
+period. ``scan_mode`` is set for a whole test and is held by case analysis.
 
 The netlist has 5,123 flops. The cache keeps 2,304 of them, because its
 fraction bits are removed (Heap algorithm). Chains 0 and 1 hold 720 flops,
@@ -1063,7 +1075,9 @@ Every input but ``event_ready`` and ``ts_count`` is registered at the pins
 before use, and ``ts_count`` is captured at the pins with ``ts_strobe``. Every
 output comes from a flop, so each budget covers only buffers and wire, except
 the 7.6 ns from ``event_ready`` to the egress buffer's registers and clock gate
-enable (Due path and egress).
+enable (Due path and egress), and the 7.3 ns from ``ts_strobe`` and
+``ts_count`` through the ingress lag compare to ``spike_ready`` (Timestep and
+lateness).
 
 Model checking
 --------------
