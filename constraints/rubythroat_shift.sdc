@@ -81,3 +81,7 @@ set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_
 # The two clocks are asynchronous, so the crossings have no hold relation.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# scan_en has its budget against each clock for that clock's own flops, and each flop is checked against its
+# own clock. The delay given against one clock therefore does not apply at the other clock's flops.
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]

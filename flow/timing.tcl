@@ -45,3 +45,26 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}
 source flow/macro_caps.tcl
 report_macro_output_caps "extracted, $corner" {}
 report_clock_skew
+
+# SCAN ENABLE
+# The shift mode times scan_en into the SCE pin of every scan flop and clock gate, for the capture step.
+if {$mode eq "shift"} {
+    foreach {kind pattern} {flops sky130_fd_sc_hd__sdf* gates sky130_fd_sc_hd__sdlclkp*} {
+        set pins [get_pins -of_objects [get_cells -filter "ref_name =~ $pattern"] -filter "lib_pin_name == SCE"]
+        if {![llength $pins]} {
+            error "timing: no SCE pins on the scan $kind"
+        }
+        foreach side {max min} {
+            set file ${prefix}_scan_en_${kind}_$side.rpt
+            report_checks -from [get_ports scan_en] -to $pins -path_delay $side -format full_clock_expanded > $file
+            set channel [open $file]
+            set text [read $channel]
+            close $channel
+            if {![regexp -line {^\s*(-?[0-9.]+)\s+data arrival time} $text -> arrival]
+                || ![regexp -line {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
+                error "timing: no scan_en path to the scan $kind in $file"
+            }
+            puts [format "scan_en to %d %s, %s: arrival %.3f ns, slack %.3f ns" [llength $pins] $kind $side $arrival $slack]
+        }
+    }
+}
