@@ -362,9 +362,12 @@ Functional mode (``scan_en`` and ``scan_mode`` held low):
      - 6.7 ns
      - 6.7 ns
 
-In the shift mode (``scan_en`` and ``scan_mode`` high, both clocks at 50 ns)
-every port has a budget of 10 ns in both directions, the scan ports on their
-chain's clock and the functional ports on their own clock.
+In the shift mode (``scan_mode`` high, both clocks at 50 ns) every port has a
+budget of 10 ns in both directions, the scan ports and ``scan_en`` on their
+chain's clock and the functional ports on their own clock. ``scan_en`` is timed
+on both clocks, so its fall before a capture edge and its rise after it are
+checked at the scan flops and clock gates. ``scan_mode`` is held for a whole
+test and is not timed.
 
 Both resets are asynchronous. Each reaches only its reset synchronizer in the
 functional mode, with a maximum delay of 13.333 ns from the pin, clock latency
@@ -378,9 +381,11 @@ which hold each port to the same driver, load and delays.
 
 Every input but ``event_ready`` is registered at the pins before use
 (``ts_count`` is captured with ``ts_strobe``), and every output comes from a
-flop, so the time left inside the block covers only buffers and wire. The exception
-is ``event_ready``, which acts on the egress buffer in the same cycle
-(Rubythroat-DPE interface, section Event egress).
+flop, so the time left inside the block covers only buffers and wire. The exceptions
+are ``event_ready``, which acts on the egress buffer in the same cycle
+(Rubythroat-DPE interface, section Event egress), and ``ts_strobe`` and
+``ts_count``, which also reach the ``spike_ready`` flop through the ingress lag
+compare (Rubythroat-DPE interface, section Spike ingress).
 
 Supply pins and the grid
 ------------------------
@@ -548,9 +553,10 @@ passes through an AND with ``scan_mode``, so it stays low in functional mode.
 
 The chain lengths come from the floorplan and scan check on the placed database,
 and the shift simulation of every chain passed on the final netlist
-(``make check-floorplan scan-shift`` in the release run, b3b8407). No mode of
-the SDC times the capture cycle (``scan_en`` low with ``scan_mode`` high), and
-no test patterns are part of the hand-off.
+(``make check-floorplan scan-shift`` in the release run, b3b8407). The shift
+mode's SDC times ``scan_en`` into every scan flop and clock gate, which covers
+the capture step (``scan_en`` low with ``scan_mode`` high). No test patterns are
+part of the hand-off.
 
 Idle behaviour and power
 ------------------------
@@ -682,8 +688,6 @@ tt_025C_1v80 is met there (134.4 ps), and the SRAM output capacitance too
 
 Outside the pending list:
 
-* Design review row R4-1. After a jump of ``ts_count``, ``spike_ready`` stays
-  high for two more edges (Design review).
 * An output's earliest arrival in the timing models may be later than the
   block's by up to 0.5 ps (Timing models above).
 

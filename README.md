@@ -220,10 +220,6 @@ skew`), which fails at 0.756 ns and 0.184 ns.
 - The ECO repair rounds route in an openroad session of their own
   (`flow/eco_routing.tcl`): routed in the repair session, a round of closure
   run 3 stopped once on congested guides (DRT-0352), for a reason not found.
-- After a strobe moves `ts_count` more than one step ahead of T,
-  `spike_ready` stays high for two more edges, so a spike with the longest
-  delay could arrive outside the window of the wrap-aware compare
-  (doc/design_review.rst, R4-1). No fix while the RTL is frozen.
 - Equivalence, as sign-off runs it, compares with `scan_en` and `scan_mode`
   at 0. The scan paths are covered by the scan-shift simulation only.
 
