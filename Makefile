@@ -132,8 +132,9 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	@grep -E "Number of violations|antenna" $(BUILD)/route/log.txt | tail -3
 
 # ECO
-# Four steps on the routed database, each routed again before the next: the clock ECO (flow/eco_clock.tcl),
-# then three rounds of repair on freshly extracted parasitics of every corner (flow/eco.tcl). The first ECO
+# Five steps on the routed database, each routed again before the next: the clock ECO (flow/eco_clock.tcl),
+# three rounds of repair on freshly extracted parasitics of every corner (flow/eco.tcl), and a mend by sizing
+# alone on the third round's extraction (flow/eco_mend.tcl). The first ECO
 # stage had one round, after which the new wires left setup 0.10 ns short and 84 pins over the slew limit;
 # with two rounds, the second round's own edits went unchecked: in one trial its extraction read a net of the
 # register port gate's enable rerouted from 89 to 438 fF, at -2.09 ns, and its repair ended at -1.15 ns.
@@ -177,17 +178,31 @@ $(BUILD)/eco/round2/$(DESIGN).odb: $(BUILD)/eco/round2/inputs.sha
 	@grep -E "^(worst slack|tns|eco:)|delay cells added" $(BUILD)/eco/round2/log.txt
 	@grep -E "^eco:" $(BUILD)/eco/round2/route.txt || true
 
-$(BUILD)/eco/inputs.sha: $(BUILD)/eco/round2/$(DESIGN).odb FORCE
+$(BUILD)/eco/round3/inputs.sha: $(BUILD)/eco/round2/$(DESIGN).odb FORCE
 	$(call stamp,flow/eco.tcl flow/eco_routing.tcl $(ECO_TCL) $(BUILD)/eco/round2/$(DESIGN).odb)
 
+$(BUILD)/eco/round3/$(DESIGN).odb: $(BUILD)/eco/round3/inputs.sha
+	IN=$(BUILD)/eco/round2/$(DESIGN).odb OUT=$(BUILD)/eco/round3 $(OPENROAD) flow/extract.tcl \
+		> $(BUILD)/eco/round3/extract.txt 2>&1 || (tail -20 $(BUILD)/eco/round3/extract.txt; false)
+	IN=$(BUILD)/eco/round2/$(DESIGN).odb OUT=$(BUILD)/eco/round3 SDC=$(SDC) $(OPENROAD) flow/eco.tcl \
+		> $(BUILD)/eco/round3/log.txt 2>&1 || (tail -20 $(BUILD)/eco/round3/log.txt; false)
+	IN=$(BUILD)/eco/round3/placed.odb OUT=$(BUILD)/eco/round3 $(OPENROAD) flow/eco_routing.tcl \
+		> $(BUILD)/eco/round3/route.txt 2>&1 || (tail -20 $(BUILD)/eco/round3/route.txt; false)
+	@grep -E "^(worst slack|tns|eco:)|delay cells added" $(BUILD)/eco/round3/log.txt
+	@grep -E "^eco:" $(BUILD)/eco/round3/route.txt || true
+
+# The mend sizes cells on the extraction of the third round's routing, and adds none (flow/eco_mend.tcl).
+$(BUILD)/eco/inputs.sha: $(BUILD)/eco/round3/$(DESIGN).odb FORCE
+	$(call stamp,flow/eco_mend.tcl flow/eco_routing.tcl $(ECO_TCL) $(BUILD)/eco/round3/$(DESIGN).odb)
+
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
-	IN=$(BUILD)/eco/round2/$(DESIGN).odb OUT=$(BUILD)/eco $(OPENROAD) flow/extract.tcl \
+	IN=$(BUILD)/eco/round3/$(DESIGN).odb OUT=$(BUILD)/eco $(OPENROAD) flow/extract.tcl \
 		> $(BUILD)/eco/extract.txt 2>&1 || (tail -20 $(BUILD)/eco/extract.txt; false)
-	IN=$(BUILD)/eco/round2/$(DESIGN).odb OUT=$(BUILD)/eco SDC=$(SDC) $(OPENROAD) flow/eco.tcl \
+	IN=$(BUILD)/eco/round3/$(DESIGN).odb OUT=$(BUILD)/eco SDC=$(SDC) $(OPENROAD) flow/eco_mend.tcl \
 		> $(BUILD)/eco/log.txt 2>&1 || (tail -20 $(BUILD)/eco/log.txt; false)
 	IN=$(BUILD)/eco/placed.odb OUT=$(BUILD)/eco $(OPENROAD) flow/eco_routing.tcl \
 		> $(BUILD)/eco/route.txt 2>&1 || (tail -20 $(BUILD)/eco/route.txt; false)
-	@grep -E "^(worst slack|tns|eco:)|delay cells added" $(BUILD)/eco/log.txt
+	@grep -E "^(worst slack|tns|eco:|mend:.*drivers)" $(BUILD)/eco/log.txt
 	@grep -E "^eco:" $(BUILD)/eco/route.txt || true
 
 # FINAL VIEWS
@@ -224,7 +239,7 @@ timing: $(BUILD)/final/$(DESIGN).odb
 	for mode in func shift; do for corner in slow fast typical; do \
 		DB=$(BUILD)/final/$(DESIGN).odb SPEF=$(BUILD)/final/$(DESIGN)_$$corner.spef MODE=$$mode CORNER=$$corner \
 		OUT=$(BUILD)/timing $(OPENROAD) flow/timing.tcl > $(BUILD)/timing/$${mode}_$$corner.log 2>&1 || exit 1; \
-		grep -E "^(mode|worst slack|tns|sram output capacitance)" $(BUILD)/timing/$${mode}_$$corner.log; done; done
+		grep -E "^(mode|worst slack|tns|sram output capacitance|scan_en to)" $(BUILD)/timing/$${mode}_$$corner.log; done; done
 
 # Clock skew of core_clk and the read capture registers, at both corners.
 skew: $(BUILD)/final/$(DESIGN).odb

@@ -54,33 +54,45 @@ proc larger_master {inst} {
     return $best
 }
 
+# The instance that drives the net of a timer pin or port, or NULL.
+proc net_driver {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+        set inst [$::block findInst [db_name [get_full_name [get_cells -of_objects $pin]]]]
+        set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    } else {
+        set term [$::block findBTerm $name]
+        if {$term eq "NULL"} {
+            error "mend: no pin or port $name"
+        }
+        set net [$term getNet]
+    }
+    set driver [$net getFirstOutput]
+    return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+}
+
 # SLEW
 # Each pin over the bar gets its net's driver one size larger, for up to three passes.
 set sized 0
 for {set pass 0} {$pass < 3} {incr pass} {
     set drivers {}
     foreach entry [slew_violators $out/mend_slew_$pass.rpt] {
-        set pin [get_pins -quiet [lindex $entry 0]]
-        if {![llength $pin]} {
-            set pin [get_ports [lindex $entry 0]]
-        }
-        set net [get_nets -of_objects $pin]
-        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        set inst [net_driver [lindex $entry 0]]
+        if {$inst ne "NULL"} {
+            dict set drivers [$inst getName] $inst
         }
     }
     if {![dict size $drivers]} {
         break
     }
-    foreach name [dict keys $drivers] {
-        set inst [$block findInst [db_name $name]]
+    dict for {name inst} $drivers {
         set larger [larger_master $inst]
         if {$larger eq ""} {
             puts "mend: $name ([[$inst getMaster] getName]) has no larger size"
             continue
         }
         puts "mend: $name [[$inst getMaster] getName] -> $larger for slew"
-        replace_cell $name $larger
+        replace_cell [sta_name $name] $larger
         incr sized
     }
 }
