@@ -678,8 +678,10 @@ pads the free branches by one gate delay. That delay is 0.4 to 0.5 ns at the
 slow corner, which would otherwise take most of the 0.7 ns skew limit. The gates
 are:
 
-* Near the root, one gate each for the front end, the due arbiter, the egress
-  buffer and the core side of the register port, and four for the heap
+* Near the root, one gate each for the front end, the ``spike_ready`` flop
+  (always open, because a strobe at the far end of the south edge can drop
+  ``spike_ready`` at its own edge), the due arbiter, the egress buffer and the
+  core side of the register port, and four for the heap
   datapath: the phase flop (always open), the heap banks with their capture
   registers, the insert stages (open before insert edges) and the extract
   stages (open before extract edges).
@@ -872,8 +874,7 @@ sits behind exactly one clock gate (Clocks and clock gating).
    * - clock gates
      - ``sky130_fd_sc_hd__sdlclkp_1``, ``_2`` or ``_4``, the smallest that
        keeps its output slew at 0.2 ns at the slow corner
-     - 43 from synthesis on core_clk and 1 on reg_clk, plus the clones: 68
-       in the release run
+     - 44 from synthesis on core_clk and 1 on reg_clk, plus the clones
    * - SRAM leaves
      - ``sky130_fd_sc_hd__clkbuf_16``, one per SRAM port
      - 20

@@ -1,6 +1,7 @@
 // Spike pin registers and the two-entry ingress buffer.
 module rt_ingress_buffer (
     input             clk,
+    input             ready_clk,
     input             rst_n,
     input      [7:0]  timestep,
     input             ingress_allowed,
@@ -78,7 +79,7 @@ module rt_ingress_buffer (
                       & ~(&entry_valid_next)
                       & ~((|entry_valid_next) & spike_ready);
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge ready_clk or negedge rst_n) begin
         if (!rst_n)
             spike_ready <= 1'b0;
         else
@@ -125,6 +126,6 @@ module rt_ingress_buffer (
     assign head_index = read_pointer;
     assign stamp = entry_stamp[stamp_select*16 +: 16];
 
-    assign active = spike_valid | pin_valid | (|entry_valid) | (spike_ready ^ ready_next);
+    assign active = spike_valid | pin_valid | (|entry_valid);
 
 endmodule

@@ -21,9 +21,10 @@ module rt_timestep (
     wire       timer_clk;
     wire [7:0] lag;
     wire       lag_carry;
-    wire [7:0] count_now;
-    wire [7:0] ingress_lag;
-    wire       ingress_lag_carry;
+    wire [7:0] pin_lag;
+    wire       pin_lag_carry;
+    wire [7:0] count_lag;
+    wire       count_lag_carry;
     wire       step_ready;
     wire       step;
     wire       load;
@@ -64,19 +65,27 @@ module rt_timestep (
     // A spike can transfer at the edge after a strobe, before the target has loaded. The
     // lag is therefore taken against the count at the pins while the strobe is high, and
     // against the captured count after it.
-    assign count_now = ts_strobe ? ts_count : last_count;
+    rt_prefix_adder #(
+        .WIDTH (8)
+    ) u_pin_lag (
+        .a         (ts_count),
+        .b         (~timestep),
+        .carry_in  (1'b1),
+        .sum       (pin_lag),
+        .carry_out (pin_lag_carry)
+    );
 
     rt_prefix_adder #(
         .WIDTH (8)
-    ) u_ingress_lag (
-        .a         (count_now),
+    ) u_count_lag (
+        .a         (last_count),
         .b         (~timestep),
         .carry_in  (1'b1),
-        .sum       (ingress_lag),
-        .carry_out (ingress_lag_carry)
+        .sum       (count_lag),
+        .carry_out (count_lag_carry)
     );
 
-    assign ingress_allowed = timestep_valid & ~(|ingress_lag[7:1]);
+    assign ingress_allowed = timestep_valid & ~(ts_strobe ? (|pin_lag[7:1]) : (|count_lag[7:1]));
 
     // TIMESTEP
     assign load = strobe & ~timestep_valid;
