@@ -150,21 +150,36 @@ Bench runs are named by their ``+test`` argument, and the models are in
        shared buses qualified by their stage's valid: 2.2% (estimate).
      - ``scripts/idle_power.sh``, ``workload``
    * - R4-1
-     - After a strobe moves ``ts_count`` more than one step ahead of T,
-       ``spike_ready`` stays high for two more edges. A spike stamped with
-       the new count and given 79.875 timesteps of delay arrives up to
-       T + 95.875, outside the window [T - 33, T + 81) of the specification's
-       Window section, where the wrap-aware compare holds.
-     - medium
-     - None yet. The RTL is frozen, and either fix (``spike_ready`` low from
-       the strobe edge, or a bound on the jump in the interface) changes the
-       architecture and needs the same review.
-     - ``arbiter`` runs the input with delays under one timestep, which stay
-       inside the window. The out-of-window case is not run.
+     - After a strobe moves ``ts_count`` two or more steps ahead of T,
+       ``spike_ready`` stayed high for two more edges, because its lag came
+       from the target, which loads one edge after the capture. A spike
+       stamped near the new count was clamped as past when it was 17 or more
+       timesteps ahead of T and left at once, late, with a clamped stamp, and
+       with a long delay it could arrive outside the window [T - 33, T + 81).
+     - high
+     - The lag is taken against ``ts_count`` at the pins while ``ts_strobe``
+       is high and against the captured count after it, so ``spike_ready``
+       falls at the edge after such a strobe. The ready flop has a clock gate
+       of its own, always open, so the pins reach no gate enable.
+     - ``arbiter`` judges ``spike_ready`` at every edge around jumps of 2 to
+       100 steps and checks the events of a spike held across the jump.
+   * - R4-2
+     - The due bits trail the cache, so the pick made just after an extract's
+       stage 0 still showed a neuron that the extract had emptied or moved to
+       a root that is not due, and the next extract became an empty slot while
+       other neurons were due. A neuron alone in its group and fed a fifth of
+       the entries lost a slot after almost every event: 18.4 cycles a spike
+       instead of 16.
+     - high
+     - The arbiter masks that neuron out of the pick when the registered
+       result shows an emptied heap or a promoted root that is not due.
+     - ``forwarding`` measures the sustained rate over pools of three to five
+       neurons spread over groups.
 
-Row R3-1 came from the first idle-power run rather than a review, and row R4-1
-from a test written to kill a surviving mutant. The change
-keeps every register behind exactly one gate (DR-9) and changes no cycle count.
+Row R3-1 came from the first idle-power run rather than a review, row R4-1
+from a test written to kill a surviving mutant, and row R4-2 from a throughput
+test with a small neuron pool. Each of these changes keeps every register
+behind exactly one gate (DR-9) and changes no cycle count.
 
 The register-port model then found three faults in the first version of the
 handshake, all in one-sided resets. They are listed with their fixes in the
