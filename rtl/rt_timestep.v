@@ -21,10 +21,9 @@ module rt_timestep (
     wire       timer_clk;
     wire [7:0] lag;
     wire       lag_carry;
-    wire [7:0] pin_lag;
-    wire       pin_lag_carry;
-    wire [7:0] count_lag;
-    wire       count_lag_carry;
+    reg  [7:0] timestep_ahead;  // T + 1
+    wire       pin_near;
+    wire       count_near;
     wire       step_ready;
     wire       step;
     wire       load;
@@ -64,28 +63,11 @@ module rt_timestep (
     // INGRESS LAG
     // A spike can transfer at the edge after a strobe, before the target has loaded. The
     // lag is therefore taken against the count at the pins while the strobe is high, and
-    // against the captured count after it.
-    rt_prefix_adder #(
-        .WIDTH (8)
-    ) u_pin_lag (
-        .a         (ts_count),
-        .b         (~timestep),
-        .carry_in  (1'b1),
-        .sum       (pin_lag),
-        .carry_out (pin_lag_carry)
-    );
-
-    rt_prefix_adder #(
-        .WIDTH (8)
-    ) u_count_lag (
-        .a         (last_count),
-        .b         (~timestep),
-        .carry_in  (1'b1),
-        .sum       (count_lag),
-        .carry_out (count_lag_carry)
-    );
-
-    assign ingress_allowed = timestep_valid & ~(ts_strobe ? (|pin_lag[7:1]) : (|count_lag[7:1]));
+    // against the captured count after it. A lag of 0 or 1 is an equality with T or T + 1,
+    // which keeps the path from the pins at the far end of the south edge short.
+    assign pin_near = (ts_count == timestep) | (ts_count == timestep_ahead);
+    assign count_near = (last_count == timestep) | (last_count == timestep_ahead);
+    assign ingress_allowed = timestep_valid & (ts_strobe ? pin_near : count_near);
 
     // TIMESTEP
     assign load = strobe & ~timestep_valid;
@@ -102,15 +84,18 @@ module rt_timestep (
         if (!rst_n) begin
             target <= 8'd0;
             timestep <= 8'd0;
+            timestep_ahead <= 8'd1;
             timestep_valid <= 1'b0;
         end else begin
             if (strobe)
                 target <= last_count;
             if (load) begin
                 timestep <= last_count;
+                timestep_ahead <= last_count + 8'd1;
                 timestep_valid <= 1'b1;
             end else if (step) begin
                 timestep <= timestep + 8'd1;
+                timestep_ahead <= timestep_ahead + 8'd1;
             end
         end
     end
