@@ -29,7 +29,6 @@ module rt_frontend #(
 );
 
     wire        gated_clk;
-    wire        ready_clk;
     wire        ingress_active;
     wire        expansion_active;
     wire        head_valid;
@@ -57,20 +56,8 @@ module rt_frontend #(
     );
 
     // INGRESS
-    // READY GATE
-    // spike_ready can fall at the edge that samples a strobe, and the timestep pins lie at
-    // the far end of the south edge, too far to open the front end's gate in time. The
-    // ready flop therefore has a gate of its own, always open.
-    rt_clock_gate u_ready_gate (
-        .clk         (clk),
-        .enable      (1'b1),
-        .test_enable (scan_en),
-        .gated_clk   (ready_clk)
-    );
-
     rt_ingress_buffer u_ingress (
         .clk             (gated_clk),
-        .ready_clk       (ready_clk),
         .rst_n           (rst_n),
         .timestep        (timestep),
         .ingress_allowed (ingress_allowed),
