@@ -159,8 +159,9 @@ Bench runs are named by their ``+test`` argument, and the models are in
      - high
      - The lag is taken against ``ts_count`` at the pins while ``ts_strobe``
        is high and against the captured count after it, so ``spike_ready``
-       falls at the edge after such a strobe. The ready flop has a clock gate
-       of its own, always open, so the pins reach no gate enable.
+       falls at the edge after such a strobe. The lag test is registered
+       beside the timestep pins, and ``spike_ready`` is the AND of that flop
+       and the ingress buffer's ready flop.
      - ``arbiter`` judges ``spike_ready`` at every edge around jumps of 2 to
        100 steps and checks the events of a spike held across the jump.
    * - R4-2

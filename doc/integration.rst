@@ -383,9 +383,10 @@ Every input but ``event_ready`` is registered at the pins before use
 (``ts_count`` is captured with ``ts_strobe``), and every output comes from a
 flop, so the time left inside the block covers only buffers and wire. The exceptions
 are ``event_ready``, which acts on the egress buffer in the same cycle
-(Rubythroat-DPE interface, section Event egress), and ``ts_strobe`` and
-``ts_count``, which also reach the ``spike_ready`` flop through the ingress lag
-compare (Rubythroat-DPE interface, section Spike ingress).
+(Rubythroat-DPE interface, section Event egress), ``ts_strobe`` and
+``ts_count``, which also load the ingress lag flop through a compare, and
+``spike_ready``, the AND of that flop and the ingress buffer's ready flop
+(Rubythroat-DPE interface, section Spike ingress).
 
 Supply pins and the grid
 ------------------------

@@ -478,13 +478,17 @@ least 8 core_clk cycles have passed since the last step. After a stall T
 therefore catches up at one step per 8 cycles, between strobes. Its clock gate
 is open on a strobe and while T differs from the target.
 
-``spike_ready`` is registered, and at each edge it is loaded low when T is not
-valid or when (C - T) modulo 256 is 2 or more, with T as it stands before the
-edge. C is ``ts_count`` at the pins while ``ts_strobe`` is high and the captured
-count otherwise, because the target loads one edge after the capture and a spike
-can transfer at the edge after a strobe. A lag of one step right after a strobe
-is normal and does not stop ingress. ``spike_ready`` is also low while the
-ingress buffer is full and during a core reset.
+``spike_ready`` is the AND of two flops, the ingress buffer's ready flop and the
+ingress lag flop. At each edge the lag flop is loaded low when T is not valid or
+when (C - T) modulo 256 is 2 or more, with T as it stands before the edge. C is
+``ts_count`` at the pins while ``ts_strobe`` is high and the captured count
+otherwise, because the target loads one edge after the capture and a spike can
+transfer at the edge after a strobe. The test is an equality of C with T or with
+T + 1, which is kept in flops beside T, and the lag flop stands beside the
+timestep pins at the far end of the south edge, so only the output crosses the
+die. A lag of one step right after a strobe is normal and does not stop ingress.
+``spike_ready`` is also low while the ingress buffer is full and during a core
+reset.
 
 Ages
 ~~~~
@@ -678,10 +682,8 @@ pads the free branches by one gate delay. That delay is 0.4 to 0.5 ns at the
 slow corner, which would otherwise take most of the 0.7 ns skew limit. The gates
 are:
 
-* Near the root, one gate each for the front end, the ``spike_ready`` flop
-  (always open, because a strobe at the far end of the south edge can drop
-  ``spike_ready`` at its own edge), the due arbiter, the egress buffer and the
-  core side of the register port, and four for the heap
+* Near the root, one gate each for the front end, the due arbiter, the egress
+  buffer and the core side of the register port, and four for the heap
   datapath: the phase flop (always open), the heap banks with their capture
   registers, the insert stages (open before insert edges) and the extract
   stages (open before extract edges).
@@ -693,7 +695,7 @@ are:
   synthesized netlist). With 32 group gates it is 2.2%.
 * In the timestep unit, one gate each for the pin capture (open on
   ``ts_strobe``), for T and its target (open on a strobe or while T differs from
-  the target) and for the step timer.
+  the target), for the step timer and for the ingress lag flop (always open).
 
 The reg side of the register port has one gate of its own on reg_clk. With no
 spikes and all heaps empty only the timestep registers and the gate enables
@@ -1077,8 +1079,9 @@ before use, and ``ts_count`` is captured at the pins with ``ts_strobe``. Every
 output comes from a flop, so each budget covers only buffers and wire, except
 the 7.6 ns from ``event_ready`` to the egress buffer's registers and clock gate
 enable (Due path and egress), and the 7.3 ns from ``ts_strobe`` and
-``ts_count`` through the ingress lag compare to ``spike_ready`` (Timestep and
-lateness).
+``ts_count`` through the ingress lag compare to its flop (Timestep and
+lateness). ``spike_ready`` is the AND of that flop and the ingress buffer's
+ready flop.
 
 Model checking
 --------------
