@@ -23,6 +23,46 @@ source flow/read_capture.tcl
 # target of 0.35 and 4.49 m at 0.50, against 2.10 m without it, with setup 1.8 and 3.1 ns short. The
 # target of 0.50 spreads the timing-driven placement by a fifth instead.
 global_placement -density $::env(PLACE_DENSITY) -timing_driven
+
+# SYNCHRONIZER PAIRS
+# Timing-driven placement keeps the buffers of its repair. In one run it set the stages of the acknowledge
+# synchronizer far apart with a buffer between them, which the scan stitch refuses and a synchronizer should
+# not have. Such buffers go, and the second stage is put beside the first.
+foreach inst [$block getInsts] {
+    if {![regexp {_sync\.stage1\$} [$inst getName]]} {
+        continue
+    }
+    set buffers {}
+    set net [[$inst findITerm Q] getNet]
+    while 1 {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            break
+        }
+        set next [[lindex $loads 0] getInst]
+        if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$} [[$next getMaster] getName]]} {
+            break
+        }
+        lappend buffers [$next getName]
+        set net [[$next findITerm X] getNet]
+    }
+    if {![llength $buffers]} {
+        continue
+    }
+    remove_buffers {*}$buffers
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
+            lassign [[$inst getBBox] xMax] x
+            [$iterm getInst] setLocation $x [[$inst getBBox] yMin]
+        }
+    }
+    puts "synchronizer [$inst getName]: [llength $buffers] buffers removed, second stage moved beside it"
+}
 set out $::env(OUT)
 write_db $out/rubythroat_global.odb
 
