@@ -225,6 +225,9 @@ module rubythroat_tb;
     bit          auto_source = 1'b0;
     int          auto_axons = 32;
     int          auto_axon_next = 0;
+    bit          auto_random_axon = 1'b0;
+    int          auto_depth = 2;
+    logic [7:0]  auto_stamp_lag = 0;
 
     // SCOREBOARD STATE
     typedef struct {
@@ -988,8 +991,10 @@ module rubythroat_tb;
         end
         ts_strobe <= strobe;
 
-        if (auto_source && spike_queue.size() < 2) begin
-            spike_queue.push_back({6'(auto_axon_next), last_strobe_count, 8'($urandom_range(0, 255))});
+        if (auto_source && spike_queue.size() < auto_depth) begin
+            if (auto_random_axon)
+                auto_axon_next = $urandom_range(0, auto_axons - 1);
+            spike_queue.push_back({6'(auto_axon_next), last_strobe_count - auto_stamp_lag, 8'($urandom_range(0, 255))});
             auto_axon_next = (auto_axon_next + 1) % auto_axons;
         end
         spike_valid <= spike_queue.size() != 0;
@@ -1672,6 +1677,60 @@ module rubythroat_tb;
         end
     endtask
 
+    // SUSTAINED RATE OVER A POOL
+    // Entry k of axon a feeds pool[(a + k) mod size] with no delay, and the router offers a spike
+    // on a random axon of 0 to 7 at the edge after each transfer, stamped one timestep before
+    // ts_count, so that every entry is due on arrival. Whatever the pool, the engine must take
+    // one spike per 16 cycles and send one event per 2 cycles.
+    task automatic pool_rate(input int pool [$], input int start_cycles, input int window_cycles);
+        string name;
+        longint window_start;
+        longint measured;
+        name = "pool";
+        foreach (pool[i])
+            name = {name, $sformatf(" %0d", pool[i])};
+        for (int a = 0; a < 8; a++)
+            for (int k = 0; k < 8; k++)
+                load_synapse(a, k, pool[(a + k) % pool.size()], k % 4, $urandom_range(0, 4095), 0);
+        foreach (pool[i])
+            for (int c = 0; c < 4; c++)
+                load_dendrite(pool[i], c, 0);
+
+        // FULL LOAD
+        ready_mode = 0;
+        ready_level = 1'b1;
+        auto_count = last_strobe_count + 8'd1;
+        auto_timer = 0;
+        auto_period = 3000;
+        auto_axons = 8;
+        auto_random_axon = 1'b1;
+        auto_depth = 1;
+        auto_stamp_lag = 8'd1;
+        auto_source = 1'b1;
+        wait_cycles(start_cycles);
+        window_start = cycle;
+        window_spikes = 0;
+        window_events = 0;
+        window_open = 1'b1;
+        wait_cycles(window_cycles);
+        window_open = 1'b0;
+        measured = cycle - window_start;
+        $display("%s: %0.3f cycles a spike, %0.3f cycles an event over %0d cycles", name,
+                 real'(measured) / real'(window_spikes), real'(measured) / real'(window_events), measured);
+        if (window_spikes * 16 < measured)
+            fail($sformatf("%s: %0d spikes accepted in %0d cycles, fewer than one per 16", name, window_spikes, measured));
+        if (window_events * 2 < measured)
+            fail($sformatf("%s: %0d events left in %0d cycles, fewer than one per 2", name, window_events, measured));
+
+        // DRAIN
+        auto_source = 1'b0;
+        auto_period = 0;
+        auto_random_axon = 1'b0;
+        auto_depth = 2;
+        auto_stamp_lag = 8'd0;
+        wait_drain(2000, name);
+    endtask
+
     // SAME-NEURON BURSTS
     task automatic run_bursts();
         int neurons [$];
@@ -2232,6 +2291,9 @@ module rubythroat_tb;
             "forwarding": begin
                 run_case("forwarding");
                 run_bursts();
+                pool_rate('{16, 32, 33, 34, 35}, 800, 4000);
+                pool_rate('{16, 32, 33}, 800, 4000);
+                pool_rate('{5, 200, 201, 202}, 800, 4000);
             end
             "fullheap": run_case("fullheap");
             "stall": run_case("stall");
