@@ -228,6 +228,10 @@ module rubythroat_tb;
     bit          auto_random_axon = 1'b0;
     int          auto_depth = 2;
     logic [7:0]  auto_stamp_lag = 0;
+    longint      jump_strobe_edge = -1;    // edges at which the jump cases drive the strobe and the spike
+    logic [7:0]  jump_count;
+    longint      jump_spike_edge = -1;
+    logic [21:0] jump_spike;
 
     // SCOREBOARD STATE
     typedef struct {
@@ -287,6 +291,18 @@ module rubythroat_tb;
     int          core_reset_edges = 0;
     int          reg_reset_edges = 0;
     bit          reg_powered = 1'b0;
+
+    // jump cases
+    bit          ready_rule_on = 1'b0;
+    logic [7:0]  strobed_count = 0;        // last ts_count sampled before this edge
+    logic [7:0]  timestep_before = 0;      // T as it stood before this edge, at its fastest
+    bit          jump_watch = 1'b0;
+    longint      jump_quiet_until = -1;
+    int          jump_neuron;
+    logic [15:0] jump_stamp;
+    int          jump_events = 0;
+    bit          jump_ready_seen = 1'b0;
+    bit          jump_early_seen = 1'b0;
 
     // egress monitor
     bit          event_valid_previous = 1'b0;
@@ -575,6 +591,12 @@ module rubythroat_tb;
         departed_events++;
         if (window_open)
             window_events++;
+        if (jump_watch && n == jump_neuron) begin
+            jump_events++;
+            if (stamp != jump_stamp || data[1])
+                fail($sformatf("neuron %0d: event stamped %04h with late %0d after the jump, expected %04h with late clear",
+                               n, stamp, data[1], jump_stamp));
+        end
 
         // MATCH
         found = -1;
@@ -909,6 +931,8 @@ module rubythroat_tb;
             core_active_from = cycle + 2;
         end
 
+        strobed_count = pin_strobe_q ? pin_count_q : target_model;
+        timestep_before = timestep_hi;
         timestep_edge();
         if (full_neurons > 0)
             last_stall_possible = cycle;
@@ -926,6 +950,12 @@ module rubythroat_tb;
         if (core_rst_n && powered && !spike_ready && !ready_seen && must_accept())
             fail($sformatf("spike_ready low with the ingress buffer free and T %0d..%0d against target %0d",
                            timestep_lo, timestep_hi, target_model));
+        if (ready_rule_on && core_rst_n && powered && spike_ready && !jump_ready_seen
+            && 8'(strobed_count - timestep_before) >= 8'd2) begin
+            jump_ready_seen = 1'b1;
+            fail($sformatf("spike_ready high %0d edges after the strobe, with T at most %0d and the last ts_count %0d",
+                           cycle - jump_strobe_edge, timestep_before, strobed_count));
+        end
         ready_seen = spike_ready && core_rst_n;
         accepted = spike_valid && spike_ready && core_rst_n && powered;
         if (accepted) begin
@@ -943,6 +973,11 @@ module rubythroat_tb;
                 else if (event_data !== event_data_previous)
                     fail($sformatf("event_data changed from %010h to %010h while event_ready was low",
                                    event_data_previous, event_data));
+            end
+            if (jump_watch && event_valid && cycle <= jump_quiet_until && !jump_early_seen) begin
+                jump_early_seen = 1'b1;
+                fail($sformatf("event_valid high %0d edges after the jump, before T can have stepped past timestep %0d",
+                               cycle - jump_strobe_edge, jump_stamp[15:8]));
             end
             if (event_valid && event_ready)
                 depart(event_data);
@@ -984,6 +1019,10 @@ module rubythroat_tb;
             count = strobe_request_count;
             strobe_request = 1'b0;
         end
+        if (cycle + 1 == jump_strobe_edge) begin
+            strobe = 1'b1;
+            count = jump_count;
+        end
         if (strobe) begin
             previous_strobe_count = last_strobe_count;
             last_strobe_count = count;
@@ -997,6 +1036,8 @@ module rubythroat_tb;
             spike_queue.push_back({6'(auto_axon_next), last_strobe_count - auto_stamp_lag, 8'($urandom_range(0, 255))});
             auto_axon_next = (auto_axon_next + 1) % auto_axons;
         end
+        if (cycle + 1 == jump_spike_edge)
+            spike_queue.push_back(jump_spike);
         spike_valid <= spike_queue.size() != 0;
         if (spike_queue.size() != 0) begin
             spike_axon <= spike_queue[0][21:16];
@@ -1452,22 +1493,51 @@ module rubythroat_tb;
             fail($sformatf("STATUS %08h after the stale hold, expected T %0d", data, 8'(base + 40)));
     endtask
 
-    // SPIKES JUST AFTER A JUMP OF TS_COUNT
-    // ts_count moves 16 ahead of T. spike_ready still covers the next two edges, and two spikes stamped with
-    // the new count are offered from the edge after the strobe. Their stamps lie 16 timesteps ahead of T,
-    // outside every clamp, so their events must leave with the unclamped arrivals once T reaches them.
-    task automatic count_jump(input logic [7:0] base);
+    // SPIKES ACROSS A JUMP OF TS_COUNT
+    // From a settled T, a strobe at edge s moves ts_count `jump` steps ahead, and a spike on axon 0
+    // stamped with the new count is offered from s + offset and held. spike_ready is judged at
+    // every edge against the lag of T, taken at its fastest, behind the last ts_count. Taken while
+    // T still lags, the stamp would read as up to 239 timesteps old and be clamped, so the eight
+    // events must carry the stamp as sent with late clear, and none may show before T can have
+    // stepped past the stamp's timestep. The next strobe comes once T has caught up.
+    localparam int JUMP_NEURON = 150;
+
+    task automatic load_jump_table();
+        for (int k = 0; k < 8; k++)
+            load_synapse(0, k, JUMP_NEURON, k % 4, $urandom_range(0, 4095), 0);
+        for (int c = 0; c < 4; c++)
+            load_dendrite(JUMP_NEURON, c, 0);
+    endtask
+
+    task automatic count_jump(input int jump, input int offset);
+        logic [7:0] base;
+        longint strobe_edge;
+        base = last_strobe_count;
         settle_timestep(base);
-        strobe_now(base + 8'd16);
-        while (!ts_strobe)
+        strobe_edge = cycle + 4;
+        jump_count = base + 8'(jump);
+        jump_stamp = {jump_count, 8'ha4};
+        jump_spike = {6'd0, jump_stamp};
+        jump_neuron = JUMP_NEURON;
+        jump_events = 0;
+        jump_ready_seen = 1'b0;
+        jump_early_seen = 1'b0;
+        jump_quiet_until = strobe_edge + 2 + 8 * jump;
+        jump_strobe_edge = strobe_edge;
+        jump_spike_edge = strobe_edge + offset;
+        jump_watch = 1'b1;
+        ready_rule_on = 1'b1;
+        while (cycle < strobe_edge + 2 + 8 * (jump - 1))
             @(posedge core_clk);
-        push_spike(40, {8'(base + 16), 8'h00});
-        push_spike(41, {8'(base + 16), 8'h00});
-        while (spike_queue.size() != 0)
-            @(posedge core_clk);
-        wait_cycles(8 * 16 + 40);
-        strobe_now(base + 8'd17);
-        wait_drain(2000, $sformatf("spikes after the jump to %0d", 8'(base + 16)));
+
+        // T CAUGHT UP
+        jump_count = jump_count + 8'd1;
+        jump_strobe_edge = cycle + 2;
+        wait_drain(600, $sformatf("jump of %0d with the spike from edge s + %0d", jump, offset));
+        if (jump_events != 8)
+            fail($sformatf("jump of %0d: %0d of the eight events of neuron %0d left", jump, jump_events, JUMP_NEURON));
+        jump_watch = 1'b0;
+        ready_rule_on = 1'b0;
     endtask
 
     // FIRST STROBE AFTER A CORE RESET
@@ -1579,6 +1649,7 @@ module rubythroat_tb;
     endtask
 
     task automatic run_arbiter();
+        int large_jumps [4] = '{20, 40, 60, 100};
         load_arbiter_tables();
         auto_period = 0;
         ready_mode = 0;
@@ -1592,9 +1663,16 @@ module rubythroat_tb;
         // The two holds of every neuron are 44 timesteps apart, so the stamps differ in their low bits.
         stale_hold(last_strobe_count + 8'd2, 1'b1);
         stale_hold(last_strobe_count + 8'd4, 1'b1);
-        for (int pass = 0; pass < 4; pass++)
-            count_jump(last_strobe_count + 8'd1 + 8'(pass));
         group_counts(last_strobe_count + 8'd2);
+
+        // JUMPS OF TS_COUNT
+        load_jump_table();
+        foreach (large_jumps[i]) begin
+            count_jump(large_jumps[i], 1);
+            count_jump(large_jumps[i], 2);
+        end
+        for (int jump = 2; jump <= 17; jump++)
+            count_jump(jump, 2 - jump % 2);
     endtask
 
     // LATENCY
