@@ -228,10 +228,10 @@ module rubythroat_tb;
     bit          auto_random_axon = 1'b0;
     int          auto_depth = 2;
     logic [7:0]  auto_stamp_lag = 0;
-    longint      jump_strobe_edge = -1;    // edges at which the jump cases drive the strobe and the spike
-    logic [7:0]  jump_count;
-    longint      jump_spike_edge = -1;
-    logic [21:0] jump_spike;
+    longint      timed_strobe_edge = -1;   // a strobe and a spike placed on exact edges
+    logic [7:0]  timed_count;
+    longint      timed_spike_edge = -1;
+    logic [21:0] timed_spike;
 
     // SCOREBOARD STATE
     typedef struct {
@@ -297,10 +297,10 @@ module rubythroat_tb;
     logic [7:0]  strobed_count = 0;        // last ts_count sampled before this edge
     logic [7:0]  timestep_before = 0;      // T as it stood before this edge, at its fastest
     bit          jump_watch = 1'b0;
+    longint      jump_edge = -1;
     longint      jump_quiet_until = -1;
     int          jump_neuron;
     logic [15:0] jump_stamp;
-    int          jump_events = 0;
     bit          jump_ready_seen = 1'b0;
     bit          jump_early_seen = 1'b0;
 
@@ -319,6 +319,12 @@ module rubythroat_tb;
     int          expect_remaining = 0;
 
     // latency measurements
+    bit          probe_on = 1'b0;
+    bit          probe_seen = 1'b0;
+    longint      probe_accept;
+    longint      probe_visible;
+    logic [15:0] probe_stamp;
+    bit          probe_late;
     longint end_to_end_min = NEVER;
     longint end_to_end_max = 0;
     longint slot_last = -1;
@@ -591,12 +597,9 @@ module rubythroat_tb;
         departed_events++;
         if (window_open)
             window_events++;
-        if (jump_watch && n == jump_neuron) begin
-            jump_events++;
-            if (stamp != jump_stamp || data[1])
-                fail($sformatf("neuron %0d: event stamped %04h with late %0d after the jump, expected %04h with late clear",
-                               n, stamp, data[1], jump_stamp));
-        end
+        if (jump_watch && n == jump_neuron && (stamp != jump_stamp || data[1]))
+            fail($sformatf("neuron %0d: event stamped %04h with late %0d after the jump, expected %04h with late clear",
+                           n, stamp, data[1], jump_stamp));
 
         // MATCH
         found = -1;
@@ -705,7 +708,14 @@ module rubythroat_tb;
             check_expected(data);
 
         // LATENCY FIGURES
-        if (test_name == "latency") begin
+        if (probe_on && entry.axon == 0 && entry.k == 0) begin
+            probe_seen = 1'b1;
+            probe_accept = entry.accept;
+            probe_visible = visible_since;
+            probe_stamp = stamp;
+            probe_late = data[1];
+        end
+        if (test_name == "latency" && !probe_on) begin
             if (entry.axon == 0 && entry.k == 0) begin
                 if (visible_since - entry.accept < end_to_end_min)
                     end_to_end_min = visible_since - entry.accept;
@@ -954,7 +964,7 @@ module rubythroat_tb;
             && 8'(strobed_count - timestep_before) >= 8'd2) begin
             jump_ready_seen = 1'b1;
             fail($sformatf("spike_ready high %0d edges after the strobe, with T at most %0d and the last ts_count %0d",
-                           cycle - jump_strobe_edge, timestep_before, strobed_count));
+                           cycle - jump_edge, timestep_before, strobed_count));
         end
         ready_seen = spike_ready && core_rst_n;
         accepted = spike_valid && spike_ready && core_rst_n && powered;
@@ -977,7 +987,7 @@ module rubythroat_tb;
             if (jump_watch && event_valid && cycle <= jump_quiet_until && !jump_early_seen) begin
                 jump_early_seen = 1'b1;
                 fail($sformatf("event_valid high %0d edges after the jump, before T can have stepped past timestep %0d",
-                               cycle - jump_strobe_edge, jump_stamp[15:8]));
+                               cycle - jump_edge, jump_stamp[15:8]));
             end
             if (event_valid && event_ready)
                 depart(event_data);
@@ -1019,9 +1029,9 @@ module rubythroat_tb;
             count = strobe_request_count;
             strobe_request = 1'b0;
         end
-        if (cycle + 1 == jump_strobe_edge) begin
+        if (cycle + 1 == timed_strobe_edge) begin
             strobe = 1'b1;
-            count = jump_count;
+            count = timed_count;
         end
         if (strobe) begin
             previous_strobe_count = last_strobe_count;
@@ -1036,8 +1046,8 @@ module rubythroat_tb;
             spike_queue.push_back({6'(auto_axon_next), last_strobe_count - auto_stamp_lag, 8'($urandom_range(0, 255))});
             auto_axon_next = (auto_axon_next + 1) % auto_axons;
         end
-        if (cycle + 1 == jump_spike_edge)
-            spike_queue.push_back(jump_spike);
+        if (cycle + 1 == timed_spike_edge)
+            spike_queue.push_back(timed_spike);
         spike_valid <= spike_queue.size() != 0;
         if (spike_queue.size() != 0) begin
             spike_axon <= spike_queue[0][21:16];
@@ -1515,27 +1525,25 @@ module rubythroat_tb;
         base = last_strobe_count;
         settle_timestep(base);
         strobe_edge = cycle + 4;
-        jump_count = base + 8'(jump);
-        jump_stamp = {jump_count, 8'ha4};
-        jump_spike = {6'd0, jump_stamp};
+        timed_count = base + 8'(jump);
+        jump_stamp = {timed_count, 8'ha4};
+        timed_spike = {6'd0, jump_stamp};
         jump_neuron = JUMP_NEURON;
-        jump_events = 0;
         jump_ready_seen = 1'b0;
         jump_early_seen = 1'b0;
         jump_quiet_until = strobe_edge + 2 + 8 * jump;
-        jump_strobe_edge = strobe_edge;
-        jump_spike_edge = strobe_edge + offset;
+        jump_edge = strobe_edge;
+        timed_strobe_edge = strobe_edge;
+        timed_spike_edge = strobe_edge + offset;
         jump_watch = 1'b1;
         ready_rule_on = 1'b1;
         while (cycle < strobe_edge + 2 + 8 * (jump - 1))
             @(posedge core_clk);
 
         // T CAUGHT UP
-        jump_count = jump_count + 8'd1;
-        jump_strobe_edge = cycle + 2;
+        timed_count = timed_count + 8'd1;
+        timed_strobe_edge = cycle + 2;
         wait_drain(600, $sformatf("jump of %0d with the spike from edge s + %0d", jump, offset));
-        if (jump_events != 8)
-            fail($sformatf("jump of %0d: %0d of the eight events of neuron %0d left", jump, jump_events, JUMP_NEURON));
         jump_watch = 1'b0;
         ready_rule_on = 1'b0;
     endtask
@@ -1676,37 +1684,182 @@ module rubythroat_tb;
     endtask
 
     // LATENCY
+    // The figures are located from the ports by stepping T against an uncontended spike on axon 0.
+    // A strobe sampled at edge s steps a settled T at s + 2. An arrival is clamped against T as it
+    // stands two edges before its insert issues, and both event flags are fixed against T as it
+    // stands one edge after the extract issues, one edge after the extract request. The egress
+    // register loads at the edge before event_valid shows. Swept against the acceptance edge, the
+    // last strobe offset that still clamps entry 0 puts the insert issue four edges later, and the
+    // last one that still sets late puts the extract issue one edge later. Both acceptance parities
+    // are swept, because the front end waits one cycle at one of them.
+    localparam int CLAMP_FIRST = 0;
+    localparam int CLAMP_LAST = 7;
+    localparam int LATE_FIRST = 5;
+    localparam int LATE_LAST = 14;
+
+    // One spike stamped `age` timesteps back, taken at an edge of the given parity, and a strobe
+    // of T + 1 at `offset` edges after it. Returns what entry 0's event shows.
+    task automatic latency_trial(input logic [7:0] age, input logic [7:0] fraction, input int parity,
+                                 input int offset, output logic [7:0] base, output longint visible,
+                                 output logic [15:0] stamp, output bit late);
+        longint accept_edge;
+        longint stop;
+        wait_drain(400, "latency sweep");
+        wait_cycles(16);
+        base = last_strobe_count;
+        if (timestep_lo != base || timestep_hi != base)
+            fail($sformatf("testbench: T is not settled at %0d before a latency trial", base));
+        accept_edge = cycle + 4;
+        if (accept_edge % 2 != parity)
+            accept_edge++;
+        timed_spike = {6'd0, 8'(base - age), fraction};
+        timed_spike_edge = accept_edge;
+        timed_count = base + 8'd1;
+        timed_strobe_edge = accept_edge + offset;
+        probe_seen = 1'b0;
+        probe_on = 1'b1;
+        stop = accept_edge + 200;
+        while (!probe_seen && cycle < stop)
+            @(posedge core_clk);
+        probe_on = 1'b0;
+        visible = -1;
+        stamp = 16'h0;
+        late = 1'b0;
+        if (!probe_seen) begin
+            fail($sformatf("latency trial at offset %0d: entry 0 of axon 0 never left", offset));
+            return;
+        end
+        if (probe_accept != accept_edge)
+            fail($sformatf("testbench: the trial spike was taken at cycle %0d, not %0d", probe_accept, accept_edge));
+        visible = probe_visible - probe_accept;
+        stamp = probe_stamp;
+        late = probe_late;
+    endtask
+
+    // The last offset of a sweep whose result holds up to it and never after, or -1.
+    function automatic int sweep_edge(input bit held [$], input int first);
+        int count;
+        count = 0;
+        while (count < held.size() && held[count])
+            count++;
+        if (count == 0 || count == held.size())
+            return -1;
+        for (int i = count; i < held.size(); i++)
+            if (held[i])
+                return -1;
+        return first + count - 1;
+    endfunction
+
+    function automatic string sweep_text(input bit held [$]);
+        string text;
+        text = "";
+        foreach (held[i])
+            text = {text, held[i] ? "1" : "0"};
+        return text;
+    endfunction
+
     task automatic run_latency();
         logic [31:0] model_figures [5];
-        longint ingress_latency;
-        longint extract_latency;
+        bit          clamped [2][$];
+        bit          late [2][$];
+        longint      visible [2];
+        longint      trial_visible;
+        logic [7:0]  base;
+        logic [15:0] stamp;
+        bit          flag;
+        bit          measured;
+        int          clamp_edge;
+        int          late_edge;
+        int          ingress [2];
+        int          issue [2];
+        int          extract [2];
+        int          ingress_latency;
+        int          extract_latency;
         $readmemh("tests/cases/latency.figures.hex", model_figures);
         run_case("latency");
 
-        // The egress register is loaded 4 edges after the extract request, the request
-        // follows the insert by 4 edges and the event is sampled one edge after it is
-        // loaded. The acceptance-to-egress time E is therefore ingress + 4 + extract + 1.
-        // The worst E comes from w = 1, so the ingress figure is E_max - 9 with the
-        // specified extract latency, and the best E has an ingress of 6, so the extract
-        // figure is E_min - 11. The heap slot is the widest spacing of the seven due
-        // events of neuron 40, which leave back to back.
-        ingress_latency = end_to_end_max - 9;
-        extract_latency = end_to_end_min - 11;
-        $display("FIGURE ingress_latency %0d", ingress_latency);
-        $display("FIGURE extract_latency %0d", extract_latency);
+        // END TO END AND HEAP SLOT
+        // The heap slot is the widest spacing of the seven due events of neuron 40, which leave
+        // back to back.
         $display("FIGURE heap_slot %0d", slot_max);
         $display("end-to-end latency %0d to %0d cycles, model %0d to %0d", end_to_end_min, end_to_end_max,
                  model_figures[3], model_figures[4]);
         if (slot_count != 7)
             fail($sformatf("saw %0d events of neuron 40, expected 7", slot_count));
-        if (ingress_latency != longint'(model_figures[0]))
-            fail($sformatf("ingress_latency %0d differs from the model's %0d", ingress_latency, model_figures[0]));
-        if (extract_latency != longint'(model_figures[1]))
-            fail($sformatf("extract_latency %0d differs from the model's %0d", extract_latency, model_figures[1]));
         if (slot_max != longint'(model_figures[2]))
             fail($sformatf("heap_slot %0d differs from the model's %0d", slot_max, model_figures[2]));
         if (end_to_end_min != longint'(model_figures[3]) || end_to_end_max != longint'(model_figures[4]))
             fail("end-to-end latency differs from the model's");
+
+        // SWEEPS
+        settle_timestep(last_strobe_count);
+        for (int parity = 0; parity < 2; parity++) begin
+            visible[parity] = -1;
+            for (int offset = CLAMP_FIRST; offset <= CLAMP_LAST; offset++) begin
+                latency_trial(8'd32, 8'h80, parity, offset, base, trial_visible, stamp, flag);
+                if (stamp == {8'(base - 31), 8'h00})
+                    clamped[parity].push_back(1'b1);
+                else if (stamp == {8'(base - 32), 8'h80})
+                    clamped[parity].push_back(1'b0);
+                else begin
+                    fail($sformatf("clamp trial at offset %0d: entry 0 left stamped %04h, neither %02h80 nor %02h00",
+                                   offset, stamp, 8'(base - 32), 8'(base - 31)));
+                    clamped[parity].push_back(1'b0);
+                end
+                if (visible[parity] < 0)
+                    visible[parity] = trial_visible;
+                else if (trial_visible != visible[parity])
+                    fail($sformatf("acceptance parity %0d: event_valid rose %0d edges after acceptance, %0d before",
+                                   parity, trial_visible, visible[parity]));
+            end
+            for (int offset = LATE_FIRST; offset <= LATE_LAST; offset++) begin
+                latency_trial(8'd1, 8'h40, parity, offset, base, trial_visible, stamp, flag);
+                if (stamp != {8'(base - 1), 8'h40})
+                    fail($sformatf("late trial at offset %0d: entry 0 left stamped %04h, expected %02h40",
+                                   offset, stamp, 8'(base - 1)));
+                late[parity].push_back(flag);
+                if (trial_visible != visible[parity])
+                    fail($sformatf("acceptance parity %0d: event_valid rose %0d edges after acceptance, %0d before",
+                                   parity, trial_visible, visible[parity]));
+            end
+        end
+
+        // FIGURES
+        measured = 1'b1;
+        for (int parity = 0; parity < 2; parity++) begin
+            clamp_edge = sweep_edge(clamped[parity], CLAMP_FIRST);
+            late_edge = sweep_edge(late[parity], LATE_FIRST);
+            if (clamp_edge < 0) begin
+                fail($sformatf("acceptance parity %0d: no strobe offset of %0d to %0d separates clamped from unclamped arrivals",
+                               parity, CLAMP_FIRST, CLAMP_LAST));
+                measured = 1'b0;
+            end
+            if (late_edge < 0) begin
+                fail($sformatf("acceptance parity %0d: no strobe offset of %0d to %0d separates late from on-time events",
+                               parity, LATE_FIRST, LATE_LAST));
+                measured = 1'b0;
+            end
+            ingress[parity] = clamp_edge + 4;
+            issue[parity] = late_edge + 1;
+            extract[parity] = int'(visible[parity]) - issue[parity];
+            $display("acceptance parity %0d: clamped %s, late %s; insert issue at +%0d, extract issue at +%0d, egress register at +%0d",
+                     parity, sweep_text(clamped[parity]), sweep_text(late[parity]), ingress[parity], issue[parity],
+                     visible[parity] - 1);
+        end
+        if (!measured)
+            return;
+        ingress_latency = ingress[0] > ingress[1] ? ingress[0] : ingress[1];
+        extract_latency = extract[0] > extract[1] ? extract[0] : extract[1];
+        $display("FIGURE ingress_latency %0d", ingress_latency);
+        $display("FIGURE extract_latency %0d", extract_latency);
+        if (ingress_latency != int'(model_figures[0]))
+            fail($sformatf("ingress_latency %0d differs from the model's %0d", ingress_latency, model_figures[0]));
+        if (extract_latency != int'(model_figures[1]))
+            fail($sformatf("extract_latency %0d differs from the model's %0d", extract_latency, model_figures[1]));
+        if ((visible[0] < visible[1] ? visible[0] : visible[1]) != longint'(model_figures[3])
+            || (visible[0] > visible[1] ? visible[0] : visible[1]) != longint'(model_figures[4]))
+            fail($sformatf("end-to-end latency %0d and %0d in the sweeps, model %0d to %0d", visible[0], visible[1],
+                           model_figures[3], model_figures[4]));
     endtask
 
     // RANDOM TRAFFIC
