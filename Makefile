@@ -402,6 +402,16 @@ check-scan-out-bad: $(BUILD)/final/$(DESIGN).odb
 			|| exit 1; \
 	done
 
+# BENCH ON BAD RTL
+# Each patch in tests/cases/bad_rtl breaks one rule of the RTL and names the bench run that must catch it and
+# the messages that run must print. The script patches a copy of rtl/ under BENCH_BAD, builds the bench on it
+# with Verilator and runs it; the target passes only if every patched run fails with its messages.
+BENCH_BAD ?= $(BUILD)/bench_bad
+
+.PHONY: check-bench-bad
+check-bench-bad:
+	scripts/bench_bad.sh $(BENCH_BAD) tests/cases/bad_rtl/*.patch
+
 # Idle against full-load standard-cell power on the synthesized netlist (typical corner, no clock tree).
 idle-power: $(BUILD)/synth/$(DESIGN).v
 	OUT=$(BUILD)/power scripts/idle_power.sh $<

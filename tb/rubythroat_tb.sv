@@ -320,6 +320,7 @@ module rubythroat_tb;
 
     // latency measurements
     bit          probe_on = 1'b0;
+    int          probe_neuron;
     bit          probe_seen = 1'b0;
     longint      probe_accept;
     longint      probe_visible;
@@ -597,6 +598,13 @@ module rubythroat_tb;
         departed_events++;
         if (window_open)
             window_events++;
+        if (probe_on && !probe_seen && n == probe_neuron) begin
+            probe_seen = 1'b1;
+            probe_accept = last_accept;
+            probe_visible = visible_since;
+            probe_stamp = stamp;
+            probe_late = data[1];
+        end
         if (jump_watch && n == jump_neuron && (stamp != jump_stamp || data[1]))
             fail($sformatf("neuron %0d: event stamped %04h with late %0d after the jump, expected %04h with late clear",
                            n, stamp, data[1], jump_stamp));
@@ -708,13 +716,6 @@ module rubythroat_tb;
             check_expected(data);
 
         // LATENCY FIGURES
-        if (probe_on && entry.axon == 0 && entry.k == 0) begin
-            probe_seen = 1'b1;
-            probe_accept = entry.accept;
-            probe_visible = visible_since;
-            probe_stamp = stamp;
-            probe_late = data[1];
-        end
         if (test_name == "latency" && !probe_on) begin
             if (entry.axon == 0 && entry.k == 0) begin
                 if (visible_since - entry.accept < end_to_end_min)
@@ -1698,10 +1699,11 @@ module rubythroat_tb;
     localparam int LATE_LAST = 14;
 
     // One spike stamped `age` timesteps back, taken at an edge of the given parity, and a strobe
-    // of T + 1 at `offset` edges after it. Returns what entry 0's event shows.
+    // of T + 1 at `offset` edges after it. Returns what entry 0's event shows. Its event is taken
+    // by neuron, before the scoreboard's match, so that a wrong stamp still reaches the sweep.
     task automatic latency_trial(input logic [7:0] age, input logic [7:0] fraction, input int parity,
-                                 input int offset, output logic [7:0] base, output longint visible,
-                                 output logic [15:0] stamp, output bit late);
+                                 input int offset, output logic [7:0] base, output bit seen,
+                                 output longint visible, output logic [15:0] stamp, output bit late);
         longint accept_edge;
         longint stop;
         wait_drain(400, "latency sweep");
@@ -1716,12 +1718,14 @@ module rubythroat_tb;
         timed_spike_edge = accept_edge;
         timed_count = base + 8'd1;
         timed_strobe_edge = accept_edge + offset;
+        probe_neuron = synapse_mirror[0][31:24];
         probe_seen = 1'b0;
         probe_on = 1'b1;
         stop = accept_edge + 200;
         while (!probe_seen && cycle < stop)
             @(posedge core_clk);
         probe_on = 1'b0;
+        seen = probe_seen;
         visible = -1;
         stamp = 16'h0;
         late = 1'b0;
@@ -1766,6 +1770,7 @@ module rubythroat_tb;
         longint      trial_visible;
         logic [7:0]  base;
         logic [15:0] stamp;
+        bit          seen;
         bit          flag;
         bit          measured;
         int          clamp_edge;
@@ -1792,11 +1797,17 @@ module rubythroat_tb;
             fail("end-to-end latency differs from the model's");
 
         // SWEEPS
+        measured = 1'b1;
         settle_timestep(last_strobe_count);
         for (int parity = 0; parity < 2; parity++) begin
             visible[parity] = -1;
             for (int offset = CLAMP_FIRST; offset <= CLAMP_LAST; offset++) begin
-                latency_trial(8'd32, 8'h80, parity, offset, base, trial_visible, stamp, flag);
+                latency_trial(8'd32, 8'h80, parity, offset, base, seen, trial_visible, stamp, flag);
+                if (!seen) begin
+                    measured = 1'b0;
+                    clamped[parity].push_back(1'b0);
+                    continue;
+                end
                 if (stamp == {8'(base - 31), 8'h00})
                     clamped[parity].push_back(1'b1);
                 else if (stamp == {8'(base - 32), 8'h80})
@@ -1804,6 +1815,7 @@ module rubythroat_tb;
                 else begin
                     fail($sformatf("clamp trial at offset %0d: entry 0 left stamped %04h, neither %02h80 nor %02h00",
                                    offset, stamp, 8'(base - 32), 8'(base - 31)));
+                    measured = 1'b0;
                     clamped[parity].push_back(1'b0);
                 end
                 if (visible[parity] < 0)
@@ -1813,22 +1825,32 @@ module rubythroat_tb;
                                    parity, trial_visible, visible[parity]));
             end
             for (int offset = LATE_FIRST; offset <= LATE_LAST; offset++) begin
-                latency_trial(8'd1, 8'h40, parity, offset, base, trial_visible, stamp, flag);
-                if (stamp != {8'(base - 1), 8'h40})
+                latency_trial(8'd1, 8'h40, parity, offset, base, seen, trial_visible, stamp, flag);
+                if (!seen) begin
+                    measured = 1'b0;
+                    late[parity].push_back(1'b0);
+                    continue;
+                end
+                if (stamp != {8'(base - 1), 8'h40}) begin
                     fail($sformatf("late trial at offset %0d: entry 0 left stamped %04h, expected %02h40",
                                    offset, stamp, 8'(base - 1)));
+                    measured = 1'b0;
+                end
                 late[parity].push_back(flag);
-                if (trial_visible != visible[parity])
+                if (visible[parity] < 0)
+                    visible[parity] = trial_visible;
+                else if (trial_visible != visible[parity])
                     fail($sformatf("acceptance parity %0d: event_valid rose %0d edges after acceptance, %0d before",
                                    parity, trial_visible, visible[parity]));
             end
         end
 
         // FIGURES
-        measured = 1'b1;
         for (int parity = 0; parity < 2; parity++) begin
             clamp_edge = sweep_edge(clamped[parity], CLAMP_FIRST);
             late_edge = sweep_edge(late[parity], LATE_FIRST);
+            $display("acceptance parity %0d: clamped %s, late %s at strobe offsets %0d to %0d and %0d to %0d", parity,
+                     sweep_text(clamped[parity]), sweep_text(late[parity]), CLAMP_FIRST, CLAMP_LAST, LATE_FIRST, LATE_LAST);
             if (clamp_edge < 0) begin
                 fail($sformatf("acceptance parity %0d: no strobe offset of %0d to %0d separates clamped from unclamped arrivals",
                                parity, CLAMP_FIRST, CLAMP_LAST));
@@ -1842,9 +1864,9 @@ module rubythroat_tb;
             ingress[parity] = clamp_edge + 4;
             issue[parity] = late_edge + 1;
             extract[parity] = int'(visible[parity]) - issue[parity];
-            $display("acceptance parity %0d: clamped %s, late %s; insert issue at +%0d, extract issue at +%0d, egress register at +%0d",
-                     parity, sweep_text(clamped[parity]), sweep_text(late[parity]), ingress[parity], issue[parity],
-                     visible[parity] - 1);
+            if (measured)
+                $display("acceptance parity %0d: insert issue at +%0d, extract issue at +%0d, egress register at +%0d",
+                         parity, ingress[parity], issue[parity], visible[parity] - 1);
         end
         if (!measured)
             return;

@@ -1,0 +1,69 @@
+#!/bin/bash
+# Usage: scripts/bench_bad.sh BUILD_DIR PATCH...
+cd "$(dirname "$0")/.."
+out=$1
+shift
+mkdir -p "$out"
+export TMPDIR=${TMPDIR:-/tmp}
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+passed=0
+failed=0
+
+for patch in "$@"; do
+    name=$(basename "$patch" .patch)
+    work="$out/$name"
+    run=$(sed -n 's/^run: //p' "$patch")
+    rm -rf "$work"
+    mkdir -p "$work"
+    cp -r rtl "$work/rtl"
+
+    # PATCHED RTL
+    if [ -z "$run" ] || ! grep -q '^expect: ' "$patch"; then
+        echo "FAIL $name: no run or no expected message in the patch"
+        failed=$((failed + 1))
+        continue
+    fi
+    if ! patch -s -p1 -d "$work" < "$patch" > "$work/patch.log" 2>&1; then
+        echo "FAIL $name: the patch does not apply"
+        cat "$work/patch.log"
+        failed=$((failed + 1))
+        continue
+    fi
+
+    # BUILD
+    # The flags are those of sign-off's bench, with the project's own cell and macro models.
+    if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+            -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique \
+            --x-assign unique -j 4 --Mdir "$work/obj" --top-module rubythroat_tb -o bench -Itb -I"$work/rtl" \
+            -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+            tb/cells/*.v tb/models/*.v "$work"/rtl/*.v tb/rubythroat_tb.sv > "$work/build.log" 2>&1; then
+        echo "FAIL $name: the bench does not build"
+        tail -20 "$work/build.log"
+        failed=$((failed + 1))
+        continue
+    fi
+
+    # RUN
+    # The error limit is raised so that a check late in the run still reports after earlier ones.
+    # shellcheck disable=SC2086
+    "$work/obj/bench" $run +max_errors=100000 +period_ns="$period" > "$work/run.log" 2>&1
+    missing=""
+    grep -q "BENCH FAIL" "$work/run.log" || missing="BENCH FAIL"
+    while IFS= read -r expected; do
+        grep -Eq -- "$expected" "$work/run.log" || missing="$missing | $expected"
+    done < <(sed -n 's/^expect: //p' "$patch")
+    if [ -n "$missing" ]; then
+        echo "FAIL $name ($run): missing $missing"
+        grep "BENCH" "$work/run.log" | head -5
+        failed=$((failed + 1))
+    else
+        echo "PASS $name ($run)"
+        while IFS= read -r expected; do
+            grep -E -m1 -- "$expected" "$work/run.log" | sed 's/^/    /'
+        done < <(sed -n 's/^expect: //p' "$patch")
+        passed=$((passed + 1))
+    fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

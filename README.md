@@ -269,6 +269,7 @@ padded model's figures and fails those of the model as written).
 | `make check-scan-bad` | shows the scan shift failing on a chain that skips a flop |
 | `make check-scan-out-bad` | shows the gate-level runs failing on a netlist whose `scan_out[3]` ignores `scan_mode` |
 | `make check-model-tables`, `make check-model-bad` | show the timing-model check failing on the unpadded model's figures, from fixtures and from the built views |
+| `make check-bench-bad` | shows the bench failing on each RTL patch in `tests/cases/bad_rtl`, with the messages that the patch names (outside CI; `BENCH_BAD=` moves its build folder) |
 
 A stage is redone when the content of its inputs changes. `build/` is the
 only output folder. The thread count is pinned by `THREADS` (default 8).
