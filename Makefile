@@ -412,6 +412,19 @@ BENCH_BAD ?= $(BUILD)/bench_bad
 check-bench-bad:
 	scripts/bench_bad.sh $(BENCH_BAD) tests/cases/bad_rtl/*.patch
 
+# LATENCY FROM INSIDE
+# The latency run under tb/latency_probe_tb.sv, which reads the insert issue, the extract request and issue and
+# the egress register load off the RTL and holds them against the edges that the port sweeps locate.
+LATENCY_PROBE ?= $(BUILD)/latency_probe
+
+.PHONY: check-latency-probe
+check-latency-probe:
+	scripts/bench_build.sh latency_probe_tb $(LATENCY_PROBE) rtl tb/latency_probe_tb.sv
+	$(LATENCY_PROBE)/obj/bench +test=latency +period_ns=13.333 > $(LATENCY_PROBE)/run.log 2>&1 || true
+	grep -E "^(acceptance parity|probe|PROBE|BENCH)|FIGURE .*_latency" $(LATENCY_PROBE)/run.log
+	grep -q "^PROBE PASS" $(LATENCY_PROBE)/run.log
+	grep -q "^BENCH PASS" $(LATENCY_PROBE)/run.log
+
 # Idle against full-load standard-cell power on the synthesized netlist (typical corner, no clock tree).
 idle-power: $(BUILD)/synth/$(DESIGN).v
 	OUT=$(BUILD)/power scripts/idle_power.sh $<

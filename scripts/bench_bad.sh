@@ -4,7 +4,6 @@ cd "$(dirname "$0")/.."
 out=$1
 shift
 mkdir -p "$out"
-export TMPDIR=${TMPDIR:-/tmp}
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 passed=0
 failed=0
@@ -31,14 +30,8 @@ for patch in "$@"; do
     fi
 
     # BUILD
-    # The flags are those of sign-off's bench, with the project's own cell and macro models.
-    if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-            -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique \
-            --x-assign unique -j 4 --Mdir "$work/obj" --top-module rubythroat_tb -o bench -Itb -I"$work/rtl" \
-            -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-            tb/cells/*.v tb/models/*.v "$work"/rtl/*.v tb/rubythroat_tb.sv > "$work/build.log" 2>&1; then
+    if ! scripts/bench_build.sh rubythroat_tb "$work" "$work/rtl"; then
         echo "FAIL $name: the bench does not build"
-        tail -20 "$work/build.log"
         failed=$((failed + 1))
         continue
     fi

@@ -326,6 +326,9 @@ module rubythroat_tb;
     longint      probe_visible;
     logic [15:0] probe_stamp;
     bit          probe_late;
+    int          located_insert [2];    // edges after acceptance, by acceptance parity
+    int          located_issue [2];
+    longint      located_register [2];
     longint end_to_end_min = NEVER;
     longint end_to_end_max = 0;
     longint slot_last = -1;
@@ -1775,8 +1778,6 @@ module rubythroat_tb;
         bit          measured;
         int          clamp_edge;
         int          late_edge;
-        int          ingress [2];
-        int          issue [2];
         int          extract [2];
         int          ingress_latency;
         int          extract_latency;
@@ -1861,16 +1862,17 @@ module rubythroat_tb;
                                parity, LATE_FIRST, LATE_LAST));
                 measured = 1'b0;
             end
-            ingress[parity] = clamp_edge + 4;
-            issue[parity] = late_edge + 1;
-            extract[parity] = int'(visible[parity]) - issue[parity];
+            located_insert[parity] = clamp_edge + 4;
+            located_issue[parity] = late_edge + 1;
+            located_register[parity] = visible[parity] - 1;
+            extract[parity] = int'(visible[parity]) - located_issue[parity];
             if (measured)
                 $display("acceptance parity %0d: insert issue at +%0d, extract issue at +%0d, egress register at +%0d",
-                         parity, ingress[parity], issue[parity], visible[parity] - 1);
+                         parity, located_insert[parity], located_issue[parity], located_register[parity]);
         end
         if (!measured)
             return;
-        ingress_latency = ingress[0] > ingress[1] ? ingress[0] : ingress[1];
+        ingress_latency = located_insert[0] > located_insert[1] ? located_insert[0] : located_insert[1];
         extract_latency = extract[0] > extract[1] ? extract[0] : extract[1];
         $display("FIGURE ingress_latency %0d", ingress_latency);
         $display("FIGURE extract_latency %0d", extract_latency);

@@ -269,6 +269,7 @@ padded model's figures and fails those of the model as written).
 | `make check-scan-bad` | shows the scan shift failing on a chain that skips a flop |
 | `make check-scan-out-bad` | shows the gate-level runs failing on a netlist whose `scan_out[3]` ignores `scan_mode` |
 | `make check-model-tables`, `make check-model-bad` | show the timing-model check failing on the unpadded model's figures, from fixtures and from the built views |
+| `make check-latency-probe` | the latency run under a top that reads the insert issue, extract request and issue and egress register load off the RTL and holds them against the port sweeps and the model (RTL only, outside CI) |
 | `make check-bench-bad` | shows the bench failing on each RTL patch in `tests/cases/bad_rtl`, with the messages that the patch names (outside CI; `BENCH_BAD=` moves its build folder) |
 
 A stage is redone when the content of its inputs changes. `build/` is the
@@ -285,7 +286,7 @@ route 22, ECO stage 51, final views and GDS 1, sign-off 19 with the
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/` | the self-checking testbench, the four-state reset testbench, the scan-shift bench, clock-gate and SRAM simulation models |
+| `tb/` | the self-checking testbench, the latency probe, the four-state reset testbench, the scan-shift bench, clock-gate and SRAM simulation models |
 | `model/` | the Python reference model and the Murphi models |
 | `tests/cases/` | directed cases, expected results generated from the model, and the bad inputs of the checks |
 | `constraints/` | SDC for the functional and scan-shift modes, and the pin order |
