@@ -295,7 +295,7 @@ module rubythroat_tb;
     // jump cases
     bit          ready_rule_on = 1'b0;
     logic [7:0]  strobed_count = 0;        // last ts_count sampled before this edge
-    logic [7:0]  timestep_before = 0;      // T as it stood before this edge, at its fastest
+    logic [7:0]  timestep_before = 0;      // T at its fastest as it stood before the edge that loaded spike_ready
     bit          jump_watch = 1'b0;
     longint      jump_edge = -1;
     longint      jump_quiet_until = -1;
@@ -946,7 +946,7 @@ module rubythroat_tb;
         end
 
         strobed_count = pin_strobe_q ? pin_count_q : target_model;
-        timestep_before = timestep_hi;
+        timestep_before = history_hi[(cycle + HISTORY - 2) % HISTORY];
         timestep_edge();
         if (full_neurons > 0)
             last_stall_possible = cycle;
