@@ -1507,6 +1507,63 @@ module rubythroat_tb;
             fail($sformatf("STATUS %08h after the stale hold, expected T %0d", data, 8'(base + 40)));
     endtask
 
+    // EVERY NEURON ALONE
+    // Axon a sends four entries to neuron 128 h + 2 a and four to the next neuron, whose delay is
+    // one timestep longer, with 2 (a mod 32) timesteps between axons. Fired together, 32 axons
+    // leave each of their neurons due alone for one timestep with four entries, which must leave
+    // two cycles apart. The arbiter masks one neuron at a time out of a pick, so each neuron is
+    // tried on its own.
+    function automatic int lone_neuron(input int half, input int axon, input int second);
+        return 128 * half + 2 * axon + second;
+    endfunction
+
+    task automatic load_lone_tables(input int half);
+        int neuron;
+        for (int a = 0; a < 64; a++)
+            for (int k = 0; k < 8; k++) begin
+                neuron = lone_neuron(half, a, k / 4);
+                load_synapse(a, k, neuron, slot_compartment(neuron), $urandom_range(0, 4095),
+                             (2 * (a % 32) + k / 4) * 16);
+            end
+    endtask
+
+    task automatic lone_neurons(input int half, input int batch);
+        logic [7:0] base;
+        int neuron;
+        longint stop;
+        bit back_to_back;
+        string text;
+        base = last_strobe_count;
+        settle_timestep(base);
+        for (int a = 32 * batch; a < 32 * batch + 32; a++)
+            push_spike(a, {base, 8'h00});
+        while (spike_queue.size() != 0)
+            @(posedge core_clk);
+        wait_cycles(40);
+        for (int step = 1; step <= 64; step++) begin
+            neuron = lone_neuron(half, 32 * batch + (step - 1) / 2, (step - 1) % 2);
+            departure_log_neuron.delete();
+            departure_log_cycle.delete();
+            departure_log_on = 1'b1;
+            strobe_now(base + 8'(step));
+            stop = cycle + 200;
+            while (departure_log_neuron.size() < 4 && cycle < stop)
+                @(posedge core_clk);
+            wait_cycles(4);
+            departure_log_on = 1'b0;
+            back_to_back = departure_log_neuron.size() == 4;
+            text = "";
+            foreach (departure_log_neuron[i]) begin
+                text = {text, $sformatf(" %0d at +%0d", departure_log_neuron[i], departure_log_cycle[i] - departure_log_cycle[0])};
+                if (departure_log_neuron[i] != neuron || (i > 0 && departure_log_cycle[i] - departure_log_cycle[i - 1] != 2))
+                    back_to_back = 1'b0;
+            end
+            if (!back_to_back)
+                fail($sformatf("neuron %0d alone due with four entries, events of neurons%s", neuron, text));
+        end
+        wait_drain(1000, $sformatf("neurons alone, half %0d batch %0d", half, batch));
+    endtask
+
     // SPIKES ACROSS A JUMP OF TS_COUNT
     // From a settled T, a strobe at edge s moves ts_count `jump` steps ahead, and a spike on axon 0
     // stamped with the new count is offered from s + offset and held. spike_ready is judged at
@@ -1685,6 +1742,13 @@ module rubythroat_tb;
         end
         for (int jump = 2; jump <= 17; jump++)
             count_jump(jump, 2 - jump % 2);
+
+        // EVERY NEURON ALONE
+        for (int half = 0; half < 2; half++) begin
+            load_lone_tables(half);
+            for (int batch = 0; batch < 2; batch++)
+                lone_neurons(half, batch);
+        end
     endtask
 
     // LATENCY
