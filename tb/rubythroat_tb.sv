@@ -225,6 +225,13 @@ module rubythroat_tb;
     bit          auto_source = 1'b0;
     int          auto_axons = 32;
     int          auto_axon_next = 0;
+    bit          auto_random_axon = 1'b0;
+    int          auto_depth = 2;
+    logic [7:0]  auto_stamp_lag = 0;
+    longint      timed_strobe_edge = -1;   // a strobe and a spike placed on exact edges
+    logic [7:0]  timed_count;
+    longint      timed_spike_edge = -1;
+    logic [21:0] timed_spike;
 
     // SCOREBOARD STATE
     typedef struct {
@@ -285,6 +292,18 @@ module rubythroat_tb;
     int          reg_reset_edges = 0;
     bit          reg_powered = 1'b0;
 
+    // jump cases
+    bit          ready_rule_on = 1'b0;
+    logic [7:0]  strobed_count = 0;        // last ts_count sampled before this edge
+    logic [7:0]  timestep_before = 0;      // T at its fastest as it stood before the edge that loaded spike_ready
+    bit          jump_watch = 1'b0;
+    longint      jump_edge = -1;
+    longint      jump_quiet_until = -1;
+    int          jump_neuron;
+    logic [15:0] jump_stamp;
+    bit          jump_ready_seen = 1'b0;
+    bit          jump_early_seen = 1'b0;
+
     // egress monitor
     bit          event_valid_previous = 1'b0;
     bit          event_ready_previous = 1'b0;
@@ -300,6 +319,16 @@ module rubythroat_tb;
     int          expect_remaining = 0;
 
     // latency measurements
+    bit          probe_on = 1'b0;
+    int          probe_neuron;
+    bit          probe_seen = 1'b0;
+    longint      probe_accept;
+    longint      probe_visible;
+    logic [15:0] probe_stamp;
+    bit          probe_late;
+    int          located_insert [2];    // edges after acceptance, by acceptance parity
+    int          located_issue [2];
+    longint      located_register [2];
     longint end_to_end_min = NEVER;
     longint end_to_end_max = 0;
     longint slot_last = -1;
@@ -572,6 +601,16 @@ module rubythroat_tb;
         departed_events++;
         if (window_open)
             window_events++;
+        if (probe_on && !probe_seen && n == probe_neuron) begin
+            probe_seen = 1'b1;
+            probe_accept = last_accept;
+            probe_visible = visible_since;
+            probe_stamp = stamp;
+            probe_late = data[1];
+        end
+        if (jump_watch && n == jump_neuron && (stamp != jump_stamp || data[1]))
+            fail($sformatf("neuron %0d: event stamped %04h with late %0d after the jump, expected %04h with late clear",
+                           n, stamp, data[1], jump_stamp));
 
         // MATCH
         found = -1;
@@ -680,7 +719,7 @@ module rubythroat_tb;
             check_expected(data);
 
         // LATENCY FIGURES
-        if (test_name == "latency") begin
+        if (test_name == "latency" && !probe_on) begin
             if (entry.axon == 0 && entry.k == 0) begin
                 if (visible_since - entry.accept < end_to_end_min)
                     end_to_end_min = visible_since - entry.accept;
@@ -906,6 +945,8 @@ module rubythroat_tb;
             core_active_from = cycle + 2;
         end
 
+        strobed_count = pin_strobe_q ? pin_count_q : target_model;
+        timestep_before = history_hi[(cycle + HISTORY - 2) % HISTORY];
         timestep_edge();
         if (full_neurons > 0)
             last_stall_possible = cycle;
@@ -923,6 +964,12 @@ module rubythroat_tb;
         if (core_rst_n && powered && !spike_ready && !ready_seen && must_accept())
             fail($sformatf("spike_ready low with the ingress buffer free and T %0d..%0d against target %0d",
                            timestep_lo, timestep_hi, target_model));
+        if (ready_rule_on && core_rst_n && powered && spike_ready && !jump_ready_seen
+            && 8'(strobed_count - timestep_before) >= 8'd2) begin
+            jump_ready_seen = 1'b1;
+            fail($sformatf("spike_ready high %0d edges after the strobe, with T at most %0d and the last ts_count %0d",
+                           cycle - jump_edge, timestep_before, strobed_count));
+        end
         ready_seen = spike_ready && core_rst_n;
         accepted = spike_valid && spike_ready && core_rst_n && powered;
         if (accepted) begin
@@ -940,6 +987,11 @@ module rubythroat_tb;
                 else if (event_data !== event_data_previous)
                     fail($sformatf("event_data changed from %010h to %010h while event_ready was low",
                                    event_data_previous, event_data));
+            end
+            if (jump_watch && event_valid && cycle <= jump_quiet_until && !jump_early_seen) begin
+                jump_early_seen = 1'b1;
+                fail($sformatf("event_valid high %0d edges after the jump, before T can have stepped past timestep %0d",
+                               cycle - jump_edge, jump_stamp[15:8]));
             end
             if (event_valid && event_ready)
                 depart(event_data);
@@ -981,6 +1033,10 @@ module rubythroat_tb;
             count = strobe_request_count;
             strobe_request = 1'b0;
         end
+        if (cycle + 1 == timed_strobe_edge) begin
+            strobe = 1'b1;
+            count = timed_count;
+        end
         if (strobe) begin
             previous_strobe_count = last_strobe_count;
             last_strobe_count = count;
@@ -988,10 +1044,14 @@ module rubythroat_tb;
         end
         ts_strobe <= strobe;
 
-        if (auto_source && spike_queue.size() < 2) begin
-            spike_queue.push_back({6'(auto_axon_next), last_strobe_count, 8'($urandom_range(0, 255))});
+        if (auto_source && spike_queue.size() < auto_depth) begin
+            if (auto_random_axon)
+                auto_axon_next = $urandom_range(0, auto_axons - 1);
+            spike_queue.push_back({6'(auto_axon_next), last_strobe_count - auto_stamp_lag, 8'($urandom_range(0, 255))});
             auto_axon_next = (auto_axon_next + 1) % auto_axons;
         end
+        if (cycle + 1 == timed_spike_edge)
+            spike_queue.push_back(timed_spike);
         spike_valid <= spike_queue.size() != 0;
         if (spike_queue.size() != 0) begin
             spike_axon <= spike_queue[0][21:16];
@@ -1447,22 +1507,106 @@ module rubythroat_tb;
             fail($sformatf("STATUS %08h after the stale hold, expected T %0d", data, 8'(base + 40)));
     endtask
 
-    // SPIKES JUST AFTER A JUMP OF TS_COUNT
-    // ts_count moves 16 ahead of T. spike_ready still covers the next two edges, and two spikes stamped with
-    // the new count are offered from the edge after the strobe. Their stamps lie 16 timesteps ahead of T,
-    // outside every clamp, so their events must leave with the unclamped arrivals once T reaches them.
-    task automatic count_jump(input logic [7:0] base);
+    // EVERY NEURON ALONE
+    // Axon a sends four entries to neuron 128 h + 2 a and four to the next neuron, whose delay is
+    // one timestep longer, with 2 (a mod 32) timesteps between axons. Fired together, 32 axons
+    // leave each of their neurons due alone for one timestep with four entries, which must leave
+    // two cycles apart. The arbiter masks one neuron at a time out of a pick, so each neuron is
+    // tried on its own.
+    function automatic int lone_neuron(input int half, input int axon, input int second);
+        return 128 * half + 2 * axon + second;
+    endfunction
+
+    task automatic load_lone_tables(input int half);
+        int neuron;
+        for (int a = 0; a < 64; a++)
+            for (int k = 0; k < 8; k++) begin
+                neuron = lone_neuron(half, a, k / 4);
+                load_synapse(a, k, neuron, slot_compartment(neuron), $urandom_range(0, 4095),
+                             (2 * (a % 32) + k / 4) * 16);
+            end
+    endtask
+
+    task automatic lone_neurons(input int half, input int batch);
+        logic [7:0] base;
+        int neuron;
+        longint stop;
+        bit back_to_back;
+        string text;
+        base = last_strobe_count;
         settle_timestep(base);
-        strobe_now(base + 8'd16);
-        while (!ts_strobe)
-            @(posedge core_clk);
-        push_spike(40, {8'(base + 16), 8'h00});
-        push_spike(41, {8'(base + 16), 8'h00});
+        for (int a = 32 * batch; a < 32 * batch + 32; a++)
+            push_spike(a, {base, 8'h00});
         while (spike_queue.size() != 0)
             @(posedge core_clk);
-        wait_cycles(8 * 16 + 40);
-        strobe_now(base + 8'd17);
-        wait_drain(2000, $sformatf("spikes after the jump to %0d", 8'(base + 16)));
+        wait_cycles(40);
+        for (int step = 1; step <= 64; step++) begin
+            neuron = lone_neuron(half, 32 * batch + (step - 1) / 2, (step - 1) % 2);
+            departure_log_neuron.delete();
+            departure_log_cycle.delete();
+            departure_log_on = 1'b1;
+            strobe_now(base + 8'(step));
+            stop = cycle + 200;
+            while (departure_log_neuron.size() < 4 && cycle < stop)
+                @(posedge core_clk);
+            wait_cycles(4);
+            departure_log_on = 1'b0;
+            back_to_back = departure_log_neuron.size() == 4;
+            text = "";
+            foreach (departure_log_neuron[i]) begin
+                text = {text, $sformatf(" %0d at +%0d", departure_log_neuron[i], departure_log_cycle[i] - departure_log_cycle[0])};
+                if (departure_log_neuron[i] != neuron || (i > 0 && departure_log_cycle[i] - departure_log_cycle[i - 1] != 2))
+                    back_to_back = 1'b0;
+            end
+            if (!back_to_back)
+                fail($sformatf("neuron %0d alone due with four entries, events of neurons%s", neuron, text));
+        end
+        wait_drain(1000, $sformatf("neurons alone, half %0d batch %0d", half, batch));
+    endtask
+
+    // SPIKES ACROSS A JUMP OF TS_COUNT
+    // From a settled T, a strobe at edge s moves ts_count `jump` steps ahead, and a spike on axon 0
+    // stamped with the new count is offered from s + offset and held. spike_ready is judged at
+    // every edge against the lag of T, taken at its fastest, behind the last ts_count. Taken while
+    // T still lags, the stamp would read as up to 239 timesteps old and be clamped, so the eight
+    // events must carry the stamp as sent with late clear, and none may show before T can have
+    // stepped past the stamp's timestep. The next strobe comes once T has caught up.
+    localparam int JUMP_NEURON = 150;
+
+    task automatic load_jump_table();
+        for (int k = 0; k < 8; k++)
+            load_synapse(0, k, JUMP_NEURON, k % 4, $urandom_range(0, 4095), 0);
+        for (int c = 0; c < 4; c++)
+            load_dendrite(JUMP_NEURON, c, 0);
+    endtask
+
+    task automatic count_jump(input int jump, input int offset);
+        logic [7:0] base;
+        longint strobe_edge;
+        base = last_strobe_count;
+        settle_timestep(base);
+        strobe_edge = cycle + 4;
+        timed_count = base + 8'(jump);
+        jump_stamp = {timed_count, 8'ha4};
+        timed_spike = {6'd0, jump_stamp};
+        jump_neuron = JUMP_NEURON;
+        jump_ready_seen = 1'b0;
+        jump_early_seen = 1'b0;
+        jump_quiet_until = strobe_edge + 2 + 8 * jump;
+        jump_edge = strobe_edge;
+        timed_strobe_edge = strobe_edge;
+        timed_spike_edge = strobe_edge + offset;
+        jump_watch = 1'b1;
+        ready_rule_on = 1'b1;
+        while (cycle < strobe_edge + 2 + 8 * (jump - 1))
+            @(posedge core_clk);
+
+        // T CAUGHT UP
+        timed_count = timed_count + 8'd1;
+        timed_strobe_edge = cycle + 2;
+        wait_drain(600, $sformatf("jump of %0d with the spike from edge s + %0d", jump, offset));
+        jump_watch = 1'b0;
+        ready_rule_on = 1'b0;
     endtask
 
     // FIRST STROBE AFTER A CORE RESET
@@ -1574,6 +1718,7 @@ module rubythroat_tb;
     endtask
 
     task automatic run_arbiter();
+        int large_jumps [4] = '{20, 40, 60, 100};
         load_arbiter_tables();
         auto_period = 0;
         ready_mode = 0;
@@ -1587,43 +1732,222 @@ module rubythroat_tb;
         // The two holds of every neuron are 44 timesteps apart, so the stamps differ in their low bits.
         stale_hold(last_strobe_count + 8'd2, 1'b1);
         stale_hold(last_strobe_count + 8'd4, 1'b1);
-        for (int pass = 0; pass < 4; pass++)
-            count_jump(last_strobe_count + 8'd1 + 8'(pass));
         group_counts(last_strobe_count + 8'd2);
+
+        // JUMPS OF TS_COUNT
+        load_jump_table();
+        foreach (large_jumps[i]) begin
+            count_jump(large_jumps[i], 1);
+            count_jump(large_jumps[i], 2);
+        end
+        for (int jump = 2; jump <= 17; jump++)
+            count_jump(jump, 2 - jump % 2);
+
+        // EVERY NEURON ALONE
+        for (int half = 0; half < 2; half++) begin
+            load_lone_tables(half);
+            for (int batch = 0; batch < 2; batch++)
+                lone_neurons(half, batch);
+        end
     endtask
 
     // LATENCY
+    // The figures are located from the ports by stepping T against an uncontended spike on axon 0.
+    // A strobe sampled at edge s steps a settled T at s + 2. An arrival is clamped against T as it
+    // stands two edges before its insert issues, and both event flags are fixed against T as it
+    // stands one edge after the extract issues, one edge after the extract request. The egress
+    // register loads at the edge before event_valid shows. Swept against the acceptance edge, the
+    // last strobe offset that still clamps entry 0 puts the insert issue four edges later, and the
+    // last one that still sets late puts the extract issue one edge later. Both acceptance parities
+    // are swept, because the front end waits one cycle at one of them.
+    localparam int CLAMP_FIRST = 0;
+    localparam int CLAMP_LAST = 7;
+    localparam int LATE_FIRST = 5;
+    localparam int LATE_LAST = 14;
+
+    // One spike stamped `age` timesteps back, taken at an edge of the given parity, and a strobe
+    // of T + 1 at `offset` edges after it. Returns what entry 0's event shows. Its event is taken
+    // by neuron, before the scoreboard's match, so that a wrong stamp still reaches the sweep.
+    task automatic latency_trial(input logic [7:0] age, input logic [7:0] fraction, input int parity,
+                                 input int offset, output logic [7:0] base, output bit seen,
+                                 output longint visible, output logic [15:0] stamp, output bit late);
+        longint accept_edge;
+        longint stop;
+        wait_drain(400, "latency sweep");
+        wait_cycles(16);
+        base = last_strobe_count;
+        if (timestep_lo != base || timestep_hi != base)
+            fail($sformatf("testbench: T is not settled at %0d before a latency trial", base));
+        accept_edge = cycle + 4;
+        if (accept_edge % 2 != parity)
+            accept_edge++;
+        timed_spike = {6'd0, 8'(base - age), fraction};
+        timed_spike_edge = accept_edge;
+        timed_count = base + 8'd1;
+        timed_strobe_edge = accept_edge + offset;
+        probe_neuron = synapse_mirror[0][31:24];
+        probe_seen = 1'b0;
+        probe_on = 1'b1;
+        stop = accept_edge + 200;
+        while (!probe_seen && cycle < stop)
+            @(posedge core_clk);
+        probe_on = 1'b0;
+        seen = probe_seen;
+        visible = -1;
+        stamp = 16'h0;
+        late = 1'b0;
+        if (!probe_seen) begin
+            fail($sformatf("latency trial at offset %0d: entry 0 of axon 0 never left", offset));
+            return;
+        end
+        if (probe_accept != accept_edge)
+            fail($sformatf("testbench: the trial spike was taken at cycle %0d, not %0d", probe_accept, accept_edge));
+        visible = probe_visible - probe_accept;
+        stamp = probe_stamp;
+        late = probe_late;
+    endtask
+
+    // The last offset of a sweep whose result holds up to it and never after, or -1.
+    function automatic int sweep_edge(input bit held [$], input int first);
+        int count;
+        count = 0;
+        while (count < held.size() && held[count])
+            count++;
+        if (count == 0 || count == held.size())
+            return -1;
+        for (int i = count; i < held.size(); i++)
+            if (held[i])
+                return -1;
+        return first + count - 1;
+    endfunction
+
+    function automatic string sweep_text(input bit held [$]);
+        string text;
+        text = "";
+        foreach (held[i])
+            text = {text, held[i] ? "1" : "0"};
+        return text;
+    endfunction
+
     task automatic run_latency();
         logic [31:0] model_figures [5];
-        longint ingress_latency;
-        longint extract_latency;
+        bit          clamped [2][$];
+        bit          late [2][$];
+        longint      visible [2];
+        longint      trial_visible;
+        logic [7:0]  base;
+        logic [15:0] stamp;
+        bit          seen;
+        bit          flag;
+        bit          measured;
+        int          clamp_edge;
+        int          late_edge;
+        int          extract [2];
+        int          ingress_latency;
+        int          extract_latency;
         $readmemh("tests/cases/latency.figures.hex", model_figures);
         run_case("latency");
 
-        // The egress register is loaded 4 edges after the extract request, the request
-        // follows the insert by 4 edges and the event is sampled one edge after it is
-        // loaded. The acceptance-to-egress time E is therefore ingress + 4 + extract + 1.
-        // The worst E comes from w = 1, so the ingress figure is E_max - 9 with the
-        // specified extract latency, and the best E has an ingress of 6, so the extract
-        // figure is E_min - 11. The heap slot is the widest spacing of the seven due
-        // events of neuron 40, which leave back to back.
-        ingress_latency = end_to_end_max - 9;
-        extract_latency = end_to_end_min - 11;
-        $display("FIGURE ingress_latency %0d", ingress_latency);
-        $display("FIGURE extract_latency %0d", extract_latency);
+        // END TO END AND HEAP SLOT
+        // The heap slot is the widest spacing of the seven due events of neuron 40, which leave
+        // back to back.
         $display("FIGURE heap_slot %0d", slot_max);
         $display("end-to-end latency %0d to %0d cycles, model %0d to %0d", end_to_end_min, end_to_end_max,
                  model_figures[3], model_figures[4]);
         if (slot_count != 7)
             fail($sformatf("saw %0d events of neuron 40, expected 7", slot_count));
-        if (ingress_latency != longint'(model_figures[0]))
-            fail($sformatf("ingress_latency %0d differs from the model's %0d", ingress_latency, model_figures[0]));
-        if (extract_latency != longint'(model_figures[1]))
-            fail($sformatf("extract_latency %0d differs from the model's %0d", extract_latency, model_figures[1]));
         if (slot_max != longint'(model_figures[2]))
             fail($sformatf("heap_slot %0d differs from the model's %0d", slot_max, model_figures[2]));
         if (end_to_end_min != longint'(model_figures[3]) || end_to_end_max != longint'(model_figures[4]))
             fail("end-to-end latency differs from the model's");
+
+        // SWEEPS
+        measured = 1'b1;
+        settle_timestep(last_strobe_count);
+        for (int parity = 0; parity < 2; parity++) begin
+            visible[parity] = -1;
+            for (int offset = CLAMP_FIRST; offset <= CLAMP_LAST; offset++) begin
+                latency_trial(8'd32, 8'h80, parity, offset, base, seen, trial_visible, stamp, flag);
+                if (!seen) begin
+                    measured = 1'b0;
+                    clamped[parity].push_back(1'b0);
+                    continue;
+                end
+                if (stamp == {8'(base - 31), 8'h00})
+                    clamped[parity].push_back(1'b1);
+                else if (stamp == {8'(base - 32), 8'h80})
+                    clamped[parity].push_back(1'b0);
+                else begin
+                    fail($sformatf("clamp trial at offset %0d: entry 0 left stamped %04h, neither %02h80 nor %02h00",
+                                   offset, stamp, 8'(base - 32), 8'(base - 31)));
+                    measured = 1'b0;
+                    clamped[parity].push_back(1'b0);
+                end
+                if (visible[parity] < 0)
+                    visible[parity] = trial_visible;
+                else if (trial_visible != visible[parity])
+                    fail($sformatf("acceptance parity %0d: event_valid rose %0d edges after acceptance, %0d before",
+                                   parity, trial_visible, visible[parity]));
+            end
+            for (int offset = LATE_FIRST; offset <= LATE_LAST; offset++) begin
+                latency_trial(8'd1, 8'h40, parity, offset, base, seen, trial_visible, stamp, flag);
+                if (!seen) begin
+                    measured = 1'b0;
+                    late[parity].push_back(1'b0);
+                    continue;
+                end
+                if (stamp != {8'(base - 1), 8'h40}) begin
+                    fail($sformatf("late trial at offset %0d: entry 0 left stamped %04h, expected %02h40",
+                                   offset, stamp, 8'(base - 1)));
+                    measured = 1'b0;
+                end
+                late[parity].push_back(flag);
+                if (visible[parity] < 0)
+                    visible[parity] = trial_visible;
+                else if (trial_visible != visible[parity])
+                    fail($sformatf("acceptance parity %0d: event_valid rose %0d edges after acceptance, %0d before",
+                                   parity, trial_visible, visible[parity]));
+            end
+        end
+
+        // FIGURES
+        for (int parity = 0; parity < 2; parity++) begin
+            clamp_edge = sweep_edge(clamped[parity], CLAMP_FIRST);
+            late_edge = sweep_edge(late[parity], LATE_FIRST);
+            $display("acceptance parity %0d: clamped %s, late %s at strobe offsets %0d to %0d and %0d to %0d", parity,
+                     sweep_text(clamped[parity]), sweep_text(late[parity]), CLAMP_FIRST, CLAMP_LAST, LATE_FIRST, LATE_LAST);
+            if (clamp_edge < 0) begin
+                fail($sformatf("acceptance parity %0d: no strobe offset of %0d to %0d separates clamped from unclamped arrivals",
+                               parity, CLAMP_FIRST, CLAMP_LAST));
+                measured = 1'b0;
+            end
+            if (late_edge < 0) begin
+                fail($sformatf("acceptance parity %0d: no strobe offset of %0d to %0d separates late from on-time events",
+                               parity, LATE_FIRST, LATE_LAST));
+                measured = 1'b0;
+            end
+            located_insert[parity] = clamp_edge + 4;
+            located_issue[parity] = late_edge + 1;
+            located_register[parity] = visible[parity] - 1;
+            extract[parity] = int'(visible[parity]) - located_issue[parity];
+            if (measured)
+                $display("acceptance parity %0d: insert issue at +%0d, extract issue at +%0d, egress register at +%0d",
+                         parity, located_insert[parity], located_issue[parity], located_register[parity]);
+        end
+        if (!measured)
+            return;
+        ingress_latency = located_insert[0] > located_insert[1] ? located_insert[0] : located_insert[1];
+        extract_latency = extract[0] > extract[1] ? extract[0] : extract[1];
+        $display("FIGURE ingress_latency %0d", ingress_latency);
+        $display("FIGURE extract_latency %0d", extract_latency);
+        if (ingress_latency != int'(model_figures[0]))
+            fail($sformatf("ingress_latency %0d differs from the model's %0d", ingress_latency, model_figures[0]));
+        if (extract_latency != int'(model_figures[1]))
+            fail($sformatf("extract_latency %0d differs from the model's %0d", extract_latency, model_figures[1]));
+        if ((visible[0] < visible[1] ? visible[0] : visible[1]) != longint'(model_figures[3])
+            || (visible[0] > visible[1] ? visible[0] : visible[1]) != longint'(model_figures[4]))
+            fail($sformatf("end-to-end latency %0d and %0d in the sweeps, model %0d to %0d", visible[0], visible[1],
+                           model_figures[3], model_figures[4]));
     endtask
 
     // RANDOM TRAFFIC
@@ -1670,6 +1994,60 @@ module rubythroat_tb;
             strobe_now(last_strobe_count + 1);
             wait_cycles(40);
         end
+    endtask
+
+    // SUSTAINED RATE OVER A POOL
+    // Entry k of axon a feeds pool[(a + k) mod size] with no delay, and the router offers a spike
+    // on a random axon of 0 to 7 at the edge after each transfer, stamped one timestep before
+    // ts_count, so that every entry is due on arrival. Whatever the pool, the engine must take
+    // one spike per 16 cycles and send one event per 2 cycles.
+    task automatic pool_rate(input int pool [$], input int start_cycles, input int window_cycles);
+        string name;
+        longint window_start;
+        longint measured;
+        name = "pool";
+        foreach (pool[i])
+            name = {name, $sformatf(" %0d", pool[i])};
+        for (int a = 0; a < 8; a++)
+            for (int k = 0; k < 8; k++)
+                load_synapse(a, k, pool[(a + k) % pool.size()], k % 4, $urandom_range(0, 4095), 0);
+        foreach (pool[i])
+            for (int c = 0; c < 4; c++)
+                load_dendrite(pool[i], c, 0);
+
+        // FULL LOAD
+        ready_mode = 0;
+        ready_level = 1'b1;
+        auto_count = last_strobe_count + 8'd1;
+        auto_timer = 0;
+        auto_period = 3000;
+        auto_axons = 8;
+        auto_random_axon = 1'b1;
+        auto_depth = 1;
+        auto_stamp_lag = 8'd1;
+        auto_source = 1'b1;
+        wait_cycles(start_cycles);
+        window_start = cycle;
+        window_spikes = 0;
+        window_events = 0;
+        window_open = 1'b1;
+        wait_cycles(window_cycles);
+        window_open = 1'b0;
+        measured = cycle - window_start;
+        $display("%s: %0.3f cycles a spike, %0.3f cycles an event over %0d cycles", name,
+                 real'(measured) / real'(window_spikes), real'(measured) / real'(window_events), measured);
+        if (window_spikes * 16 < measured)
+            fail($sformatf("%s: %0d spikes accepted in %0d cycles, fewer than one per 16", name, window_spikes, measured));
+        if (window_events * 2 < measured)
+            fail($sformatf("%s: %0d events left in %0d cycles, fewer than one per 2", name, window_events, measured));
+
+        // DRAIN
+        auto_source = 1'b0;
+        auto_period = 0;
+        auto_random_axon = 1'b0;
+        auto_depth = 2;
+        auto_stamp_lag = 8'd0;
+        wait_drain(2000, name);
     endtask
 
     // SAME-NEURON BURSTS
@@ -2232,6 +2610,9 @@ module rubythroat_tb;
             "forwarding": begin
                 run_case("forwarding");
                 run_bursts();
+                pool_rate('{16, 32, 33, 34, 35}, 800, 4000);
+                pool_rate('{16, 32, 33}, 800, 4000);
+                pool_rate('{5, 200, 201, 202}, 800, 4000);
             end
             "fullheap": run_case("fullheap");
             "stall": run_case("stall");
