@@ -364,6 +364,7 @@ ci:
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+	$(MAKE) check-latency-probe
 
 # Constraints and taps of the placed database, in both modes at every corner.
 ci-placed: ci-flow
