@@ -238,7 +238,8 @@ make ci
 ```
 
 This is what CI runs (`.ci/run`). It runs `signoff run signoff/rubythroat.toml
---only lock,design,bench,coverage,mutants`, the flow from setup through
+--only lock,design,bench,coverage,mutants`, the latency probe on the RTL
+(`make check-latency-probe`), the flow from setup through
 placement (with scan stitching) and its own checks (constraints that match
 nothing, unconstrained endpoints, illegal macros, unconnected supply pins),
 `signoff run --early` on the placed database, the floorplan and scan check
@@ -265,7 +266,7 @@ padded model's figures and fails those of the model as written).
 | `make check-scan-bad` | shows the scan shift failing on a chain that skips a flop |
 | `make check-scan-out-bad` | shows the gate-level runs failing on a netlist whose `scan_out[3]` ignores `scan_mode` |
 | `make check-model-tables`, `make check-model-bad` | show the timing-model check failing on the unpadded model's figures, from fixtures and from the built views |
-| `make check-latency-probe` | the latency run under a top that reads the insert issue, extract request and issue and egress register load off the RTL and holds them against the port sweeps and the model (RTL only, outside CI) |
+| `make check-latency-probe` | the latency run under a top that reads the insert issue, extract request and issue and egress register load off the RTL and holds them against the port sweeps and the model (RTL only) |
 | `make check-bench-bad` | shows the bench failing on each RTL patch in `tests/cases/bad_rtl`, with the messages that the patch names (outside CI; `BENCH_BAD=` moves its build folder) |
 
 A stage is redone when the content of its inputs changes. `build/` is the
