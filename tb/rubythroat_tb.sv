@@ -2467,6 +2467,106 @@ module rubythroat_tb;
         wait_drain(4000, "register-port reset");
     endtask
 
+    // SOURCE CLAMP BOUNDS
+    // Axon 48 sends eight entries to neuron 100, six timesteps out, so its eighth insert waits for
+    // that heap to drain, and the two spikes offered behind it wait in the ingress buffer while T
+    // steps. Every round starts from a T that is a multiple of 8, so a stamp's age also fixes bit 2
+    // of its timestep. A round takes three spikes, so a pair of rounds puts each of its two spikes
+    // once in each buffer entry.
+    // Stamps 13 to 16 timesteps ahead of T break the router's rule and are offered on purpose. They
+    // lie just past the source clamp's upper bound of 239 and must pass unclamped, and no legal stamp
+    // shows the age that clamp computes: the partial-sum clamp ends every old stamp at T - 32 anyway.
+    localparam int HOLD_AXON = 48;
+    localparam int HOLD_NEURON = 100;
+    localparam int BOUND_AXON = 49;        // axons 49 to 52 feed neurons 160 to 191
+
+    task automatic load_bound_tables();
+        int neuron;
+        for (int k = 0; k < 8; k++)
+            load_synapse(HOLD_AXON, k, HOLD_NEURON, k % 4, $urandom_range(0, 4095), 6 * 16);
+        for (int c = 0; c < 4; c++)
+            load_dendrite(HOLD_NEURON, c, 0);
+        for (int a = 0; a < 4; a++)
+            for (int k = 0; k < 8; k++) begin
+                neuron = 160 + 8 * a + k;
+                load_synapse(BOUND_AXON + a, k, neuron, k % 4, $urandom_range(0, 4095), $urandom_range(0, 6 * 16));
+                load_dendrite(neuron, k % 4, $urandom_range(0, 16));
+            end
+    endtask
+
+    function automatic logic [15:0] aged_stamp(input logic [7:0] base, input int age);
+        return {8'(base - 8'(age)), 8'($urandom_range(0, 255))};
+    endfunction
+
+    task automatic held_round(input logic [7:0] base, input int first_age, input int second_age);
+        settle_timestep(base);
+
+        // HEAP OF NEURON 100 FULL
+        push_spike(HOLD_AXON, {base, 8'h00});
+        while (spike_queue.size() != 0)
+            @(posedge core_clk);
+        wait_cycles(40);
+
+        // TWO SPIKES WAIT
+        push_spike(BOUND_AXON, aged_stamp(base, first_age));
+        push_spike(BOUND_AXON + 1, aged_stamp(base, second_age));
+        while (spike_queue.size() != 0)
+            @(posedge core_clk);
+        wait_cycles(2);
+        for (int i = 0; i < 6 && !spike_ready; i++)
+            @(posedge core_clk);
+        if (spike_ready)
+            fail($sformatf("source clamp bounds: spike_ready high with two spikes waiting behind the full heap of neuron %0d",
+                           HOLD_NEURON));
+
+        // T STEPS PAST THE HELD ENTRIES
+        strobe_now(base + 8'd32);
+        wait_drain(1500, $sformatf("source ages %0d and %0d held from T %0d", first_age, second_age, base));
+    endtask
+
+    task automatic source_clamp_bounds();
+        int first_age [6] = '{112, 112, 243, 243, 240, 240};
+        int second_age [6] = '{240, 240, 124, 124, 127, 127};
+        int settled_age [4] = '{239, 240, 240, 239};
+        logic [7:0] base;
+        int expected;
+        load_bound_tables();
+        auto_period = 0;
+        ready_mode = 0;
+        ready_level = 1'b1;
+        wait_drain(1000, "before the source clamp bounds");
+        reg_write_word(REG_CLAMPED, 32'h0);
+        clamped_seen = 0;
+        expected = 0;
+        base = 8'(last_strobe_count + 8'd15) & 8'hf8;
+
+        // HELD WHILE T STEPS
+        for (int r = 0; r < 6; r++) begin
+            held_round(base, first_age[r], second_age[r]);
+            expected += (first_age[r] <= 239 ? 8 : 0) + (second_age[r] <= 239 ? 8 : 0);
+            base += 8'd32;
+        end
+
+        // BOTH SIDES OF 239 AT A STILL T
+        // The scoreboard judges a clamped event by the stamp as sent, which a step of T would carry
+        // past 239, so T stays put until the last insert has issued.
+        settle_timestep(base);
+        foreach (settled_age[i]) begin
+            push_spike(BOUND_AXON + i, aged_stamp(base, settled_age[i]));
+            expected += settled_age[i] <= 239 ? 8 : 0;
+        end
+        while (spike_queue.size() != 0)
+            @(posedge core_clk);
+        wait_cycles(80);
+        strobe_now(base + 8'd32);
+        wait_drain(1500, "source ages 239 and 240 at a still T");
+
+        // COUNTS
+        if (clamped_seen != expected)
+            fail($sformatf("source clamp bounds: %0d events left clamped, expected %0d", clamped_seen, expected));
+        reg_expect(REG_CLAMPED, 32'(expected), "CLAMPED after the source clamp bounds");
+    endtask
+
     // REGISTERS
     task automatic run_registers();
         int neurons [$];
@@ -2567,6 +2667,7 @@ module rubythroat_tb;
             fail("no arrival was clamped");
         reg_write_word(REG_CLAMPED, 32'h1234);
         reg_expect(REG_CLAMPED, 32'h0, "CLAMPED after a write");
+        source_clamp_bounds();
     endtask
 
     // MAIN
