@@ -222,6 +222,31 @@ skew`), which fails at 0.756 ns and 0.184 ns.
   run 3 stopped once on congested guides (DRT-0352), for a reason not found.
 - Equivalence, as sign-off runs it, compares with `scan_en` and `scan_mode`
   at 0. The scan paths are covered by the scan-shift simulation only.
+- The ports cannot show the extract request, the arbiter's pick register.
+  The bench finds the extract issue from the edge at which the `late` flag
+  takes T and counts the request as the edge before it, so an RTL that moved
+  the pick earlier with every port timing kept would pass the sign-off bench.
+  `make check-latency-probe` reads the pick on the RTL and catches it; it
+  cannot run on a netlist.
+- The bench's latency figures rest on three rules of the specification: a
+  strobe at s steps T at s + 2, the arrival clamp uses T two edges before the
+  insert issues, and the flags use T one edge after the extract issues. If T
+  stepped one edge later, both located edges would move together, and only
+  the probe would notice.
+- The jump cases require `spike_ready` low wherever even the fastest legal T
+  lags by two or more. A `spike_ready` held low too long is caught only by the
+  older check, which allows 5 edges of slack.
+- The source clamp's lower bound (age 113) cannot be seen at the ports with
+  legal stimulus, because the partial-sum clamp then gives the same arrival.
+  The mutant of bit 2 of that clamp's age is caught only by spikes stamped 13
+  to 16 timesteps ahead of `ts_count`, which the interface forbids the router
+  to send; the `registers` run sends them to test the specification's clamp
+  table.
+- The scoreboard judges a clamped event against the stamp as sent, not the
+  clamped value, so the clamp-bound round of the `registers` run holds T
+  still.
+- `make check-bench-bad` (a Verilator build for each of its 14 patches, about 10 minutes) runs outside
+  CI.
 
 ## Tools
 
