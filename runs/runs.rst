@@ -204,6 +204,25 @@ the macros.
      - none at global route
      - 0 (router), drc and lvs PASS
      - 522,759 cells + 1,919,686 macros
+   * - build of 1eedc3d, ``make signoff THREADS=8`` on a clean clone
+       (`release_1_2`_)
+     - 1eedc3d (the two mends, first form)
+     - clock trees, stopped by hand in setup repair
+     - -4.10 (repair start after the tree)
+     - n/a
+     - n/a
+     - not reached
+     - not reached
+     - not read
+   * - build of 25180f1 beside release run 1.2 (`release_1_2`_)
+     - 25180f1 (lag test as an equality, single ready flop)
+     - ECO round 2, stopped by hand
+     - -1.95 (round 2's extraction; -0.97 in round 1's)
+     - -2,930.06
+     - -0.16
+     - none at global route
+     - 0 (router)
+     - not read
 
 Timing rows up to global route use ideal clocks and estimated parasitics; the
 routed row is sign-off's, with extracted parasitics and propagated clocks. The
@@ -219,6 +238,7 @@ Model checking and mutant runs are recorded in `models`_.
 .. _rerun_b25c155: rerun_b25c155.rst
 .. _eco_trials_1_1: eco_trials_1_1.rst
 .. _release_1_1b: release_1_1b.rst
+.. _release_1_2: release_1_2.rst
 .. _first_routed: first_routed.rst
 .. _signoff: signoff.rst
 .. _clock_tree: clock_tree.rst
