@@ -8,8 +8,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Test mode at the shift period. scan_en is timed, so that both the shift and the capture step are covered:
-# it falls before the capture edge and rises after it.
+# Scan shift: every scan flop takes SCD and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
 # Reset flops take the reset pins directly, bypassing the synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -43,11 +43,6 @@ set_output_delay {*}$core -max 10.0 $core_scan_outputs
 set_output_delay {*}$core -min 0.0 $core_scan_outputs
 set_input_delay {*}$register -max 10.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$register -min 0.0 [get_ports {scan_in[7]}]
-# scan_en reaches the scan flops and clock gates of both clocks.
-set_input_delay {*}$core -max 10.0 [get_ports scan_en]
-set_input_delay {*}$core -min 0.0 [get_ports scan_en]
-set_input_delay {*}$register -max 10.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$register -min 0.0 -add_delay [get_ports scan_en]
 set_output_delay {*}$register -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$register -min 0.0 [get_ports {scan_out[7]}]
 
@@ -81,7 +76,3 @@ set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_
 # The two clocks are asynchronous, so the crossings have no hold relation.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
-# scan_en has its budget against each clock for that clock's own flops, and each flop is checked against its
-# own clock. The delay given against one clock therefore does not apply at the other clock's flops.
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]

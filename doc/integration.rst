@@ -362,12 +362,10 @@ Functional mode (``scan_en`` and ``scan_mode`` held low):
      - 6.7 ns
      - 6.7 ns
 
-In the shift mode (``scan_mode`` high, both clocks at 50 ns) every port has a
-budget of 10 ns in both directions, the scan ports and ``scan_en`` on their
-chain's clock and the functional ports on their own clock. ``scan_en`` is timed
-on both clocks, so its fall before a capture edge and its rise after it are
-checked at the scan flops and clock gates. ``scan_mode`` is held for a whole
-test and is not timed.
+In the shift mode (``scan_en`` and ``scan_mode`` high, both clocks at 50 ns)
+every port but those two has a budget of 10 ns in both directions, the scan
+ports on their chain's clock and the functional ports on their own clock.
+``scan_en`` and ``scan_mode`` are held in each mode and have no budget.
 
 Both resets are asynchronous. Each reaches only its reset synchronizer in the
 functional mode, with a maximum delay of 13.333 ns from the pin, clock latency
@@ -554,10 +552,11 @@ passes through an AND with ``scan_mode``, so it stays low in functional mode.
 
 The chain lengths come from the floorplan and scan check on the placed database,
 and the shift simulation of every chain passed on the final netlist
-(``make check-floorplan scan-shift`` in the release run, b3b8407). The shift
-mode's SDC times ``scan_en`` into every scan flop and clock gate, which covers
-the capture step (``scan_en`` low with ``scan_mode`` high). No test patterns are
-part of the hand-off.
+(``make check-floorplan scan-shift`` in the release run, b3b8407). No mode of
+the SDC times the capture step (``scan_en`` falling before a capture edge and
+rising after it, with ``scan_mode`` high). ``make timing`` reports those paths
+at the shift period with a 10 ns budget against each clock's own flops, as a
+report and not a check. No test patterns are part of the hand-off.
 
 Idle behaviour and power
 ------------------------

@@ -38,7 +38,7 @@ Name            Dir Width Clock    Budget Description
 ``reg_addr``    in  12    reg_clk  16 ns  word address
 ``reg_wdata``   in  32    reg_clk  16 ns  write data
 ``reg_rdata``   out 32    reg_clk  16 ns  read data, valid while ``reg_ack`` is high
-``scan_en``     in  1     both     10 ns  shift enable and clock gate test enable, low in functional mode
+``scan_en``     in  1     both     static shift enable and clock gate test enable, low in functional mode
 ``scan_mode``   in  1     static         selects the raw reset pins, low in functional mode
 ``scan_in``     in  8     both     10 ns  chain inputs, seven chains on core_clk, one on reg_clk
 ``scan_out``    out 8     both     10 ns  chain outputs
@@ -47,9 +47,9 @@ Name            Dir Width Clock    Budget Description
 The scan ports are on the north edge and the clocks and resets on the south
 edge. A budget is the external delay on that port against its clock, in both
 directions, and the scan budgets apply in the shift mode, whose clocks run at
-50 ns. The budget of ``scan_en`` covers its fall before a capture edge and its
-rise after it. ``scan_mode`` is held for a whole test and is not timed. Both
-resets are asserted asynchronously and released through a synchronizer.
+50 ns. ``scan_en`` and ``scan_mode`` are held in each mode and have no budget:
+no mode times the change of ``scan_en`` at a capture step. Both resets are
+asserted asynchronously and released through a synchronizer.
 
 Spike ingress
 -------------

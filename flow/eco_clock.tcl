@@ -21,7 +21,8 @@ read_db $::env(IN)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports {scan_en scan_mode}]
-# scan_en keeps the shift mode's hold bound, counted from the mean register of each clock.
+# scan_en gets a hold bound from the mean register of each clock, so that its paths at a capture step get hold
+# repair, although each mode's SDC holds it constant.
 set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival reg_clk] -min 0.0 -add_delay [get_ports scan_en]
 source flow/rc_corners.tcl

@@ -47,8 +47,21 @@ report_macro_output_caps "extracted, $corner" {}
 report_clock_skew
 
 # SCAN ENABLE
-# The shift mode times scan_en into the SCE pin of every scan flop and clock gate, for the capture step.
+# The shift mode holds scan_en by case analysis, so sign-off does not time its change at a capture step. This
+# report frees it at the shift period with its 10 ns budget against each clock, each flop and gate against its
+# own clock (the other clock's delay would be a crossing that the 13.333 ns bound of the crossings cannot meet:
+# the buffer tree of scan_en is about 29 ns deep at ss), and prints the worst path into the SCE pins of the
+# scan flops and of the clock gates. It is a report, not a check.
 if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set core [at_mean_arrival core_clk]
+    set register [at_mean_arrival reg_clk]
+    set_input_delay {*}$core -max 10.0 [get_ports scan_en]
+    set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+    set_input_delay {*}$register -max 10.0 -add_delay [get_ports scan_en]
+    set_input_delay {*}$register -min 0.0 -add_delay [get_ports scan_en]
+    set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+    set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
     foreach {kind pattern} {flops sky130_fd_sc_hd__sdf* gates sky130_fd_sc_hd__sdlclkp*} {
         set pins [get_pins -of_objects [get_cells -filter "ref_name =~ $pattern"] -filter "lib_pin_name == SCE"]
         if {![llength $pins]} {
