@@ -46,3 +46,68 @@ structure of the lag test:
        (3.3 ns of wire, 2.9 ns of logic); global routing's setup repair ran
        2,100 iterations on that path and left it at -0.91 ns, the worst of
        the block, in a stage of 2,455 s against about 400 s
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+     - Time
+   * - synthesis
+     - 38,380 cells (38,264 before the mends)
+     - about 1 min
+   * - placement
+     - 358 read-data loads in front of the SRAM output pins, no buffer; WNS
+       -0.94 ns, TNS -31.73 ns (ideal clocks, estimate)
+     - 996 s
+   * - clock trees
+     - WNS +0.01 ns, hold +0.10 ns, TNS 0
+     - 402 s
+   * - global route
+     - WNS -1.72 ns, TNS -3,007.00 ns, hold -0.03 ns on the global-route
+       estimate; two gcells one over
+     - 492 s
+   * - detailed route
+     - no marker
+     - 2,026 s
+   * - ECO clock step (estimate, ss)
+     - 43 dead buffers and 38 dummy loads removed, 44 leaf clones, 21
+       buffers taken out of late branches; sink spread 1.458 ns before,
+       0.988 ns after (release run 1.1b: 0.917 to 0.684 ns)
+     - 1,232 s
+   * - round 1
+     - on extraction: setup -0.25 ns, hold -0.06 ns, TNS -9.08 ns; two
+       enable copies, 282 cells added, 197 resized; its routing took three
+       global routes with lower adjustments for congestion and one more
+       detailed route for a pin without access
+       (``u_heap.extract2_node[5]`` RESET_B)
+     - 1,276 s
+   * - round 2
+     - on extraction: setup -0.26 ns, hold 0.00 ns, TNS -4.07 ns; 26 slow
+       clock nets; 171 cells added, 41 resized, 11 removed; its detailed route
+       stopped at once: ``[ERROR DRT-0222] Pin _52093_/Y is not visited by any
+       guide`` (and ``_52035_/Y``, ``_51860_/Y``)
+     - stopped after 499 s
+
+Round 3, the mend, the final views and ``make signoff``'s sign-off and
+scripts did not run. Why the round's global route left those three output
+pins without a guide was not found in this session; the three cells stand
+beside nets that the round changed, and the round was the first to remove
+cells (11).
+
+Reading of round 1's database
+-----------------------------
+
+To see what else the layout of the mended RTL misses, round 1's routed
+database was taken through ``flow/final.tcl`` and ``flow/gds.py`` by hand (not
+by ``make``, whose ECO stage had not ended) and read by ``signoff run
+signoff/rubythroat.toml -j 10`` with the pending list of release run 1.1b and
+the shift SDC of 66ce6bd. This is not the flow's result, since rounds 2 and 3
+and the mend would have changed it.
+
+The layout picture of that database is ``runs/rubythroat_routed_1_2.png``
+(``flow/picture.tcl``); ``runs/rubythroat_routed.png`` stays release run
+1.1b's.

@@ -223,6 +223,17 @@ the macros.
      - none at global route
      - 0 (router)
      - not read
+   * - release run 1.2, ``make signoff THREADS=6`` on a clean clone
+       (`release_1_2`_)
+     - c0751b8 (flow of d906200)
+     - ECO round 2, stopped by DRT-0222 in its routing
+     - -0.26 (round 2's extraction); -0.255 at sign-off on round 1's
+       database
+     - -4.07; -4.067 at sign-off
+     - 0.00 (round 2's extraction)
+     - two gcells one over at global route
+     - 0 (router, detailed route and round 1)
+     - not read
 
 Timing rows up to global route use ideal clocks and estimated parasitics; the
 routed row is sign-off's, with extracted parasitics and propagated clocks. The
