@@ -111,3 +111,42 @@ and the mend would have changed it.
 The layout picture of that database is ``runs/rubythroat_routed_1_2.png``
 (``flow/picture.tcl``); ``runs/rubythroat_routed.png`` stays release run
 1.1b's.
+
+**SIGNOFF FAIL**, 26 checks passed; failed: record; open: slack and
+electrical, under the pending rows of release run 1.1b.
+
+- slack, ``setup/func/ss_100C_1v60``: -0.2553 ns, 52 of 10,812 endpoints,
+  4.067 ns in all, from ``u_heap.extract0_neuron[4]`` to
+  ``u_heap.cache_stamps[2121]`` (the cache write broadcast). Hold passes at
+  every corner.
+- electrical, ``slew`` in both modes: 13 pins over 0.5 ns at ss, worst
+  0.7793 ns at ``u_heap.u_arbiter.due[185]`` D and ``ANTENNA_849/DIODE``; 2
+  pins at tt, 0.5339 ns.
+- record: ``cell_area_um2`` 5.3448e+05 against 5.2276e+05, ``power_mw``
+  88.009 against 90.702, ``excepted_endpoints`` 9,820 against 9,816, all
+  against ``runs/signoff.csv`` of release run 1.1b.
+- Every other check passed, among them clocks, crossings, equivalence, bench
+  and gate-level simulation, coverage, mutants, IR drop, routing, antenna,
+  LVS (962 s) and DRC (1,730 s).
+
+``scripts/clock_skew.tcl`` on the same views, at both corners as ``make skew``
+runs it: core_clk skew 0.948 ns at ss (4.171 ns at ``insert_entry[8]`` to
+5.119 ns at ``u_heap.count_left[77]``), FAIL against 0.7 ns; 0.388 ns at ff;
+port 1 of ``u_heap.u_level1_bank0`` 0.122 ns after its SRAM clock pin at ss,
+FAIL against 0.1 ns, every other port within it. ``flow/timing.tcl`` in the
+shift mode at ss, on round 1's database with round 2's extraction: ``scan_en``
+to the 5,132 scan flops arrives at 43.64 ns (setup slack +9.62 ns, hold
++1.28 ns), to the 77 clock gates at 38.33 ns (+13.97 ns, +5.49 ns).
+
+The views, ``make timing`` at every mode and corner, the scan shift of the
+final netlist, idle power and the reset check were not run on this database.
+
+What the next run would change
+------------------------------
+
+- Find why round 2's global route leaves the output pins of three unchanged
+  cells without a guide after the round removed cells (DRT-0222), and let the
+  round route again.
+- The cache write broadcast (-0.255 ns) and the due registers' input slew
+  (0.779 ns at ``due[185]``, a net with an antenna diode) are the misses that
+  rounds 2 and 3 and the mend would have to take.

@@ -11,40 +11,42 @@ order. It is built on sky130hd at 75 MHz with the new SRAM release, in which the
 
 ![Routed layout](runs/rubythroat_routed.png)
 
-**Status: not signed off.** Release run 1.1b, `make signoff THREADS=8` from a
-clean clone with the flow of 781c8c6 (runs/release_1_1b.rst), gave SIGNOFF
-FAIL: 26 checks passed; slack and electrical failed. Setup misses by 0.427 ns
-at ss on 17 endpoints, the enable of a clone of the register port's clock gate
-first; 5 pins are over the 0.5 ns slew limit at ss, on cells that the last ECO
-repair round added. Each stands in `signoff/pending` with its figure and
-cause; with those rows, `signoff run --only slack,clocks,electrical` on the
-same build reads slack and electrical OPEN and clocks PASS. The clock-pin slew
-at tt, one of release run 1.1's (e8eeba7) misses, is met (134.4 ps against 150 ps), and
-so is the SRAM output capacitance. Of the project's own scripts, the skew and
-read-capture check fails (core_clk skew 0.756 ns against 0.7 ns at ss; read
-capture registers of two SRAM ports up to 0.184 ns after their clock pin
-against 0.1 ns); the timing models, the floorplan and scan checks, the scan
-shift, idle power and reset pass. `signoff run --release` on the same build:
-SIGNOFF FAIL, 27 passed (the record check passes); failed: slack, electrical.
+**Status: not signed off.** Release 1.2 mends two faults of the RTL (design
+review rows R4-1 and R4-2) and has no complete sign-off yet. Its release run,
+`make signoff THREADS=6` on a clean clone with the flow of d906200
+(runs/release_1_2.rst), stopped in the routing of the second ECO repair round
+(DRT-0222: three pins that no guide visits). Sign-off's reading of round 1's routed database, with the final views written
+from it by hand (not the flow's result), gave SIGNOFF FAIL: 26 checks passed,
+among them clocks, hold, DRC and LVS; slack (-0.255 ns at ss) and electrical
+(13 pins over the slew limit at ss) are under their `signoff/pending` rows, and
+record failed because the layout's figures differ from those that
+`runs/signoff.csv` holds from release run 1.1b. The last complete
+sign-off, release run 1.1b of the RTL before the mends (flow of 781c8c6,
+runs/release_1_1b.rst), gave SIGNOFF FAIL: 26 checks passed; slack (-0.427 ns
+at ss) and electrical (5 pins over the slew limit) failed, and the project's
+skew and read-capture check failed too.
 
 ## Targets and results
 
-Every figure names the run that gave it. "Release run 1.1b" is `make signoff
-THREADS=8` on a clean clone of main, run with the flow of 781c8c6
-(runs/release_1_1b.rst lists which commit each stage ran at). "Release run
-1.1" (e8eeba7), "closure run 3" (290dfec) and "release run" (b3b8407, release
-1.0) are the earlier runs. Every figure that rests on the SRAMs' typical-only
-view is an estimate.
+Every figure names the run that gave it. The layout figures are those of
+release run 1.1b, `make signoff THREADS=8` on a clean clone of main with the
+flow of 781c8c6 (runs/release_1_1b.rst lists which commit each stage ran at),
+whose RTL is the one before release 1.2's two mends. The bench figures are
+those of the mended RTL and its bench, from `make ci THREADS=4` on a clean clone
+of 37ba7a9 with an empty HOME ("CI of 37ba7a9"; its bench is that of the
+current commit). "Release run 1.1" (e8eeba7), "closure run 3" (290dfec) and
+"release run" (b3b8407, release 1.0) are earlier runs. Every figure that rests
+on the SRAMs' typical-only view is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | setup, every mode, ss_100C_1v60, 5% OCV | slack >= 0 | -0.427 ns (func; 17 of 10,784 endpoints, 1.109 ns in all: the enable of a clone of the register port's clock gate, then the cache write broadcast); -0.325 ns in release run 1.1 (e8eeba7), +0.092 ns in closure run 3 | release run 1.1b (781c8c6) |
 | hold, every mode, ss, tt and ff | slack >= 0 | met at every corner, worst +0.094 ns at ff (+0.461 ns at ss, +0.183 ns at tt) | release run 1.1b (781c8c6) |
-| ingress to insert issue | <= 7 cycles | 7 | bench `+test=latency`, release run 1.1b (781c8c6) |
-| extract request to egress register | <= 4 cycles | 4 | bench `+test=latency`, release run 1.1b (781c8c6) |
-| heap slot | 2 cycles | 2 | bench `+test=latency`, release run 1.1b (781c8c6) |
-| spikes in | one per 16 cycles | 16.0 cycles a spike | bench `+test=workload`, release run 1.1b (781c8c6) |
-| events out | one per 2 cycles | 2.0 cycles an event | bench `+test=workload`, release run 1.1b (781c8c6) |
+| ingress to insert issue | <= 7 cycles | 7 (insert issue at 6 + w from the ports, located by the arrival clamp's T; the same on the RTL's own registers) | bench `+test=latency` and `make check-latency-probe`, CI of 37ba7a9 |
+| extract request to egress register | <= 4 cycles | 4 (extract issue located by the flags' T, egress register load by `event_valid`; the request read on the RTL by the probe) | bench `+test=latency` and `make check-latency-probe`, CI of 37ba7a9 |
+| heap slot | 2 cycles | 2 | bench `+test=latency`, CI of 37ba7a9 |
+| spikes in | one per 16 cycles | 16.0 cycles a spike on the workload, 16.000 on pools of three to five neurons across groups (18.43 before the arbiter's mask) | bench `+test=workload` and `+test=forwarding`, CI of 37ba7a9 |
+| events out | one per 2 cycles | 2.0 cycles an event on the workload, 2.000 on the pools (2.30 before) | bench `+test=workload` and `+test=forwarding`, CI of 37ba7a9 |
 | idle standard-cell power | <= 15% of full load | 9.50% (3.026 of 31.843 mW, final netlist, typical SPEF; estimate for the SRAMs) | `make idle-power-final`, release run 1.1b (781c8c6) |
 | core_clk skew | <= 0.7 ns | 0.756 ns at ss (FAIL), 0.257 ns at ff; read capture registers up to 0.184 ns after their SRAM clock pin (FAIL at 2 ports at ss, none at ff, against 0.1 ns); 0.705 ns and 0.635 ns in release run 1.1 (e8eeba7) | `make skew`, release run 1.1b (781c8c6) |
 | clock-pin slew at tt | <= 150 ps | 134.4 ps, none over (153.7 ps on 13 pins in release run 1.1, e8eeba7) | release run 1.1b (781c8c6) |
@@ -55,28 +57,79 @@ view is an estimate.
 | signals on met1 to met4, supply on met4 and met5 | | detailed route with no marker; routing and antenna checks pass | release run 1.1b (781c8c6) |
 | DRC and LVS | clean | pass (the kit's KLayout deck; LVS with the SRAMs as the kit's black boxes) | release run 1.1b (781c8c6) |
 | timing models | no figure more optimistic than the block | met at ss, tt and ff: 648 figures of 170 ports, none more optimistic but the 150 earliest output arrivals, each within the 0.5 ps allowance; input arcs padded by up to 0.41 ns (setup) and 0.59 ns (hold) at ss (0.7 ns optimistic in release 1.0) | `make views`, release run 1.1b (781c8c6) |
-| utilization at the start | 45% | 44.88% at the floorplan | `make floorplan`, 717f2f5 |
+| utilization at the start | 45% | 44.95% at the floorplan (44.88% before the mends, 717f2f5) | `make floorplan`, CI of 37ba7a9 |
 | outline | 2:1, long side horizontal; die area and aspect goals | die 3,228.74 x 1,615.68 um (5,216,611 um2, 1.998), core 3,188.26 x 1,593.92 um | `make floorplan`, release run 1.1b (781c8c6) |
-| size | about 34,000 cells | 38,264 synthesized cells at NEURONS = 256 (sign-off's figure; 36,102 cells, buffers and ties aside, in its size check) | `make synth`, release run 1.1b (781c8c6) |
-| scan | eight chains, one clock each | 720, 720, 719 x 5 on core_clk, 88 on reg_clk; shift passes through every chain on the final netlist | `make check-floorplan scan-shift`, release run 1.1b (781c8c6) |
+| size | about 34,000 cells | 38,380 synthesized cells at NEURONS = 256 (38,264 before the mends, release run 1.1b) | `make synth`, CI of 37ba7a9 |
+| scan | eight chains, one clock each | 721 x 4, 720 x 3 on core_clk, 88 on reg_clk (5,132 flops); shift passes through every chain on the placed netlist; on the final netlist in release run 1.1b | `make check-floorplan scan-shift-placed`, CI of 37ba7a9 |
 | four-state reset | no unknown control output after reset | pass | `scripts/reset_xcheck.sh`, release run 1.1b (781c8c6) |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | release run 1.1b (781c8c6) |
-| mutants | at least 85% of all, 70% of control | 30 of 30, 20 of 20 (no survivor) | release run 1.1b (781c8c6) |
+| coverage | 90% lines and branches | 100% lines (456 of 456), 99.6% branches (267 of 268) | CI of 37ba7a9 |
+| mutants | at least 85% of all, 70% of control | 30 of 30, 20 of 20 (no survivor; one caught only by stamps ahead of `ts_count`, see Known weaknesses) | CI of 37ba7a9 |
 
 Sign-off's other checks passed in release run 1.1b: design, size, structure, equivalence, bench and gate-level simulation on both netlists, coverage, mutants, crossings, grid, antenna, placement, macros, parasitics, corners, clocks, power (90.70 mW at full load on the workload run, tt), IR drop, routing, exceptions, constraints, SDC, RTL, DRC and LVS. The placed standard cells take 522,759 um2 beside the macros' 1,919,686 um2, with 3.046 m of signal wire.
 
-The RTL is frozen as it stands since 345e48b, and release 1.1 changes none of
-it. Later RTL changes need a reason from a report, a review finding or a
-failing test. The outline was fixed at RTL freeze (345e48b) from the areas
+The RTL was frozen at 345e48b. Release 1.2 changes it at two faults that
+tests at the ports found after the freeze: the due arbiter's empty slots after
+a stale due bit (R4-2) and `spike_ready` after a strobe that moves `ts_count`
+ahead (R4-1), with no cycle count changed. Later RTL changes need a reason
+from a report, a review finding or a failing test. The outline was fixed at RTL freeze (345e48b) from the areas
 measured then: cells with scan flops 309,380 um2 (38,274 synthesized cells),
 taps 51,465 um2 (41,132 cells), macros 1,919,686 um2, at 45% and 2:1.
+
+## Release 1.2
+
+Release 1.2 is not signed off: its release run did not finish.
+
+- RTL. The due arbiter masks out of its pick the neuron whose registered
+  extract result shows an emptied heap or a promoted root that is not due
+  (R4-2). `spike_ready` is the AND of the ingress buffer's ready flop and a lag
+  flop beside the timestep pins, which each edge loads with the test that the
+  count (`ts_count` at the pins during a strobe, else the captured count) equals
+  T or T + 1, with T + 1 in eight flops of its own (R4-1). No cycle count
+  changed. Before the mends, at 01bd60b, a pool of five neurons over two
+  groups ran at 18.43 cycles a spike, and every one of the 24 jump cases
+  failed.
+- Bench. The sustained rate over pools of three to five neurons
+  (`forwarding`), spikes offered across jumps of `ts_count` of 2 to 100 steps
+  with `spike_ready` judged at every edge and every neuron due alone
+  (`arbiter`), the two latencies measured from the ports (`latency`), and the
+  source clamp's bounds in both ingress entries (`registers`).
+  `make check-latency-probe` reads the latencies off the RTL's own registers,
+  and `make check-bench-bad` shows the bench failing on 14 RTL patches, among
+  them both mends undone (13 of 13 failed as named before the last patch was
+  added, and that patch failed as named on its own).
+- Constraints. Both modes hold `scan_en` and `scan_mode` by case analysis, and
+  the interface gives them no budget: sign-off's checks accepted none of the
+  ways of timing the change of `scan_en` that were tried (Known weaknesses).
+  `make timing` reports those paths at the shift period.
+- Flow. The ECO stage ends with a mend by sizing on the third round's
+  extraction (`flow/eco_mend.tcl`), and placement removes a buffer that
+  timing-driven placement leaves between a synchronizer's stages.
+- Release run 1.2 (runs/release_1_2.rst): placement 996 s (WNS -0.94 ns,
+  TNS -31.73 ns on the estimate), clock trees 402 s (+0.01 ns, hold
+  +0.10 ns), global route 492 s (-1.72 ns on its estimate, two gcells one
+  over), detailed route 2,026 s with no marker, the ECO clock step 1,232 s
+  (sink spread 1.458 to 0.988 ns on the estimate), round 1 (extraction
+  -0.25 ns, hold -0.06 ns; 282 cells added; routing 1,079 s with three
+  congested global routes and one pin without access), round 2 (extraction
+  -0.26 ns, hold 0.00 ns, TNS -4.07 ns). Round 2's routing stopped on
+  DRT-0222, three pins that no guide visits, after the round had removed 11
+  cells; the cause was not found in this session.
+- Reading of round 1's database (`flow/final.tcl` and `flow/gds.py` by hand,
+  then `signoff run -j 10`): SIGNOFF FAIL, 26 passed; setup -0.255 ns at ss on
+  52 of 10,812 endpoints (4.067 ns in all), the cache write broadcast from
+  `u_heap.extract0_neuron[4]`; slew 13 pins over at ss and 2 at tt, worst
+  0.779 ns at `u_heap.u_arbiter.due[185]` D; record: 534,480 um2 of cells
+  against 522,760 recorded, 88.01 mW against 90.70 mW, 9,820 excepted
+  endpoints against 9,816. Hold, clocks, IR drop, routing, DRC (1,730 s) and
+  LVS pass. `scripts/clock_skew.tcl` on it: core_clk skew 0.948 ns at ss
+  (FAIL), 0.388 ns at ff, one read-capture port 0.122 ns late at ss.
 
 ## Release 1.1
 
 Release 1.1 is not signed off. It was run twice from a clean clone; both
 verdicts were SIGNOFF FAIL.
 
-### Release run 1.1b (the current one)
+### Release run 1.1b (the last complete sign-off)
 
 - Flow commit: 781c8c6; the records of the run were committed after it (from
   bd70859 on). `make signoff THREADS=8` ran on a clean clone of main (to GDS,
@@ -164,31 +217,49 @@ capacitance limit, which release 1.1 meets.
 
 ## Closed and open
 
-Closed, by release run 1.1b (flow of 781c8c6) unless named: the
-specification, models, RTL and testbench (RTL frozen); scan stitching with its
-check and shift simulation; SRAM output capacitance (worst 22.00 fF against
-27.56 fF at ss); hold at every corner; the clock-pin slew at tt (134.4 ps);
-timing models that are no more optimistic than the block at any corner but
-for the 0.5 ps allowance on the earliest output arrival
-(runs/handoff_views.rst); routing with no marker, GDS, DRC and LVS pass, IR
-drop; the pin order and its check; the integration notes and the macro map.
-The ECO stage repeated exactly at a pinned thread count (four threads, on
-closure run 3's routed database; runs/clock_eco.rst, Repeatability of the ECO
-stage); it was not repeated on this run. The two Murphi models pass (`make
-model`, f982b80). CI (`.ci/run` with an empty HOME) passed on a clean clone of
-609aaa8 (exit 0, 35 minutes) and on b25c155 (1,446 s); run here on a clean
-clone of ebccc8c with an empty HOME, it ended without an error in 18.5 min.
+Closed: the specification, models, RTL and testbench, with release 1.2's two
+mends and their tests (the bench passes on the mended RTL and every bench check
+of release 1.2 fails on the RTL patch that undoes it, `make check-bench-bad`);
+the two latencies measured on the RTL (`make check-latency-probe`); scan
+stitching with its check and shift simulation; the pin order and its check; the
+integration notes and the macro map. For the layout of the RTL before the
+mends, by release run 1.1b (flow of 781c8c6): SRAM output capacitance, hold at
+every corner, the clock-pin slew at tt, timing models no more optimistic than
+the block but for the 0.5 ps allowance (runs/handoff_views.rst), routing with no
+marker, GDS, DRC and LVS, IR drop. The ECO stage repeated exactly at a pinned
+thread count on closure run 3's routed database (runs/clock_eco.rst,
+Repeatability of the ECO stage). The two Murphi models pass (`make model`,
+f982b80). `make ci THREADS=4` on a clean clone of 66ce6bd with an empty HOME passed in
+20.8 min (`.ci/run` runs the same target at eight threads); the run before it,
+on 37ba7a9, failed the early sign-off on the shift SDC of that commit, which
+66ce6bd replaced.
 
-Open: setup at ss and slew at ss, each with its row in `signoff/pending` and
-its figure above, and the project's skew and read-capture check (`make
-skew`), which fails at 0.756 ns and 0.184 ns.
+Open: a complete sign-off of release 1.2's layout (its release run stopped in
+the second ECO round's routing); setup and slew at ss and the project's skew
+and read-capture check, each with its row in `signoff/pending` and the figure
+of round 1's database; the timing of `scan_en` at a capture step (Known
+weaknesses).
 
 ## Known weaknesses
 
-- The last ECO repair round's own edits reach sign-off unread: the
-  resizer times the nets that it makes with no wires, and the clock splits are
-  judged on the placement estimate. In release run 1.1b all five slew misses
-  came from that round.
+- The third ECO repair round times its own edits on the placement estimate:
+  the resizer times the nets that it makes with no wires, and the clock splits
+  are judged on that estimate too. In release run 1.1b all five slew misses
+  came from that round. The mend step now reads that round's extraction and
+  changes cell sizes only, but its own edits reach sign-off unread, and no
+  release run has reached it yet.
+- No mode times the change of `scan_en` at a capture step, so its fall
+  before a capture edge and its rise after it have no sign-off figure. Freed in
+  the shift mode with a 10 ns budget against each clock, sign-off's checks
+  refused the exceptions that keep one clock's delay off the other clock's
+  flops (false paths left the crossings unbounded and were read as matching no
+  path; a 50 ns bound broke the 13.333 ns limit on max delays and was also read
+  as matching nothing), and the crossings' own 13.333 ns bound cannot hold,
+  since the buffer tree of `scan_en` is about 29 ns deep at ss. `make timing`
+  reports the paths at the shift period against each clock's own flops (on
+  round 1's database of release run 1.2 at ss: scan flops +9.62 ns setup and
+  +1.28 ns hold, clock gates +13.97 ns and +5.49 ns), as a report, not a
+  check. A balanced `scan_en` tree would be needed to time it as a crossing.
 - The clock-net split in the repair rounds reads the clock-pin slew at tt on
   every non-macro load, clock gates included, which sign-off's clock check
   leaves out (it counts 5,123 pins, the flops), so it splits more nets than that check needs. A single far load
