@@ -8,8 +8,12 @@ between the spike router on its west side and the neuron accumulation block,
 which abuts its east edge. These notes give what the chip needs to place it,
 feed it, clock it, reset it and test it.
 
-The block is not signed off. Release run 1.1b (``make signoff THREADS=8`` on a
-clean clone, flow of 781c8c6) misses the items under Open items. Every figure below that comes from a layout run names
+The block is not signed off. Release 1.2 changes the RTL at two faults
+(``spike_ready`` after a jump of ``ts_count``, and the due arbiter's empty
+slots) and has no complete layout run yet, so it has no views. The views and
+layout figures in these notes are those of release run 1.1b (``make signoff
+THREADS=8`` on a clean clone, flow of 781c8c6), whose RTL is the one before the
+two mends, and which misses the items under Open items. Every figure below that comes from a layout run names
 that run; most come from the release run (b3b8407). The tables that hold run figures are listed at the end
 under Figures from the release run (b3b8407).
 
@@ -669,9 +673,12 @@ view and are estimates at ss_100C_1v60 and ff_n40C_1v95.
 Open items
 ----------
 
-Release run 1.1b (``make signoff THREADS=8``, flow of 781c8c6) misses the
-following. Each stands in the pending list (``signoff/pending``) with its
-figure and cause:
+Release 1.2's release run stopped in the second ECO round's routing. Sign-off's
+reading of its first round's database missed setup at ss by 0.255 ns (the cache
+write broadcast) and had 13 pins over the slew limit at ss; the pending list
+(``signoff/pending``) holds those figures. Release run 1.1b (``make signoff
+THREADS=8``, flow of 781c8c6), the run of the views below, missed the
+following:
 
 * Setup at ss_100C_1v60: -0.427 ns on 17 of 10,784 endpoints, the enable of a
   clone of the register port's clock gate, then the cache write broadcast. A
