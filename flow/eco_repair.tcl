@@ -51,6 +51,43 @@ proc remove_dangling {net} {
     }
 }
 
+# A net that drives nothing loses its driver when that is logic, and the nets behind it follow. After an
+# enable copy the original last logic drove a net with no load, whose driver pin no global route reached, and
+# detailed routing stopped on it (DRT-0222 in release run 1.2's second round). Registers, clock gates and
+# macros stay.
+proc remove_unloaded {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [$net getSigType] in {POWER GROUND}} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"} {
+        return
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+            return
+        }
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        remove_unloaded $input
+    }
+}
+
 # The slew violators that the timer reports, as timer pin names. Every line of the report is read: a line
 # that is neither a header nor a violator stops the step.
 proc slew_violators {file} {
@@ -322,7 +359,7 @@ proc enable_copies {margin} {
         }
         [$gate findITerm GATE] disconnect
         [$gate findITerm GATE] connect $source
-        remove_dangling $old_net
+        remove_unloaded $old_net
         puts [format "eco: enable of %s at %.3f ns slack; its last logic stood %.0f um from the gate: %s copied beside it, fed from %s at %.0f um" \
             [$gate getName] $slack [expr {$tail_distance / 1000.0}] $cells [$tap_inst getName] [expr {$tap_distance / 1000.0}]]
     }
