@@ -93,10 +93,16 @@ Stages
      - stopped after 499 s
 
 Round 3, the mend, the final views and ``make signoff``'s sign-off and
-scripts did not run. Why the round's global route left those three output
-pins without a guide was not found in this session; the three cells stand
-beside nets that the round changed, and the round was the first to remove
-cells (11).
+scripts did not run. The three cells were the last logic of three cache group
+gate enables that the round had copied beside their gates (``eco: enable of
+u_heap.u_cache.g_group[3].u_gate.u_cell at 0.049 ns slack ... _52092__en0
+_52093__en0 copied beside it``). Each original then drove a net with its
+driver pin alone, which global routing does not reach, and the round's
+``remove_dangling`` removes only buffers. After the run, ``remove_unloaded``
+(``flow/eco_repair.tcl``) removes such logic and what drives only it; tried on
+round 2's placed database, it removed the three cells, and the round's routing
+then went through detailed routing to no violation (2,010, 346, 241, 15, 0
+over its iterations).
 
 Reading of round 1's database
 -----------------------------
@@ -144,9 +150,8 @@ final netlist, idle power and the reset check were not run on this database.
 What the next run would change
 ------------------------------
 
-- Find why round 2's global route leaves the output pins of three unchanged
-  cells without a guide after the round removed cells (DRT-0222), and let the
-  round route again.
+- Run again from a clean clone with ``remove_unloaded`` in the enable copies,
+  so that round 2 routes and round 3 and the mend run.
 - The cache write broadcast (-0.255 ns) and the due registers' input slew
   (0.779 ns at ``due[185]``, a net with an antenna diode) are the misses that
   rounds 2 and 3 and the mend would have to take.

@@ -112,8 +112,11 @@ Release 1.2 is not signed off: its release run did not finish.
   -0.25 ns, hold -0.06 ns; 282 cells added; routing 1,079 s with three
   congested global routes and one pin without access), round 2 (extraction
   -0.26 ns, hold 0.00 ns, TNS -4.07 ns). Round 2's routing stopped on
-  DRT-0222, three pins that no guide visits, after the round had removed 11
-  cells; the cause was not found in this session.
+  DRT-0222, three pins that no guide visits: the original last logic of three
+  gate enables that the round had copied beside their gates, left driving
+  nets with no load. The enable copies now remove such logic (after the run;
+  tried on round 2's placed database, whose routing then ended with no
+  violation).
 - Reading of round 1's database (`flow/final.tcl` and `flow/gds.py` by hand,
   then `signoff run -j 10`): SIGNOFF FAIL, 26 passed; setup -0.255 ns at ss on
   52 of 10,812 endpoints (4.067 ns in all), the cache write broadcast from
