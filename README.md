@@ -238,9 +238,12 @@ on 37ba7a9, failed the early sign-off on the shift SDC of that commit, which
 66ce6bd replaced.
 
 Open: a complete sign-off of release 1.2's layout (its release run stopped in
-the second ECO round's routing); setup and slew at ss and the project's skew
-and read-capture check, each with its row in `signoff/pending` and the figure
-of round 1's database; the timing of `scan_en` at a capture step (Known
+the second ECO round's routing; the fix, 8b2a3f7, has not been in a full
+run); setup and slew at ss, sign-off's record check against the figures of
+release run 1.1b, and the project's skew and read-capture check, each with its
+row in `signoff/pending` and the figure of round 1's database of release run
+1.2 (flow of d906200); the views, `make timing` at every corner, the scan shift
+of the final netlist, idle power and the reset check of release 1.2, not run; the timing of `scan_en` at a capture step (Known
 weaknesses).
 
 ## Known weaknesses
