@@ -3,19 +3,6 @@
 # placement). The guides are made again for the whole design with the settings of the global-route stage, and
 # the detailed router keeps the wires of every net that still has them.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
-file delete -force {*}[glob -nocomplain $out/congestion*.rpt]
-global_route -congestion_report_file $out/congestion.rpt -allow_congestion
-# The third ECO attempt's first repair round, routed in its repair session, left four gcells one track over
-# among the heap's small logic cells (a capacity of one or two tracks there), and the detailed router refused
-# those guides (DRT-0352). With met3 and met4 at no adjustment one gcell stayed over; after the routed signal
-# nets through the gcells had lost their wires as well, all four. Global routing therefore runs again with less
-# adjustment, step by step: met3 and met4 at none, then met1 and met2 at 0.2, then every layer at none. In
-# closure run 3, where the rounds route in a session of their own (flow/eco_routing.tcl), one gcell stayed one
-# track over at every step, and the detailed router read the guides.
 proc congested {file} {
     if {![file exists $file]} {
         return 0
@@ -25,16 +12,34 @@ proc congested {file} {
     close $channel
     return [regexp {violation type} $text]
 }
-set relaxations {{met3 0 met4 0} {met1 0.2 met2 0.2} {met1 0 met2 0}}
-for {set attempt 1} {$attempt <= [llength $relaxations] && [congested $out/congestion.rpt]} {incr attempt} {
-    set relaxation [lindex $relaxations [expr {$attempt - 1}]]
-    foreach {layer adjustment} $relaxation {
+# The third ECO attempt's first repair round, routed in its repair session, left four gcells one track over
+# among the heap's small logic cells (a capacity of one or two tracks there), and the detailed router refused
+# those guides (DRT-0352). With met3 and met4 at no adjustment one gcell stayed over; after the routed signal
+# nets through the gcells had lost their wires as well, all four. Global routing therefore runs again with less
+# adjustment, step by step: met3 and met4 at none, then met1 and met2 at 0.2, then every layer at none. In
+# closure run 3, where the rounds route in a session of their own (flow/eco_routing.tcl), one gcell stayed one
+# track over at every step, and the detailed router read the guides, which -allow_congestion leaves unmarked.
+# Each pass writes its reports under its own name: congestion.rpt, then congestion_antenna1.rpt and so on, with
+# _1 to _3 for the relaxed attempts.
+proc make_guides {out name label} {
+    foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.10 met4 0.10} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
-    puts "eco: global routing congested; again with $relaxation (attempt $attempt)"
-    file rename -force $out/congestion.rpt $out/congestion_$attempt.rpt
-    global_route -congestion_report_file $out/congestion.rpt -allow_congestion
+    set report $out/$name.rpt
+    file delete -force $report {*}[glob -nocomplain $out/${name}_\[0-9\].rpt]
+    global_route -congestion_report_file $report -allow_congestion
+    set relaxations {{met3 0 met4 0} {met1 0.2 met2 0.2} {met1 0 met2 0}}
+    for {set attempt 1} {$attempt <= [llength $relaxations] && [congested $report]} {incr attempt} {
+        set relaxation [lindex $relaxations [expr {$attempt - 1}]]
+        foreach {layer adjustment} $relaxation {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+        puts "eco: global routing$label congested; again with $relaxation (attempt $attempt)"
+        file rename -force $report $out/${name}_$attempt.rpt
+        global_route -congestion_report_file $report -allow_congestion
+    }
 }
+make_guides $out congestion ""
 set route_options [list -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1]
 # The detailed router can stop on a pin that it finds no access point for (DRT-1231), on a net that the edit
 # did not touch: the release run 1.1's clock step stopped so on the reset pin of a heap register. The net of
@@ -67,8 +72,13 @@ proc eco_detailed_route {options} {
     }
 }
 eco_detailed_route $route_options
+# repair_antennas routes the nets that it gives a diode again by itself, and marks the guides of a gcell that
+# stays over as congested; the detailed router then refuses them (DRT-0352). A trial of round 2 from release
+# run 1.2's round 1 stopped so, after its first detailed route had ended with no violation around one gcell one
+# track over. The guides are therefore made again after each antenna repair, as above.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2
+    make_guides $out congestion_antenna[expr {$round + 1}] " after antenna repair [expr {$round + 1}]"
     eco_detailed_route $route_options
 }
 check_antennas -report_file $out/antenna.rpt
