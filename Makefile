@@ -132,9 +132,9 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	@grep -E "Number of violations|antenna" $(BUILD)/route/log.txt | tail -3
 
 # ECO
-# Five steps on the routed database, each routed again before the next: the clock ECO (flow/eco_clock.tcl),
-# three rounds of repair on freshly extracted parasitics of every corner (flow/eco.tcl), and a mend by sizing
-# alone on the third round's extraction (flow/eco_mend.tcl). The first ECO
+# Six steps on the routed database, each routed again before the next: the clock ECO (flow/eco_clock.tcl),
+# three rounds of repair on freshly extracted parasitics of every corner (flow/eco.tcl), and two mends by
+# sizing on the extraction before each (flow/eco_mend.tcl). The first ECO
 # stage had one round, after which the new wires left setup 0.10 ns short and 84 pins over the slew limit;
 # with two rounds, the second round's own edits went unchecked: in one trial its extraction read a net of the
 # register port gate's enable rerouted from 89 to 438 fF, at -2.09 ns, and its repair ended at -1.15 ns.
@@ -191,14 +191,29 @@ $(BUILD)/eco/round3/$(DESIGN).odb: $(BUILD)/eco/round3/inputs.sha
 	@grep -E "^(worst slack|tns|eco:)|delay cells added" $(BUILD)/eco/round3/log.txt
 	@grep -E "^eco:" $(BUILD)/eco/round3/route.txt || true
 
-# The mend sizes cells on the extraction of the third round's routing, and adds none (flow/eco_mend.tcl).
-$(BUILD)/eco/inputs.sha: $(BUILD)/eco/round3/$(DESIGN).odb FORCE
+# Two mends on the extraction of the routing before them (flow/eco_mend.tcl): sizes, and a cell beside a
+# driver that no size brings within the slew bar. In a trial from release run 1.2's round 1, one mend left a
+# net at 0.59 ns that its own routing had made: the second mend reads the first one's routing.
+$(BUILD)/eco/mend1/inputs.sha: $(BUILD)/eco/round3/$(DESIGN).odb FORCE
 	$(call stamp,flow/eco_mend.tcl flow/eco_routing.tcl $(ECO_TCL) $(BUILD)/eco/round3/$(DESIGN).odb)
 
+$(BUILD)/eco/mend1/$(DESIGN).odb: $(BUILD)/eco/mend1/inputs.sha
+	IN=$(BUILD)/eco/round3/$(DESIGN).odb OUT=$(BUILD)/eco/mend1 $(OPENROAD) flow/extract.tcl \
+		> $(BUILD)/eco/mend1/extract.txt 2>&1 || (tail -20 $(BUILD)/eco/mend1/extract.txt; false)
+	IN=$(BUILD)/eco/round3/$(DESIGN).odb OUT=$(BUILD)/eco/mend1 SDC=$(SDC) $(OPENROAD) flow/eco_mend.tcl \
+		> $(BUILD)/eco/mend1/log.txt 2>&1 || (tail -20 $(BUILD)/eco/mend1/log.txt; false)
+	IN=$(BUILD)/eco/mend1/placed.odb OUT=$(BUILD)/eco/mend1 $(OPENROAD) flow/eco_routing.tcl \
+		> $(BUILD)/eco/mend1/route.txt 2>&1 || (tail -20 $(BUILD)/eco/mend1/route.txt; false)
+	@grep -E "^(worst slack|tns|eco:|mend:.*drivers)" $(BUILD)/eco/mend1/log.txt
+	@grep -E "^eco:" $(BUILD)/eco/mend1/route.txt || true
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/eco/mend1/$(DESIGN).odb FORCE
+	$(call stamp,flow/eco_mend.tcl flow/eco_routing.tcl $(ECO_TCL) $(BUILD)/eco/mend1/$(DESIGN).odb)
+
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
-	IN=$(BUILD)/eco/round3/$(DESIGN).odb OUT=$(BUILD)/eco $(OPENROAD) flow/extract.tcl \
+	IN=$(BUILD)/eco/mend1/$(DESIGN).odb OUT=$(BUILD)/eco $(OPENROAD) flow/extract.tcl \
 		> $(BUILD)/eco/extract.txt 2>&1 || (tail -20 $(BUILD)/eco/extract.txt; false)
-	IN=$(BUILD)/eco/round3/$(DESIGN).odb OUT=$(BUILD)/eco SDC=$(SDC) $(OPENROAD) flow/eco_mend.tcl \
+	IN=$(BUILD)/eco/mend1/$(DESIGN).odb OUT=$(BUILD)/eco SDC=$(SDC) $(OPENROAD) flow/eco_mend.tcl \
 		> $(BUILD)/eco/log.txt 2>&1 || (tail -20 $(BUILD)/eco/log.txt; false)
 	IN=$(BUILD)/eco/placed.odb OUT=$(BUILD)/eco $(OPENROAD) flow/eco_routing.tcl \
 		> $(BUILD)/eco/route.txt 2>&1 || (tail -20 $(BUILD)/eco/route.txt; false)

@@ -23,12 +23,15 @@ set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 source flow/eco_nets.tcl
 source flow/eco_repair.tcl
+set report [open $out/balance.txt w]
+set balance_estimate 0
+source flow/eco_balance.tcl
 
 # MEND BY SIZING
 # The last repair round times its own edits on the placement estimate, which gives a net that it makes no
 # wire: release run 1.1b's third round left 5 pins over the slew limit and lost 0.29 ns of setup once routed.
-# This step reads that round's routed result and changes cell sizes only, so that no net is added and no
-# cell moves more than legalization needs.
+# This step reads that round's routed result and changes cell sizes, so that no cell moves more than
+# legalization needs; it adds a cell only beside a driver that no size brings within the slew bar (below).
 remove_fillers
 set before [net_shapes]
 set masters {}
@@ -75,6 +78,7 @@ proc net_driver {name} {
 # SLEW
 # Each pin over the bar gets its net's driver one size larger, for up to three passes.
 set sized 0
+set largest {}
 for {set pass 0} {$pass < 3} {incr pass} {
     set drivers {}
     foreach entry [slew_violators $out/mend_slew_$pass.rpt] {
@@ -90,6 +94,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
         set larger [larger_master $inst]
         if {$larger eq ""} {
             puts "mend: $name ([[$inst getMaster] getName]) has no larger size"
+            dict set largest $name $inst
             continue
         }
         puts "mend: $name [[$inst getMaster] getName] -> $larger for slew"
@@ -98,6 +103,64 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
 }
 puts "mend: $sized drivers sized up for slew"
+
+# A signal driver that is already at its largest size and still over the bar drives a buf_8 beside it, which
+# takes all its loads: in a trial from release run 1.2's round 1, round 3's routing left an o21ai_4 and an
+# a311oi_4 at 0.53 to 0.54 ns on their long wires, and a clkbuf_16 in the clock tree at 0.51 ns, which no size
+# reaches. The new nets have no extracted wires until they are routed, so the buffer goes in only where the
+# driver's pin has the buffer's delay of slack to spare (0.2 ns at ss), and otherwise the pin is reported. A
+# clock driver gets a copy beside it instead (below). These are the only cells that the mend adds.
+set buffered 0
+foreach entry [slew_violators $out/mend_slew_last.rpt] {
+    set inst [net_driver [lindex $entry 0]]
+    if {$inst eq "NULL" || ![dict exists $largest [$inst getName]]} {
+        continue
+    }
+    set name [$inst getName]
+    dict unset largest $name
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set output $iterm
+        }
+    }
+    if {$output eq ""} {
+        continue
+    }
+    # A clock driver's net is split as the repair rounds split theirs: a copy of the driver beside it takes
+    # half of the loads (flow/eco_balance.tcl), so that the arrivals move little.
+    if {[[$output getNet] getSigType] eq "CLOCK"} {
+        set before_count [llength [$block getInsts]]
+        puts "mend: [split_clock_net [[$output getNet] getName]]"
+        incr buffered [expr {[llength [$block getInsts]] - $before_count}]
+        continue
+    }
+    if {[[$output getNet] getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set net [$output getNet]
+    set driver_pin [get_pins [sta_name "$name/[[$output getMTerm] getName]"]]
+    set slack [get_property $driver_pin slack_max]
+    if {$slack eq "" || $slack < 0.2} {
+        puts [format "mend: %s at its largest size, %s ns of slack: no buffer" $name $slack]
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [get_pins [sta_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        }
+    }
+    lassign [inst_xy $inst] x y
+    set base [unique_name "mend_slew_"]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [sta_name [$net getName]]] -load_pins $loads \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $base -net_name "${base}_net"
+    incr buffered
+    puts [format "mend: %s at its largest size, %.3f ns of slack: its %d loads behind a buf_8 beside it" \
+        $name $slack [llength $loads]]
+}
+puts "mend: $buffered buffers added beside drivers at their largest size"
+close $report
 
 # SETUP
 repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap" -skip_buffering -skip_gate_cloning \
@@ -109,16 +172,16 @@ report_tns -max
 # PLACE AND UNROUTE
 set resized 0
 foreach inst [$block getInsts] {
-    if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
         incr resized
     }
 }
-if {[llength [$block getInsts]] != [dict size $masters]} {
-    error "mend: the cell count changed from [dict size $masters] to [llength [$block getInsts]]"
+if {[llength [$block getInsts]] != [dict size $masters] + $buffered} {
+    error "mend: the cell count changed from [dict size $masters] to [llength [$block getInsts]], with $buffered buffers added"
 }
 place_new_cells $masters
 check_placement -verbose
 set changed [unroute_changed $before]
-puts "eco: mend resized $resized cells, $changed nets changed"
+puts "eco: mend resized $resized cells, added $buffered, $changed nets changed"
 report_check_types -max_slew -max_capacitance -violators > $out/electrical_mended.rpt
 write_db $out/placed.odb
