@@ -220,6 +220,26 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	@grep -E "^(worst slack|tns|eco:|mend:.*drivers)" $(BUILD)/eco/log.txt
 	@grep -E "^eco:" $(BUILD)/eco/route.txt || true
 
+# A trial step outside make signoff and CI: the skew mend (flow/eco_skew.tcl) on the second mend's routed
+# database, routed and extracted again in $(BUILD)/eco/skew_trial/, then the skew check at both corners. The
+# final views do not take it (runs/eco_trials_1_2.rst gives its trial).
+SKEW_TRIAL = $(BUILD)/eco/skew_trial
+.PHONY: skew-mend-trial
+skew-mend-trial: $(BUILD)/eco/$(DESIGN).odb
+	mkdir -p $(SKEW_TRIAL)/after
+	IN=$< OUT=$(SKEW_TRIAL) $(OPENROAD) flow/extract.tcl > $(SKEW_TRIAL)/extract.txt 2>&1
+	IN=$< OUT=$(SKEW_TRIAL) SDC=$(SDC) $(OPENROAD) flow/eco_skew.tcl > $(SKEW_TRIAL)/log.txt 2>&1 \
+		|| (tail -20 $(SKEW_TRIAL)/log.txt; false)
+	@grep -E "^skew|spread|removed" $(SKEW_TRIAL)/log.txt
+	IN=$(SKEW_TRIAL)/placed.odb OUT=$(SKEW_TRIAL) $(OPENROAD) flow/eco_routing.tcl > $(SKEW_TRIAL)/route.txt 2>&1 \
+		|| (tail -20 $(SKEW_TRIAL)/route.txt; false)
+	IN=$(SKEW_TRIAL)/$(DESIGN).odb OUT=$(SKEW_TRIAL)/after $(OPENROAD) flow/extract.tcl > $(SKEW_TRIAL)/after/extract.txt 2>&1
+	status=0; for corner in slow fast; do \
+		DB=$(SKEW_TRIAL)/$(DESIGN).odb SPEF=$(SKEW_TRIAL)/after/routed_$$corner.spef SDC=$(SDC) CORNER=$$corner \
+		openroad -exit -no_splash scripts/clock_skew.tcl > $(SKEW_TRIAL)/skew_$$corner.log 2>&1 || status=1; \
+		grep -v "^\[" $(SKEW_TRIAL)/skew_$$corner.log; \
+	done; exit $$status
+
 # FINAL VIEWS
 # The database, DEF, netlist and extracted parasitics at both corners. With ECO=0 they come straight from
 # detailed routing, which saves a second detailed route.
