@@ -50,10 +50,15 @@ for window in "load $load_start $load_end" "idle $idle_start $idle_end"; do
     if grep -q "BENCH FAIL" "$out/$1.log" || [ ! -s "$out/$1.vcd" ]; then
         fail "the $1 window gave no dump (see $out/$1.log)"
     fi
+    # OpenROAD's VCD reader stops on the bench's real variables (Error: stoll), so they leave the copy that
+    # power reads. None of them is in the design's scope.
+    awk '$1 == "$var" && $2 == "real" { real[$4] = 1; next }
+         /^r/ && ($2 in real) { next }
+         { print }' "$out/$1.vcd" > "$out/$1.power.vcd" || fail "cannot copy the $1 dump"
 done
 
 # POWER
-NETLIST="$netlist" SPEF="$spef" SDC=constraints/rubythroat_func.sdc LOAD_VCD="$out/load.vcd" IDLE_VCD="$out/idle.vcd" \
+NETLIST="$netlist" SPEF="$spef" SDC=constraints/rubythroat_func.sdc LOAD_VCD="$out/load.power.vcd" IDLE_VCD="$out/idle.power.vcd" \
     openroad -exit -no_splash scripts/idle_power.tcl > "$out/power.log" 2>&1
 status=$?
 grep -E "window:|^netlist |^standard-cell |^idle / |^(PASS|FAIL) " "$out/power.log"
