@@ -8,14 +8,14 @@ between the spike router on its west side and the neuron accumulation block,
 which abuts its east edge. These notes give what the chip needs to place it,
 feed it, clock it, reset it and test it.
 
-The block is not signed off. Release 1.2 changes the RTL at two faults
-(``spike_ready`` after a jump of ``ts_count``, and the due arbiter's empty
-slots) and has no complete layout run yet, so it has no views. The views and
-layout figures in these notes are those of release run 1.1b (``make signoff
-THREADS=8`` on a clean clone, flow of 781c8c6), whose RTL is the one before the
-two mends, and which misses the items under Open items. Every figure below that comes from a layout run names
-that run; most come from the release run (b3b8407). The tables that hold run figures are listed at the end
-under Figures from the release run (b3b8407).
+The block is not signed off. Release run 1.2b (``make signoff THREADS=7`` on a
+clean clone, flow of 24bf711) laid out release 1.2's RTL, and sign-off's
+``--release`` run on it passes; the project's skew check and the timing model
+check fail (Open items). The views and the timing figures in these notes are
+that run's. The pins, the supply and grid tables, scan, idle behaviour and
+the clock input figures come from earlier runs, named in their sections and
+listed at the end under Figures from earlier runs; the pins, the outline and
+the grid are the same in release run 1.2b, whose floorplan check passes.
 
 Outline and orientation
 -----------------------
@@ -536,12 +536,12 @@ runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes clocks.
    * - Chain
      - Clock
      - Flops
-   * - 0, 1
+   * - 0 to 3
+     - core_clk
+     - 721 each
+   * - 4 to 6
      - core_clk
      - 720 each
-   * - 2 to 6
-     - core_clk
-     - 719 each
    * - 7
      - reg_clk
      - 88
@@ -556,7 +556,7 @@ passes through an AND with ``scan_mode``, so it stays low in functional mode.
 
 The chain lengths come from the floorplan and scan check on the placed database,
 and the shift simulation of every chain passed on the final netlist
-(``make check-floorplan scan-shift`` in the release run, b3b8407). No mode of
+(``make check-floorplan scan-shift`` in release run 1.2b). No mode of
 the SDC times the capture step (``scan_en`` falling before a capture edge and
 rising after it, with ``scan_mode`` high). ``make timing`` reports those paths
 at the shift period with a 10 ns budget against each clock's own flops, as a
@@ -577,14 +577,15 @@ block has no power-down state of its own.
      - Full load
      - Idle
    * - standard-cell power, tt_025C_1v80, typical SPEF, SRAMs left out
-     - 28.135 mW
-     - 2.768 mW (9.84%, limit 15%)
+     - 31.177 mW
+     - 4.065 mW (13.04%, limit 15%)
    * - whole block, tt_025C_1v80, sign-off power check
-     - 87.07 mW, 58.94 mW of it in the SRAMs (estimate)
+     - 90.04 mW (estimate for the SRAMs)
      - not measured
 
-Release run: ``make idle-power-final`` on the final netlist of b3b8407 (Idle
-power and the cache clock gates) and sign-off's power check in the same run.
+Release run 1.2b: ``make idle-power-final`` on its final netlist and dumps
+(read after the run, see the README's Known weaknesses) and sign-off's power
+check in the run.
 The idle window of the bench follows its full-load window, with the strobe
 still running, ``event_ready`` high and every heap drained. The SRAMs' idle
 power was not measured.
@@ -635,8 +636,9 @@ Hand-off views describes.
 Timing models
 -------------
 
-The Liberty models of release run 1.1b are padded against the block at each
-corner (run record Hand-off views, section Timing models of release run 1.1b). ``make
+The Liberty models of release run 1.2b are padded against the block at each
+corner (``build/rubythroat/views/model/``), as the run record Hand-off views
+describes for release run 1.1b. ``make
 views`` times every port of the block and of its model with the block's
 functional SDC (5% OCV, the SRAMs' 10%, 0.4 ns of setup and 0.05 ns of hold
 uncertainty) and zero port budgets, and raises the model's arcs until no
@@ -652,8 +654,30 @@ the block's:
   latest allows (by up to 1.1 ps at ss). One table serves both the latest and
   the earliest arrival, so an output's earliest arrival can stay later than
   the block's; the check allows 0.5 ps there, the one place where a model may
-  be more optimistic than the block. In release run 1.1b every one of the 150
-  earliest-arrival figures of the outputs uses it, at each corner.
+  be more optimistic than the block.
+* ``spike_ready`` is the AND of two flops whose clocks arrive about 0.4 ns
+  apart at ss, so its earliest arrival comes from a different flop than its
+  latest, and one table cannot give both. The models give its latest arrival
+  and an earliest one that is too late by the figures below; the check fails
+  there. A chip must time hold at the router's input from the block's own
+  earliest arrival:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Corner
+       - Block, earliest rise / fall (ns)
+       - Model, earliest rise / fall (ns)
+     * - ss_100C_1v60
+       - 6.090 / 6.123
+       - 6.477 / 6.541
+     * - tt_025C_1v80
+       - 3.323 / 3.350
+       - 3.553 / 3.598
+     * - ff_n40C_1v95
+       - 2.188 / 2.214
+       - 2.345 / 2.384
+
 * The figures hold as the read-back times the model: with the block's SDC
   read at the top, so that the chip's 5% derate applies to the model's
   delay arcs, and the chip's driving cell to its clock pins. A chip that times
@@ -673,25 +697,18 @@ view and are estimates at ss_100C_1v60 and ff_n40C_1v95.
 Open items
 ----------
 
-Release 1.2's release run stopped in the second ECO round's routing. Sign-off's
-reading of its first round's database missed setup at ss by 0.255 ns (the cache
-write broadcast) and had 13 pins over the slew limit at ss; the pending list
-(``signoff/pending``) holds those figures. Release run 1.1b (``make signoff
-THREADS=8``, flow of 781c8c6), the run of the views below, missed the
-following:
+Release run 1.2b passes sign-off (``signoff run --release``: setup +0.004 ns
+at ss, hold +0.070 ns at ff, no slew, capacitance or fanout miss). The
+project's own checks miss the following, each with its row in
+``signoff/pending``:
 
-* Setup at ss_100C_1v60: -0.427 ns on 17 of 10,784 endpoints, the enable of a
-  clone of the register port's clock gate, then the cache write broadcast. A
-  chip that times the block with these views sees the same.
-* Slew over 0.5 ns on 5 pins at ss_100C_1v60, up to 0.577 ns, on cells that
-  the last repair round added.
-
-The project's own skew and read-capture check also fails in that run: core_clk
-skew 0.756 ns at ss_100C_1v60 against 0.7 ns, and the read capture registers
-of port 1 of ``u_heap.u_root_bank`` and ``u_heap.u_level2_bank0`` up to
-0.184 ns after their SRAM clock pin against 0.1 ns. The clock-pin slew at
-tt_025C_1v80 is met there (134.4 ps), and the SRAM output capacitance too
-(22.00 fF against 27.56 fF at ss_100C_1v60).
+* core_clk skew 0.910 ns at ss_100C_1v60 against 0.7 ns (0.360 ns at
+  ff_n40C_1v95), and the read capture registers of port 1 of
+  ``u_frontend.u_synapse_bank0`` (0.124 ns) and ``u_heap.u_level1_bank0``
+  (0.122 ns) after their SRAM clock pin against 0.1 ns. The capture margin
+  rests on the SRAMs' read hold, which the kit does not state.
+* The timing model of ``spike_ready``, whose earliest arrival is too late
+  (Timing models above).
 
 Outside the pending list:
 
@@ -701,17 +718,15 @@ Outside the pending list:
 Beyond these items, the SRAM-dependent figures rest on the typical-only view
 (Timing models above).
 
-Figures from the release run (b3b8407)
---------------------------------------
+Figures from earlier runs
+-------------------------
 
-These figures come from the release run (``make signoff THREADS=8`` on
-b3b8407) and its own checks; the clock figures come from closure run 3, and
-the timing models and the open items from release run 1.1b, instead:
+These figures come from the release run of release 1.0 (``make signoff
+THREADS=8`` on b3b8407) and its own checks, and the clock figures from closure
+run 3; the timing models and the open items are release run 1.2b's:
 
 * Pins, the cells behind the pins.
 * Supply pins and the grid, the feed pin counts and the IR drop table.
-* Idle behaviour and power, the power table.
-* Scan, the chain lengths.
 * Clock inputs: closure run 3 (290dfec's ECO stage on the release run's
   routed database).
-* Timing models and Open items: release run 1.1b (flow of 781c8c6).
+* Timing models and Open items: release run 1.2b (flow of 24bf711).

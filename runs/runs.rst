@@ -234,6 +234,25 @@ the macros.
      - two gcells one over at global route
      - 0 (router, detailed route and round 1)
      - not read
+   * - ECO trials on release run 1.2's round-1 database (`eco_trials_1_2`_)
+     - flow of dc153f9 to 6e2811c
+     - rounds 2 and 3, mends and a skew mend, routed and extracted
+     - +0.06 after two mends; -0.03 after the skew mend
+     - 0
+     - +0.07
+     - n/a
+     - 0 (router)
+     - not read
+   * - release run 1.2b, ``make signoff THREADS=7`` on a clean clone
+       (`release_1_2b`_)
+     - dc153f9 (flow of 24bf711)
+     - GDS, sign-off, views and scripts
+     - +0.004 (sign-off, ``--release``)
+     - 0
+     - +0.070
+     - none after the ECO stage
+     - pass (sign-off)
+     - 537,940 cells, 1,919,686 macros
 
 Timing rows up to global route use ideal clocks and estimated parasitics; the
 routed row is sign-off's, with extracted parasitics and propagated clocks. The
@@ -250,6 +269,8 @@ Model checking and mutant runs are recorded in `models`_.
 .. _eco_trials_1_1: eco_trials_1_1.rst
 .. _release_1_1b: release_1_1b.rst
 .. _release_1_2: release_1_2.rst
+.. _release_1_2b: release_1_2b.rst
+.. _eco_trials_1_2: eco_trials_1_2.rst
 .. _first_routed: first_routed.rst
 .. _signoff: signoff.rst
 .. _clock_tree: clock_tree.rst

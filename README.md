@@ -11,61 +11,54 @@ order. It is built on sky130hd at 75 MHz with the new SRAM release, in which the
 
 ![Routed layout](runs/rubythroat_routed.png)
 
-**Status: not signed off.** Release 1.2 mends two faults of the RTL (design
-review rows R4-1 and R4-2) and has no complete sign-off yet. Its release run,
-`make signoff THREADS=6` on a clean clone with the flow of d906200
-(runs/release_1_2.rst), stopped in the routing of the second ECO repair round
-(DRT-0222: three pins that no guide visits). Sign-off's reading of round 1's routed database, with the final views written
-from it by hand (not the flow's result), gave SIGNOFF FAIL: 26 checks passed,
-among them clocks, hold, DRC and LVS; slack (-0.255 ns at ss) and electrical
-(13 pins over the slew limit at ss) are under their `signoff/pending` rows, and
-record failed because the layout's figures differ from those that
-`runs/signoff.csv` holds from release run 1.1b. The last complete
-sign-off, release run 1.1b of the RTL before the mends (flow of 781c8c6,
-runs/release_1_1b.rst), gave SIGNOFF FAIL: 26 checks passed; slack (-0.427 ns
-at ss) and electrical (5 pins over the slew limit) failed, and the project's
-skew and read-capture check failed too.
+**Status: not signed off.** Release run 1.2b, `make signoff` on a clean clone
+with the flow of 24bf711 (runs/release_1_2b.rst), laid out release 1.2's RTL,
+with both mends of design review rows R4-1 and R4-2. `signoff run --release` on
+that build gave SIGNOFF PASS (29 checks passed, setup +0.004 ns and hold
++0.070 ns at their worst corners, no electrical miss). Two of the project's own
+scripts fail on it, each with its row in `signoff/pending`: core_clk skew is
+0.910 ns at ss against 0.7 ns, with two read-capture ports 0.12 ns late, and
+the timing model of `spike_ready` is up to 0.42 ns later than the block at its
+earliest arrival (`make views`). The requirements sign off a design only when
+the command passes and those scripts pass too.
 
 ## Targets and results
 
 Every figure names the run that gave it. The layout figures are those of
-release run 1.1b, `make signoff THREADS=8` on a clean clone of main with the
-flow of 781c8c6 (runs/release_1_1b.rst lists which commit each stage ran at),
-whose RTL is the one before release 1.2's two mends. The bench figures are
-those of the mended RTL and its bench, from `make ci THREADS=4` on a clean clone
-of 37ba7a9 with an empty HOME ("CI of 37ba7a9"; its bench is that of the
-current commit). "Release run 1.1" (e8eeba7), "closure run 3" (290dfec) and
-"release run" (b3b8407, release 1.0) are earlier runs. Every figure that rests
-on the SRAMs' typical-only view is an estimate.
+release run 1.2b (flow of 24bf711; runs/release_1_2b.rst gives the commits that
+its stages ran at). The bench figures are those of the mended RTL and its
+bench, from `make ci THREADS=4` on a clean clone of 37ba7a9 with an empty HOME
+("CI of 37ba7a9"; its bench is that of the current commit), and sign-off ran
+the same bench in release run 1.2b. Every figure that rests on the SRAMs'
+typical-only view is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, every mode, ss_100C_1v60, 5% OCV | slack >= 0 | -0.427 ns (func; 17 of 10,784 endpoints, 1.109 ns in all: the enable of a clone of the register port's clock gate, then the cache write broadcast); -0.325 ns in release run 1.1 (e8eeba7), +0.092 ns in closure run 3 | release run 1.1b (781c8c6) |
-| hold, every mode, ss, tt and ff | slack >= 0 | met at every corner, worst +0.094 ns at ff (+0.461 ns at ss, +0.183 ns at tt) | release run 1.1b (781c8c6) |
+| setup, every mode, ss_100C_1v60, 5% OCV | slack >= 0 | +0.004 ns (func; the enable of `u_heap.u_cache.g_group[8].u_gate.u_cell` from `u_heap.extract0_neuron[4]`); +4.04 ns in the shift mode | release run 1.2b, `signoff run --release` |
+| hold, every mode, ss, tt and ff | slack >= 0 | +0.070 ns at ff (+0.41 ns at ss, +0.13 ns at tt) | release run 1.2b |
 | ingress to insert issue | <= 7 cycles | 7 (insert issue at 6 + w from the ports, located by the arrival clamp's T; the same on the RTL's own registers) | bench `+test=latency` and `make check-latency-probe`, CI of 37ba7a9 |
 | extract request to egress register | <= 4 cycles | 4 (extract issue located by the flags' T, egress register load by `event_valid`; the request read on the RTL by the probe) | bench `+test=latency` and `make check-latency-probe`, CI of 37ba7a9 |
 | heap slot | 2 cycles | 2 | bench `+test=latency`, CI of 37ba7a9 |
 | spikes in | one per 16 cycles | 16.0 cycles a spike on the workload, 16.000 on pools of three to five neurons across groups (18.43 before the arbiter's mask) | bench `+test=workload` and `+test=forwarding`, CI of 37ba7a9 |
 | events out | one per 2 cycles | 2.0 cycles an event on the workload, 2.000 on the pools (2.30 before) | bench `+test=workload` and `+test=forwarding`, CI of 37ba7a9 |
-| idle standard-cell power | <= 15% of full load | 9.50% (3.026 of 31.843 mW, final netlist, typical SPEF; estimate for the SRAMs) | `make idle-power-final`, release run 1.1b (781c8c6) |
-| core_clk skew | <= 0.7 ns | 0.756 ns at ss (FAIL), 0.257 ns at ff; read capture registers up to 0.184 ns after their SRAM clock pin (FAIL at 2 ports at ss, none at ff, against 0.1 ns); 0.705 ns and 0.635 ns in release run 1.1 (e8eeba7) | `make skew`, release run 1.1b (781c8c6) |
-| clock-pin slew at tt | <= 150 ps | 134.4 ps, none over (153.7 ps on 13 pins in release run 1.1, e8eeba7) | release run 1.1b (781c8c6) |
-| port registers within 500 ps of the mean clock | <= 0.5 ns | 0.209 ns at ss, none over | release run 1.1b (781c8c6) |
-| slew | Liberty limits | 5 pins over 0.5 ns at ss, worst 0.577 ns on a gate clone fed from a `buf_2` 190 um away, both added by the last repair round, and 0.506 ns on two clock copies fed from one delay cell; none at tt or ff | release run 1.1b (781c8c6) |
-| SRAM output capacitance | Liberty limit, 27.56 fF | no pin over: worst 22.00 fF at ss, margin 5.56 fF, extracted; 28.40 fF, 1 pin over, in closure run 3 | `make timing`, release run 1.1b (781c8c6) |
-| static IR drop, 3 mW per SRAM | <= 3% per rail | 0.858% (15.4 mV) on vccd1 and 0.872% (15.7 mV) on vssd1, fed at the west, north and south points (estimate) | release run 1.1b (781c8c6) |
-| signals on met1 to met4, supply on met4 and met5 | | detailed route with no marker; routing and antenna checks pass | release run 1.1b (781c8c6) |
-| DRC and LVS | clean | pass (the kit's KLayout deck; LVS with the SRAMs as the kit's black boxes) | release run 1.1b (781c8c6) |
-| timing models | no figure more optimistic than the block | met at ss, tt and ff: 648 figures of 170 ports, none more optimistic but the 150 earliest output arrivals, each within the 0.5 ps allowance; input arcs padded by up to 0.41 ns (setup) and 0.59 ns (hold) at ss (0.7 ns optimistic in release 1.0) | `make views`, release run 1.1b (781c8c6) |
-| utilization at the start | 45% | 44.95% at the floorplan (44.88% before the mends, 717f2f5) | `make floorplan`, CI of 37ba7a9 |
-| outline | 2:1, long side horizontal; die area and aspect goals | die 3,228.74 x 1,615.68 um (5,216,611 um2, 1.998), core 3,188.26 x 1,593.92 um | `make floorplan`, release run 1.1b (781c8c6) |
-| size | about 34,000 cells | 38,380 synthesized cells at NEURONS = 256 (38,264 before the mends, release run 1.1b) | `make synth`, CI of 37ba7a9 |
-| scan | eight chains, one clock each | 721 x 4, 720 x 3 on core_clk, 88 on reg_clk (5,132 flops); shift passes through every chain on the placed netlist; on the final netlist in release run 1.1b | `make check-floorplan scan-shift-placed`, CI of 37ba7a9 |
-| four-state reset | no unknown control output after reset | pass | `scripts/reset_xcheck.sh`, release run 1.1b (781c8c6) |
+| idle standard-cell power | <= 15% of full load | 13.04% (4.065 of 31.177 mW, final netlist, typical SPEF; estimate for the SRAMs) | `make idle-power-final` after release run 1.2b (the run's own step could not read the dumps, see Known weaknesses) |
+| core_clk skew | <= 0.7 ns | 0.910 ns at ss (FAIL), 0.360 ns at ff; read capture registers up to 0.124 ns after their SRAM clock pin (FAIL at 2 ports at ss, none at ff, against 0.1 ns) | `make skew`, release run 1.2b |
+| clock-pin slew at tt, port registers within 500 ps of the mean clock | <= 150 ps, <= 0.5 ns | met (sign-off's clocks check) | release run 1.2b |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over | release run 1.2b |
+| SRAM output capacitance | Liberty limit, 27.56 fF | worst 8.23 fF at ss | `make timing`, release run 1.2b |
+| static IR drop, 3 mW per SRAM | <= 3% per rail | met (sign-off's ir check) | release run 1.2b |
+| signals on met1 to met4, supply on met4 and met5 | | detailed route with no marker; routing and antenna checks pass | release run 1.2b |
+| DRC and LVS | clean | pass (the kit's KLayout deck; LVS with the SRAMs as the kit's black boxes) | release run 1.2b |
+| timing models | no figure more optimistic than the block | FAIL: `spike_ready`'s earliest arrival 0.387/0.419 ns later than the block at ss, 0.229/0.248 ns at tt, 0.157/0.170 ns at ff (rise/fall); every other figure of the 170 ports met | `make views`, release run 1.2b |
+| utilization at the start | 45% | 44.95% at the floorplan | `make check-floorplan`, release run 1.2b |
+| outline | 2:1, long side horizontal; die area and aspect goals | die 3,228.74 x 1,615.68 um (5,216,611 um2, 1.998), core 3,188.26 x 1,593.92 um | release run 1.2b |
+| size | about 34,000 cells | 38,370 synthesized cells at NEURONS = 256 (sign-off's count) | release run 1.2b |
+| scan | eight chains, one clock each | 721 x 4, 720 x 3 on core_clk, 88 on reg_clk (5,132 flops); shift passes through every chain on the final netlist | `make check-floorplan scan-shift`, release run 1.2b |
+| four-state reset | no unknown control output after reset | pass | `scripts/reset_xcheck.sh`, release run 1.2b |
 | coverage | 90% lines and branches | 100% lines (456 of 456), 99.6% branches (267 of 268) | CI of 37ba7a9 |
-| mutants | at least 85% of all, 70% of control | 30 of 30, 20 of 20 (no survivor; one caught only by stamps ahead of `ts_count`, see Known weaknesses) | CI of 37ba7a9 |
+| mutants | at least 85% of all, 70% of control | 30 of 30, 20 of 20 (no survivor; one caught only by stamps ahead of `ts_count`, see Known weaknesses) | CI of 37ba7a9; sign-off's mutants check passed in release run 1.2b |
 
-Sign-off's other checks passed in release run 1.1b: design, size, structure, equivalence, bench and gate-level simulation on both netlists, coverage, mutants, crossings, grid, antenna, placement, macros, parasitics, corners, clocks, power (90.70 mW at full load on the workload run, tt), IR drop, routing, exceptions, constraints, SDC, RTL, DRC and LVS. The placed standard cells take 522,759 um2 beside the macros' 1,919,686 um2, with 3.046 m of signal wire.
+Sign-off's other checks passed in release run 1.2b: design, size, structure, equivalence, bench and gate-level simulation on both netlists, coverage, mutants, crossings, grid, antenna, placement, macros, parasitics, corners, clocks, power (90.04 mW at full load on the workload run, tt), IR drop, routing, constrained, exceptions, SDC, RTL, goals, record, DRC and LVS. The placed standard cells take 537,940 um2 beside the macros' 1,919,686 um2, with 3.111 m of signal wire. `runs/signoff.csv` holds the run's figures (`--record`).
 
 The RTL was frozen at 345e48b. Release 1.2 changes it at two faults that
 tests at the ports found after the freeze: the due arbiter's empty slots after
@@ -76,8 +69,6 @@ measured then: cells with scan flops 309,380 um2 (38,274 synthesized cells),
 taps 51,465 um2 (41,132 cells), macros 1,919,686 um2, at 45% and 2:1.
 
 ## Release 1.2
-
-Release 1.2 is not signed off: its release run did not finish.
 
 - RTL. The due arbiter masks out of its pick the neuron whose registered
   extract result shows an emptied heap or a promoted root that is not due
@@ -95,44 +86,31 @@ Release 1.2 is not signed off: its release run did not finish.
   source clamp's bounds in both ingress entries (`registers`).
   `make check-latency-probe` reads the latencies off the RTL's own registers,
   and `make check-bench-bad` shows the bench failing on 14 RTL patches, among
-  them both mends undone (13 of 13 failed as named before the last patch was
-  added, and that patch failed as named on its own).
+  them both mends undone.
 - Constraints. Both modes hold `scan_en` and `scan_mode` by case analysis, and
-  the interface gives them no budget: sign-off's checks accepted none of the
-  ways of timing the change of `scan_en` that were tried (Known weaknesses).
-  `make timing` reports those paths at the shift period.
-- Flow. The ECO stage ends with a mend by sizing on the third round's
-  extraction (`flow/eco_mend.tcl`), and placement removes a buffer that
+  the interface gives them no budget (Known weaknesses). `make timing` reports
+  those paths at the shift period.
+- Flow. The ECO stage is the clock step, three repair rounds and two mends, each
+  routed before the next. A mend sizes drivers on the extraction before it,
+  puts a `buf_8` beside a signal driver that no size brings within the slew
+  bar and splits such a clock driver's net; the ECO routing makes its guides
+  again after each antenna repair. Placement removes a buffer that
   timing-driven placement leaves between a synchronizer's stages.
-- Release run 1.2 (runs/release_1_2.rst): placement 996 s (WNS -0.94 ns,
-  TNS -31.73 ns on the estimate), clock trees 402 s (+0.01 ns, hold
-  +0.10 ns), global route 492 s (-1.72 ns on its estimate, two gcells one
-  over), detailed route 2,026 s with no marker, the ECO clock step 1,232 s
-  (sink spread 1.458 to 0.988 ns on the estimate), round 1 (extraction
-  -0.25 ns, hold -0.06 ns; 282 cells added; routing 1,079 s with three
-  congested global routes and one pin without access), round 2 (extraction
-  -0.26 ns, hold 0.00 ns, TNS -4.07 ns). Round 2's routing stopped on
-  DRT-0222, three pins that no guide visits: the original last logic of three
-  gate enables that the round had copied beside their gates, left driving
-  nets with no load. The enable copies now remove such logic (after the run;
-  tried on round 2's placed database, whose routing then ended with no
-  violation).
-- Reading of round 1's database (`flow/final.tcl` and `flow/gds.py` by hand,
-  then `signoff run -j 10`): SIGNOFF FAIL, 26 passed; setup -0.255 ns at ss on
-  52 of 10,812 endpoints (4.067 ns in all), the cache write broadcast from
-  `u_heap.extract0_neuron[4]`; slew 13 pins over at ss and 2 at tt, worst
-  0.779 ns at `u_heap.u_arbiter.due[185]` D; record: 534,480 um2 of cells
-  against 522,760 recorded, 88.01 mW against 90.70 mW, 9,820 excepted
-  endpoints against 9,816. Hold, clocks, IR drop, routing, DRC (1,730 s) and
-  LVS pass. `scripts/clock_skew.tcl` on it: core_clk skew 0.948 ns at ss
-  (FAIL), 0.388 ns at ff, one read-capture port 0.122 ns late at ss.
+- Layout. Release run 1.2b (runs/release_1_2b.rst): the rounds went from
+  -0.26 ns to -0.13 ns of setup on extraction, the first mend from -0.07 ns to
+  0.00 ns, with no slew miss left; sign-off then read +0.004 ns. The trials on
+  the database of release run 1.2, which stopped in its second round, are in
+  runs/eco_trials_1_2.rst, among them a skew mend that `make signoff` does not
+  run (`make skew-mend-trial`): it brought skew to 0.729 ns but broke setup.
+- The mends were laid out by a new run, so no functional ECO script or metal
+  patch was written for them, and none stays in the tree.
 
 ## Release 1.1
 
 Release 1.1 is not signed off. It was run twice from a clean clone; both
 verdicts were SIGNOFF FAIL.
 
-### Release run 1.1b (the last complete sign-off)
+### Release run 1.1b
 
 - Flow commit: 781c8c6; the records of the run were committed after it (from
   bd70859 on). `make signoff THREADS=8` ran on a clean clone of main (to GDS,
@@ -225,35 +203,45 @@ mends and their tests (the bench passes on the mended RTL and every bench check
 of release 1.2 fails on the RTL patch that undoes it, `make check-bench-bad`);
 the two latencies measured on the RTL (`make check-latency-probe`); scan
 stitching with its check and shift simulation; the pin order and its check; the
-integration notes and the macro map. For the layout of the RTL before the
-mends, by release run 1.1b (flow of 781c8c6): SRAM output capacitance, hold at
-every corner, the clock-pin slew at tt, timing models no more optimistic than
-the block but for the 0.5 ps allowance (runs/handoff_views.rst), routing with no
-marker, GDS, DRC and LVS, IR drop. The ECO stage repeated exactly at a pinned
-thread count on closure run 3's routed database (runs/clock_eco.rst,
-Repeatability of the ECO stage). The two Murphi models pass (`make model`,
-f982b80). `make ci THREADS=4` on a clean clone of 66ce6bd with an empty HOME passed in
-20.8 min (`.ci/run` runs the same target at eight threads); the run before it,
-on 37ba7a9, failed the early sign-off on the shift SDC of that commit, which
-66ce6bd replaced.
+integration notes and the macro map. For release 1.2's layout, by release run
+1.2b (flow of 24bf711): sign-off's `--release` run passes (setup, hold, slew,
+clocks, DRC, LVS, IR drop, power, routing, record), and so do the floorplan
+and scan check, the scan shift of the final netlist, idle power (13.04%, read
+after the run) and the four-state reset. The two Murphi models pass (`make
+model`, f982b80). `make ci THREADS=4` on a clean clone of 66ce6bd with an empty
+HOME passed in 20.8 min (`.ci/run` runs the same target at eight threads).
 
-Open: a complete sign-off of release 1.2's layout (its release run stopped in
-the second ECO round's routing; the fix, 8b2a3f7, has not been in a full
-run); setup and slew at ss, sign-off's record check against the figures of
-release run 1.1b, and the project's skew and read-capture check, each with its
-row in `signoff/pending` and the figure of round 1's database of release run
-1.2 (flow of d906200); the views, `make timing` at every corner, the scan shift
-of the final netlist, idle power and the reset check of release 1.2, not run; the timing of `scan_en` at a capture step (Known
+Open, each with its row in `signoff/pending`: core_clk skew (0.910 ns at ss
+against 0.7 ns) and two read-capture ports (up to 0.124 ns against 0.1 ns),
+missed in release runs 1.1, 1.1b and 1.2b and by the skew mend's trial; the
+timing model of `spike_ready` (its earliest arrival up to 0.42 ns later than the
+block's). The timing of `scan_en` at a capture step has no figure (Known
 weaknesses).
 
 ## Known weaknesses
 
-- The third ECO repair round times its own edits on the placement estimate:
-  the resizer times the nets that it makes with no wires, and the clock splits
-  are judged on that estimate too. In release run 1.1b all five slew misses
-  came from that round. The mend step now reads that round's extraction and
-  changes cell sizes only, but its own edits reach sign-off unread, and no
-  release run has reached it yet.
+- The repair rounds and the mends time the nets that they make with no wires
+  (EST-0027) until the next extraction. The second mend reads the first one's
+  routing, but its own edits reach sign-off unread; in release run 1.2b it
+  had nothing to change. Setup closed there with 0.004 ns to spare.
+- An enable copy puts new wires on every net that it reads, which the round
+  times as none. In a trial on release run 1.2's database, three copies fed
+  from the cache write broadcast made the broadcast 0.22 ns later once routed
+  (runs/eco_trials_1_2.rst); a rule that refuses such copies was written and
+  not taken into the flow.
+- core_clk skew misses its limit at ss. The latest registers hang behind the
+  count gates' copies at the end of a chain of eight delay buffers that the
+  tree builder made, and the ECO steps only delay early leaves. The skew mend
+  (`make skew-mend-trial`) hangs those gates higher but gives their enables
+  less time (setup -0.03 ns in its trial), so it is outside `make signoff`.
+- The timing models cannot hold both arrivals of `spike_ready`, whose two
+  flops are clocked about 0.4 ns apart at ss: the models give its latest
+  arrival and an earliest one up to 0.42 ns too late, so a chip must time hold
+  at the router's input from the block's own figures (doc/integration.rst).
+- OpenROAD's VCD reader stops on real variables, so `scripts/idle_power.sh`
+  leaves them out of the copy that power reads. Release run 1.2b's own step
+  ran before that change and could not run; its figure was read afterwards on
+  the same dumps.
 - No mode times the change of `scan_en` at a capture step, so its fall
   before a capture edge and its rise after it have no sign-off figure. Freed in
   the shift mode with a 10 ns budget against each clock, sign-off's checks
@@ -262,9 +250,9 @@ weaknesses).
   path; a 50 ns bound broke the 13.333 ns limit on max delays and was also read
   as matching nothing), and the crossings' own 13.333 ns bound cannot hold,
   since the buffer tree of `scan_en` is about 29 ns deep at ss. `make timing`
-  reports the paths at the shift period against each clock's own flops (on
-  round 1's database of release run 1.2 at ss: scan flops +9.62 ns setup and
-  +1.28 ns hold, clock gates +13.97 ns and +5.49 ns), as a report, not a
+  reports the paths at the shift period against each clock's own flops (in
+  release run 1.2b at ss: scan flops +9.73 ns setup and +1.50 ns hold, clock
+  gates +13.94 ns and +5.38 ns), as a report, not a
   check. A balanced `scan_en` tree would be needed to time it as a crossing.
 - The clock-net split in the repair rounds reads the clock-pin slew at tt on
   every non-macro load, clock gates included, which sign-off's clock check
@@ -272,8 +260,8 @@ weaknesses).
   is not repaired by a split, and the rule reports it.
 - The ECO clock step judges its edits on the placement estimate at ss and
   sets no bar for core_clk skew; the repair rounds' splits and balancing move
-  SRAM clock pins and their capture registers apart again (skew 0.756 ns at
-  ss, read capture at two ports, in release run 1.1b).
+  SRAM clock pins and their capture registers apart again (read capture at
+  two ports at ss in release runs 1.1b and 1.2b).
 - The repair rounds did not close the register port gate's enable. The
   enable copy rule copies the last logic of a late enable only where a point
   of its path stands nearer the gate than that logic; for the clone
@@ -283,8 +271,9 @@ weaknesses).
   routing took the enable's net from `wire40364` to `place27881` from 89 to
   427 fF over the same 290 um, and round 2 began at -1.63 ns.
 - The ECO stage was repeated at four threads, on closure run 3's routed
-  database; the release runs used eight, and their ECO stages were not
-  repeated.
+  database. Release run 1.2b (seven threads) repeated release run 1.2's
+  stages (six threads) exactly up to detailed routing, but its ECO clock step
+  routed 86 um more wire, and its rounds then differed slightly.
 - An output's earliest arrival in the timing models can be later than the
   block's, within the check's 0.5 ps allowance (all 150 such figures in
   release run 1.1b), because one table serves both the latest and the
