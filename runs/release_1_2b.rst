@@ -137,7 +137,7 @@ In the same ``make signoff``, after sign-off:
   stopped reading the workload's dump (``Error: idle_power.tcl, 82 stoll``) on
   the bench's real variables. Copies of the same dumps without them passed
   (``idle / full load 13.04 %``, 4.065 of 31.177 mW), and with the script of
-  the commit after 6e2811c, which reads such copies, ``make
+  865aa61, which reads such copies, ``make
   idle-power-final`` on this build passed with the same figure.
 - ``scripts/reset_xcheck.sh``: pass.
 
