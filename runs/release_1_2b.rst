@@ -102,7 +102,7 @@ build/signoff/release`` on the same build, with the pending list of 6e2811c:
 - Figures: 537,940 um2 of standard cells, 3.1108 m of wire, 90.04 mW on the
   workload run at tt, 38,370 synthesized cells, 30,816 timed endpoints, 16
   exceptions over 9,820 endpoints.
-- lock was not applicable (the clone has no ``../shared/lock``), nor frozen,
+- lock was not applicable (no locked copy beside the clone), nor frozen,
   rebuilt, levels and faults, which the configuration does not use.
 
 Project's own checks

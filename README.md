@@ -215,7 +215,8 @@ Open, each with its row in `signoff/pending`: core_clk skew (0.910 ns at ss
 against 0.7 ns) and two read-capture ports (up to 0.124 ns against 0.1 ns),
 missed in release runs 1.1, 1.1b and 1.2b and by the skew mend's trial; the
 timing model of `spike_ready` (its earliest arrival up to 0.42 ns later than the
-block's). The timing of `scan_en` at a capture step has no figure (Known
+block's); the timing of `scan_en` at a capture step, which no mode checks
+(`scan_en_capture`, with the report figures of `make timing`; Known
 weaknesses).
 
 ## Known weaknesses
