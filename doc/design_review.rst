@@ -159,9 +159,8 @@ Bench runs are named by their ``+test`` argument, and the models are in
      - high
      - The lag is taken against ``ts_count`` at the pins while ``ts_strobe``
        is high and against the captured count after it, so ``spike_ready``
-       falls at the edge after such a strobe. The lag test is registered
-       beside the timestep pins, and ``spike_ready`` is the AND of that flop
-       and the ingress buffer's ready flop.
+       falls at the edge after such a strobe. ``spike_ready`` is one flop,
+       loaded at every edge with the lag test and the ingress buffer's room.
      - ``arbiter`` judges ``spike_ready`` at every edge around jumps of 2 to
        100 steps and checks the events of a spike held across the jump.
    * - R4-2

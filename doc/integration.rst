@@ -386,9 +386,8 @@ Every input but ``event_ready`` is registered at the pins before use
 flop, so the time left inside the block covers only buffers and wire. The exceptions
 are ``event_ready``, which acts on the egress buffer in the same cycle
 (Rubythroat-DPE interface, section Event egress), ``ts_strobe`` and
-``ts_count``, which also load the ingress lag flop through a compare, and
-``spike_ready``, the AND of that flop and the ingress buffer's ready flop
-(Rubythroat-DPE interface, section Spike ingress).
+``ts_count``, which also load ``spike_ready``'s flop through the ingress lag
+compare (Rubythroat-DPE interface, section Spike ingress).
 
 Supply pins and the grid
 ------------------------

@@ -7,11 +7,10 @@ timestep strobe and count on the south edge, and the register port on the south
 edge. Everything on the first three is sampled at the rising edge of core_clk,
 and the register port at the rising edge of reg_clk. Every input but
 ``event_ready`` is registered at the pins before use (``ts_count`` is captured
-with ``ts_strobe``), and every output but ``spike_ready`` comes from a flop.
-``spike_ready`` is the AND of two flops: the ingress buffer's room, and the lag
-test, which ``ts_strobe`` and ``ts_count`` load through a compare with T at
-every edge, so that ``spike_ready`` falls at the edge after a strobe that moves
-the count ahead.
+with ``ts_strobe``), and every output comes from a flop. ``spike_ready``'s
+flop is loaded at every edge with the ingress buffer's room and the lag test,
+which takes ``ts_strobe`` and ``ts_count`` through a compare with T, so that
+``spike_ready`` falls at the edge after a strobe that moves the count ahead.
 
 Ports
 -----
@@ -57,8 +56,8 @@ Spike ingress
 A spike transfers at a core_clk edge at which ``spike_valid`` and
 ``spike_ready`` are both high. The engine expands each spike into eight synapse
 entries, one every two cycles, so it accepts at most one spike per 16 cycles in
-steady state. ``spike_ready`` comes from flops, and each condition below is
-taken at the edge that loads them. ``spike_ready`` is low when any of these holds:
+steady state. ``spike_ready`` comes from one flop, and each condition below is
+taken at the edge that loads it. ``spike_ready`` is low when any of these holds:
 
 * The core is in reset, or its timestep is not loaded yet (no ``ts_strobe``
   since the core reset).

@@ -478,17 +478,17 @@ least 8 core_clk cycles have passed since the last step. After a stall T
 therefore catches up at one step per 8 cycles, between strobes. Its clock gate
 is open on a strobe and while T differs from the target.
 
-``spike_ready`` is the AND of two flops, the ingress buffer's ready flop and the
-ingress lag flop. At each edge the lag flop is loaded low when T is not valid or
-when (C - T) modulo 256 is 2 or more, with T as it stands before the edge. C is
+``spike_ready`` is one flop, in the ingress buffer, behind a clock gate that is
+always open. At each edge it is loaded low when the ingress buffer cannot take
+a spike in its pin registers and one more, when T is not valid, or when
+(C - T) modulo 256 is 2 or more, with T as it stands before the edge. C is
 ``ts_count`` at the pins while ``ts_strobe`` is high and the captured count
 otherwise, because the target loads one edge after the capture and a spike can
-transfer at the edge after a strobe. The test is an equality of C with T or with
-T + 1, which is kept in flops beside T, and the lag flop stands beside the
-timestep pins at the far end of the south edge, so only the output crosses the
-die. A lag of one step right after a strobe is normal and does not stop ingress.
-``spike_ready`` is also low while the ingress buffer is full and during a core
-reset.
+transfer at the edge after a strobe. The lag test is an equality of C with T or
+with T + 1, which is kept in flops beside T. A lag of one step right after a
+strobe is normal and does not stop ingress. ``spike_ready`` is also low during
+a core reset. Since one flop drives the port, its earliest and latest arrival
+come from one clock pin.
 
 Ages
 ~~~~
@@ -695,7 +695,10 @@ are:
   synthesized netlist). With 32 group gates it is 2.2%.
 * In the timestep unit, one gate each for the pin capture (open on
   ``ts_strobe``), for T and its target (open on a strobe or while T differs from
-  the target), for the step timer and for the ingress lag flop (always open).
+  the target) and for the step timer.
+* In the front end, one gate for the ingress buffer, the expansion and the
+  tables, and one for ``spike_ready``'s flop (always open), which follows the
+  timestep pins at every edge.
 
 The reg side of the register port has one gate of its own on reg_clk. With no
 spikes and all heaps empty only the timestep registers and the gate enables
@@ -1081,10 +1084,9 @@ Every input but ``event_ready`` and ``ts_count`` is registered at the pins
 before use, and ``ts_count`` is captured at the pins with ``ts_strobe``. Every
 output comes from a flop, so each budget covers only buffers and wire, except
 the 7.6 ns from ``event_ready`` to the egress buffer's registers and clock gate
-enable (Due path and egress), and the 7.3 ns from ``ts_strobe`` and
-``ts_count`` through the ingress lag compare to its flop (Timestep and
-lateness). ``spike_ready`` is the AND of that flop and the ingress buffer's
-ready flop.
+enable (Due path and egress), and the 6.9 ns from ``ts_strobe`` and
+``ts_count`` through the ingress lag compare to ``spike_ready``'s flop
+(Timestep and lateness).
 
 Model checking
 --------------

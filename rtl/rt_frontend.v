@@ -10,7 +10,7 @@ module rt_frontend #(
     input  [5:0]  spike_axon,
     input  [15:0] spike_stamp,
     input  [7:0]  timestep,
-    input         ingress_allowed,
+    input         ingress_allowed_next,
     input         insert_slot,
     output        insert_valid,
     output [7:0]  insert_neuron,
@@ -29,6 +29,7 @@ module rt_frontend #(
 );
 
     wire        gated_clk;
+    wire        ready_clk;
     wire        ingress_active;
     wire        expansion_active;
     wire        head_valid;
@@ -55,24 +56,33 @@ module rt_frontend #(
         .gated_clk   (gated_clk)
     );
 
+    // spike_ready's flop follows the timestep pins on every edge.
+    rt_clock_gate u_ready_gate (
+        .clk         (clk),
+        .enable      (1'b1),
+        .test_enable (scan_en),
+        .gated_clk   (ready_clk)
+    );
+
     // INGRESS
     rt_ingress_buffer u_ingress (
-        .clk             (gated_clk),
-        .rst_n           (rst_n),
-        .timestep        (timestep),
-        .ingress_allowed (ingress_allowed),
-        .spike_valid     (spike_valid),
-        .spike_ready     (spike_ready),
-        .spike_axon      (spike_axon),
-        .spike_stamp     (spike_stamp),
-        .head_valid      (head_valid),
-        .head_axon       (head_axon),
-        .head_index      (head_index),
-        .head_read_last  (head_read_last),
-        .head_release    (head_release),
-        .stamp_select    (stamp_select),
-        .stamp           (stamp),
-        .active          (ingress_active)
+        .clk                  (gated_clk),
+        .ready_clk            (ready_clk),
+        .rst_n                (rst_n),
+        .timestep             (timestep),
+        .ingress_allowed_next (ingress_allowed_next),
+        .spike_valid          (spike_valid),
+        .spike_ready          (spike_ready),
+        .spike_axon           (spike_axon),
+        .spike_stamp          (spike_stamp),
+        .head_valid           (head_valid),
+        .head_axon            (head_axon),
+        .head_index           (head_index),
+        .head_read_last       (head_read_last),
+        .head_release         (head_release),
+        .stamp_select         (stamp_select),
+        .stamp                (stamp),
+        .active               (ingress_active)
     );
 
     // EXPANSION

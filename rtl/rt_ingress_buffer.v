@@ -1,11 +1,12 @@
 // Spike pin registers and the two-entry ingress buffer.
 module rt_ingress_buffer (
     input             clk,
+    input             ready_clk,             // core clock through a gate that is always open
     input             rst_n,
     input      [7:0]  timestep,
-    input             ingress_allowed,  // lag test, registered at the timestep pins
+    input             ingress_allowed_next,  // lag test for the next edge, from the timestep pins
     input             spike_valid,
-    output            spike_ready,
+    output reg        spike_ready,
     input      [5:0]  spike_axon,
     input      [15:0] spike_stamp,
     output            head_valid,
@@ -18,7 +19,6 @@ module rt_ingress_buffer (
     output            active
 );
 
-    reg        buffer_ready;
     reg        pin_valid;
     reg        pin_ready;  // spike_ready as the sender saw it
     reg [5:0]  pin_axon;
@@ -74,19 +74,19 @@ module rt_ingress_buffer (
 
     // READY
     // A spike may already be in the pin registers when spike_ready is computed, so
-    // ready is raised only if the buffer can take that spike and one more. The lag
-    // test has a flop of its own beside the timestep pins, which lie at the far end of
-    // the south edge, and spike_ready is the AND of the two flops.
+    // ready is raised only if the buffer can take that spike and one more, and only
+    // where the lag test allows it. spike_ready is one flop, so that every arrival at
+    // the port comes from one clock pin. Its gate is always open, since the lag test
+    // changes with the timestep pins while the buffer's own clock may be stopped; the
+    // buffer's part changes only on edges where that clock runs.
     assign ready_next = ~(&entry_valid_next) & ~((|entry_valid_next) & spike_ready);
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge ready_clk or negedge rst_n) begin
         if (!rst_n)
-            buffer_ready <= 1'b0;
+            spike_ready <= 1'b0;
         else
-            buffer_ready <= ready_next;
+            spike_ready <= ready_next & ingress_allowed_next;
     end
-
-    assign spike_ready = buffer_ready & ingress_allowed;
 
     // ENTRIES
     // Waiting source stamps are clamped every cycle against the live timestep.
@@ -128,6 +128,6 @@ module rt_ingress_buffer (
     assign head_index = read_pointer;
     assign stamp = entry_stamp[stamp_select*16 +: 16];
 
-    assign active = spike_valid | pin_valid | (|entry_valid) | (buffer_ready ^ ready_next);
+    assign active = spike_valid | pin_valid | (|entry_valid);
 
 endmodule

@@ -10,7 +10,7 @@ module rt_timestep (
     output reg       timestep_valid,
     output reg [7:0] last_count,
     output           lagging,
-    output reg       ingress_allowed
+    output           ingress_allowed_next
 );
 
     reg        strobe;
@@ -24,7 +24,6 @@ module rt_timestep (
     reg  [7:0] timestep_ahead;  // T + 1
     wire       pin_near;
     wire       count_near;
-    wire       allowed_clk;
     wire       step_ready;
     wire       step;
     wire       load;
@@ -64,25 +63,12 @@ module rt_timestep (
     // INGRESS LAG
     // A spike can transfer at the edge after a strobe, before the target has loaded. The
     // lag is therefore taken against the count at the pins while the strobe is high, and
-    // against the captured count after it, and registered here, beside the pins. A lag of
-    // 0 or 1 is an equality with T or T + 1. The flop changes with the pins, T and the
-    // count, so its gate is always open.
+    // against the captured count after it. A lag of 0 or 1 is an equality with T or T + 1.
+    // The result is the lag test for the next edge; spike_ready's flop in the ingress
+    // buffer registers it with the buffer's own ready term.
     assign pin_near = (ts_count == timestep) | (ts_count == timestep_ahead);
     assign count_near = (last_count == timestep) | (last_count == timestep_ahead);
-
-    rt_clock_gate u_allowed_gate (
-        .clk         (clk),
-        .enable      (1'b1),
-        .test_enable (scan_en),
-        .gated_clk   (allowed_clk)
-    );
-
-    always @(posedge allowed_clk or negedge rst_n) begin
-        if (!rst_n)
-            ingress_allowed <= 1'b0;
-        else
-            ingress_allowed <= timestep_valid & (ts_strobe ? pin_near : count_near);
-    end
+    assign ingress_allowed_next = timestep_valid & (ts_strobe ? pin_near : count_near);
 
     // TIMESTEP
     assign load = strobe & ~timestep_valid;

@@ -33,7 +33,7 @@ module rubythroat #(
     wire        timestep_valid;
     wire [7:0]  last_count;
     wire        lagging;
-    wire        ingress_allowed;
+    wire        ingress_allowed_next;
     wire        stale;
     wire        insert_slot;
     wire        insert_valid;
@@ -68,47 +68,47 @@ module rubythroat #(
 
     // TIMESTEP
     rt_timestep u_timestep (
-        .clk             (core_clk),
-        .rst_n           (core_reset_n),
-        .scan_en         (scan_en),
-        .ts_strobe       (ts_strobe),
-        .ts_count        (ts_count),
-        .stale           (stale),
-        .timestep        (timestep),
-        .timestep_valid  (timestep_valid),
-        .last_count      (last_count),
-        .lagging         (lagging),
-        .ingress_allowed (ingress_allowed)
+        .clk                  (core_clk),
+        .rst_n                (core_reset_n),
+        .scan_en              (scan_en),
+        .ts_strobe            (ts_strobe),
+        .ts_count             (ts_count),
+        .stale                (stale),
+        .timestep             (timestep),
+        .timestep_valid       (timestep_valid),
+        .last_count           (last_count),
+        .lagging              (lagging),
+        .ingress_allowed_next (ingress_allowed_next)
     );
 
     // FRONT END
     rt_frontend #(
         .NEURONS (NEURONS)
     ) u_frontend (
-        .clk                 (core_clk),
-        .rst_n               (core_reset_n),
-        .scan_en             (scan_en),
-        .spike_valid         (spike_valid),
-        .spike_ready         (spike_ready),
-        .spike_axon          (spike_axon),
-        .spike_stamp         (spike_stamp),
-        .timestep            (timestep),
-        .ingress_allowed     (ingress_allowed),
-        .insert_slot         (insert_slot),
-        .insert_valid        (insert_valid),
-        .insert_neuron       (insert_neuron),
-        .insert_entry        (insert_entry),
-        .insert_ready        (insert_ready),
-        .table_enable        (table_enable),
-        .table_write         (table_write),
-        .table_address       (table_address),
-        .table_write_data    (table_write_data),
-        .table_busy          (table_busy),
-        .synapse_table_data0 (synapse_table_data0),
-        .synapse_table_data1 (synapse_table_data1),
-        .dendrite_table_data (dendrite_table_data),
-        .dropped             (dropped),
-        .clamped             (clamped)
+        .clk                  (core_clk),
+        .rst_n                (core_reset_n),
+        .scan_en              (scan_en),
+        .spike_valid          (spike_valid),
+        .spike_ready          (spike_ready),
+        .spike_axon           (spike_axon),
+        .spike_stamp          (spike_stamp),
+        .timestep             (timestep),
+        .ingress_allowed_next (ingress_allowed_next),
+        .insert_slot          (insert_slot),
+        .insert_valid         (insert_valid),
+        .insert_neuron        (insert_neuron),
+        .insert_entry         (insert_entry),
+        .insert_ready         (insert_ready),
+        .table_enable         (table_enable),
+        .table_write          (table_write),
+        .table_address        (table_address),
+        .table_write_data     (table_write_data),
+        .table_busy           (table_busy),
+        .synapse_table_data0  (synapse_table_data0),
+        .synapse_table_data1  (synapse_table_data1),
+        .dendrite_table_data  (dendrite_table_data),
+        .dropped              (dropped),
+        .clamped              (clamped)
     );
 
     // HEAP ENGINE
