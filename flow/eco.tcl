@@ -44,8 +44,9 @@ set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-# Early clock leaves first, on the extracted parasitics (flow/eco_balance.tcl), so that the repairs see the
-# clock arrivals that will be routed.
+# Late clock gates and early clock leaves first, on the extracted parasitics (flow/eco_balance.tcl), so that the
+# repairs see the clock arrivals that will be routed.
+hang_late_gates "late clock gates on extracted parasitics"
 balance_early "clock balance on extracted parasitics"
 # The margins reach the two SRAM outputs that the first ECO stage left 1.2 fF over their 27.56 fF limit, whose
 # wires the extraction had read just under it before they were routed again.

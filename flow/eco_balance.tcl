@@ -542,3 +542,147 @@ proc split_clock_net {name} {
     return [format "%s split: %d of %d loads to %s (%s) beside the driver; their centre %.0f um from it" $name \
         [llength $half] [llength $sinks] $clone_name $master [expr {$distance / 1000.0}]]
 }
+
+# LATE GATES
+# The tree builder balances the clock gates' branches with chains of delay buffers above the gates, on its own
+# estimate of each gated branch, and nothing above brings a late branch in: in release run 1.2b the registers
+# behind the copies of the heap's count gates came last, at the end of a chain of eight delay buffers, 0.91 ns
+# after the earliest at ss. Each repair round therefore takes, before it balances the early leaves, every gate
+# whose latest register comes more than 0.25 ns after the median, and brings that register in:
+#   - by hanging the gate from the net one to four tree buffers higher (within 200 um of the gate), the level
+#     that brings the register nearest 0.1 ns after the median and not before it, where the gate's enable has
+#     the time that the gate's clock then loses and 0.05 ns more: in a trial on release run 1.2b's round 1
+#     without that bound, 24 gates were hung higher and the round's repair ended 0.26 ns worse, at the enable
+#     of a count gate copy 600 um from its logic;
+#   - else, where the gate drives a single tree buffer, by taking that buffer out: the gate, at its largest
+#     size, drives the buffer's loads, and its clock stays where it was. Kept where the buffer's own delay does
+#     not bring the gate's earliest register more than 0.1 ns before the median.
+# A tree buffer left with no load goes. The round's repairs follow.
+# The latest register clock pin below a clock net, through the tree's buffers ("" if none), and the earliest:
+proc branch_times {net times} {
+    set found {}
+    set front [list $net]
+    while {[llength $front]} {
+        set next {}
+        foreach n $front {
+            foreach load [loads_of $n] {
+                set inst [$load getInst]
+                if {[is_tree_cell $inst]} {
+                    set output [output_of $inst]
+                    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                    continue
+                }
+                set name [string map {\\ ""} "[$inst getName]/[[$load getMTerm] getName]"]
+                if {[dict exists $times $name]} {
+                    lappend found [dict get $times $name]
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+proc pin_arrival {iterm} {
+    set pin [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    return [get_property $pin arrival_max_rise]
+}
+proc hang_late_gates {label} {
+    set times [arrivals]
+    set median [summary "$label, before" $times]
+    set hung 0
+    set collapsed 0
+    foreach gate [$::block getInsts] {
+        if {![string match sky130_fd_sc_hd__sdlclkp_* [[$gate getMaster] getName]]} {
+            continue
+        }
+        set gclk [$gate findITerm GCLK]
+        if {[$gclk getNet] eq "NULL"} {
+            continue
+        }
+        set below [branch_times [$gclk getNet] $times]
+        if {![llength $below]} {
+            continue
+        }
+        set latest [tcl::mathfunc::max {*}$below]
+        set earliest [tcl::mathfunc::min {*}$below]
+        if {$latest <= $median + 0.25} {
+            continue
+        }
+        set gate_name [string map {\\ ""} [$gate getName]]
+        set enable_slack [get_property [get_pins $gate_name/GATE] slack_max]
+        set clk [$gate findITerm CLK]
+        set clk_time [pin_arrival $clk]
+        set gate_xy [inst_xy $gate]
+        set net [$clk getNet]
+        set best ""
+        for {set level 1} {$level <= 4} {incr level} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
+                break
+            }
+            set buffer [$driver getInst]
+            set input [input_of $buffer]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+                break
+            }
+            if {[distance [inst_xy $buffer] $gate_xy] > 200000} {
+                break
+            }
+            set saving [expr {$clk_time - [pin_arrival $input]}]
+            set new_latest [expr {$latest - $saving}]
+            if {$new_latest >= $median && $saving + 0.05 <= $enable_slack} {
+                set miss [expr {abs($new_latest - $median - 0.1)}]
+                if {$best eq "" || $miss < [lindex $best 0]} {
+                    set best [list $miss [$input getNet] $level $new_latest]
+                }
+            }
+            set net [$input getNet]
+        }
+        if {$best ne ""} {
+            lassign $best miss target level new_latest
+            set old [$clk getNet]
+            $clk disconnect
+            $clk connect $target
+            set old_name [$old getName]
+            remove_unloaded $old
+            if {[$::block findNet $old_name] eq "NULL"} {
+                note "late gate [$gate getName]: $old_name had no load left; its buffer removed"
+            }
+            incr hung
+            note [format "late gate %s: latest register %.3f ns, enable slack %.3f ns, hung %d level(s) higher from %s: about %.3f ns" \
+                [$gate getName] $latest $enable_slack $level [$target getName] $new_latest]
+            continue
+        }
+        # The buffer right below the gate.
+        set loads [loads_of [$gclk getNet]]
+        set buffer [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+        if {$buffer eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[$buffer getMaster] getName]] ||
+            [output_of $buffer] eq "NULL" || [[output_of $buffer] getNet] eq "NULL"} {
+            note [format "late gate %s: latest register %.3f ns, enable slack %.3f ns: no level within reach and room, and no single buffer below" \
+                [$gate getName] $latest $enable_slack]
+            continue
+        }
+        set saving [expr {[pin_arrival [output_of $buffer]] - [pin_arrival [input_of $buffer]]}]
+        if {$earliest - $saving < $median - 0.1} {
+            note [format "late gate %s: latest register %.3f ns, enable slack %.3f ns: without %s (%.3f ns) its earliest register would come at %.3f ns; left" \
+                [$gate getName] $latest $enable_slack [$buffer getName] $saving [expr {$earliest - $saving}]]
+            continue
+        }
+        set buffer_net [[output_of $buffer] getNet]
+        set moved_loads [loads_of $buffer_net]
+        set buffer_name [$buffer getName]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffer_net
+        foreach load $moved_loads {
+            $load connect [$gclk getNet]
+        }
+        replace_cell [get_cells $gate_name] sky130_fd_sc_hd__sdlclkp_4
+        incr collapsed
+        note [format "late gate %s: latest register %.3f ns, enable slack %.3f ns: %s (%.3f ns) taken out below it, %d loads on the gate, now sdlclkp_4: about %.3f ns" \
+            [$gate getName] $latest $enable_slack $buffer_name $saving [llength $moved_loads] [expr {$latest - $saving}]]
+    }
+    note "$label: clock gates hung higher: $hung; buffers taken out below late gates: $collapsed"
+    return [expr {$hung + $collapsed}]
+}
