@@ -535,10 +535,10 @@ runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes clocks.
    * - Chain
      - Clock
      - Flops
-   * - 0 to 3
+   * - 0 to 2
      - core_clk
      - 721 each
-   * - 4 to 6
+   * - 3 to 6
      - core_clk
      - 720 each
    * - 7

@@ -716,14 +716,14 @@ flow stitches them. Each chain reaches its ``scan_out`` through an AND with
 ``scan_mode`` bypasses both reset synchronizers. Shift runs at 20 MHz with
 10 ns port budgets. Both ``scan_en`` and ``scan_mode`` are held by case
 analysis in each mode, so no mode times the change of ``scan_en`` at a capture
-step. Its buffer tree reaches the 5,132 scan flops about 29 ns after the pin at
+step. Its buffer tree reaches the 5,131 scan flops about 29 ns after the pin at
 the slow corner, which a crossing bound of 13.333 ns between the two clocks
 cannot hold, and ``make timing`` reports its paths at the shift period against
 each clock's own flops instead.
 
-The netlist has 5,123 flops. The cache keeps 2,304 of them, because its
-fraction bits are removed (Heap algorithm). Chains 0 and 1 hold 720 flops,
-chains 2 to 6 hold 719 and chain 7, the register port's reg side, holds 88.
+The netlist has 5,131 flops. The cache keeps 2,304 of them, because its
+fraction bits are removed (Heap algorithm). Chains 0 to 2 hold 721 flops,
+chains 3 to 6 hold 720 and chain 7, the register port's reg side, holds 88.
 Each synchronizer's first stage shifts straight into its second stage, so that
 its output never gets a second load and no chain ends on it.
 

@@ -257,7 +257,7 @@ weaknesses).
   check. A balanced `scan_en` tree would be needed to time it as a crossing.
 - The clock-net split in the repair rounds reads the clock-pin slew at tt on
   every non-macro load, clock gates included, which sign-off's clock check
-  leaves out (it counts 5,123 pins, the flops), so it splits more nets than that check needs. A single far load
+  leaves out (it counts 5,131 pins, the flops), so it splits more nets than that check needs. A single far load
   is not repaired by a split, and the rule reports it.
 - The ECO clock step judges its edits on the placement estimate at ss and
   sets no bar for core_clk skew; the repair rounds' splits and balancing move
