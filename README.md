@@ -72,13 +72,11 @@ taps 51,465 um2 (41,132 cells), macros 1,919,686 um2, at 45% and 2:1.
 
 - RTL. The due arbiter masks out of its pick the neuron whose registered
   extract result shows an emptied heap or a promoted root that is not due
-  (R4-2). `spike_ready` is the AND of the ingress buffer's ready flop and a lag
-  flop beside the timestep pins, which each edge loads with the test that the
+  (R4-2). `spike_ready` is one flop, behind a clock gate that is always open,
+  which each edge loads with the ingress buffer's room and the test that the
   count (`ts_count` at the pins during a strobe, else the captured count) equals
-  T or T + 1, with T + 1 in eight flops of its own (R4-1). No cycle count
-  changed. Before the mends, at 01bd60b, a pool of five neurons over two
-  groups ran at 18.43 cycles a spike, and every one of the 24 jump cases
-  failed.
+  T or T + 1, with T + 1 in eight flops of its own (R4-1), so that the port's
+  earliest and latest arrival come from one clock pin. No cycle count changed.
 - Bench. The sustained rate over pools of three to five neurons
   (`forwarding`), spikes offered across jumps of `ts_count` of 2 to 100 steps
   with `spike_ready` judged at every edge and every neuron due alone
