@@ -15,6 +15,39 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 source flow/read_capture.tcl
 
+# SPIKE_READY REGISTER
+# spike_ready is one flop whose D comes from the timestep pins, at the east end of the south edge, through the
+# lag compare, and whose Q drives the spike_ready pin on the west edge, some 4 mm of wire away. The input side
+# leaves 6.9 ns inside the block for the compare, the wire and the flop's setup, the output side 6.2 ns for the
+# flop and the wire. Left to the placer, in release run 1.3's first placement, the flop stood beside the
+# spike_ready pin: 3.48 ns of slack on the output side and -1.27 ns on the input side at global route. It is
+# placed 0.6 of the way in x from the spike_ready pin towards the timestep pins, at the pin's height in the
+# logic band, and held there (FIRM) like the read capture registers, so that placement builds its cone around it.
+proc pin_centre {name} {
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set ready_driver [[[$block findBTerm spike_ready] getNet] getFirstOutput]
+if {$ready_driver eq "NULL" || [[$ready_driver getInst] findITerm CLK] eq "NULL"} {
+    error "spike_ready is not driven by a register"
+}
+set ready_register [$ready_driver getInst]
+lassign [pin_centre spike_ready] ready_x ready_y
+set timestep_x 0.0
+foreach name {ts_strobe ts_count[0] ts_count[1] ts_count[2] ts_count[3] ts_count[4] ts_count[5] ts_count[6] ts_count[7]} {
+    set timestep_x [expr {$timestep_x + [lindex [pin_centre $name] 0] / 9.0}]
+}
+set x [expr {round($ready_x + 0.6 * ($timestep_x - $ready_x))}]
+foreach macro [$block getInsts] {
+    set box [$macro getBBox]
+    if {[[$macro getMaster] isBlock] && $x >= [$box xMin] && $x <= [$box xMax] && $ready_y >= [$box yMin] && $ready_y <= [$box yMax]} {
+        error "the spike_ready register's place ($x, $ready_y) lies on [$macro getName]"
+    }
+}
+$ready_register setLocation $x $ready_y
+$ready_register setPlacementStatus FIRM
+puts [format "spike_ready register %s placed at %.1f %.1f um" [$ready_register getName] [expr {$x / 1000.0}] [expr {$ready_y / 1000.0}]]
+
 # GLOBAL PLACEMENT
 # At a target density of 0.60 the heap, cache and arbiter logic packed into about 1,100 x 530 um in the
 # middle of the band, where global routing ran near full and the cache write broadcast routed at five
