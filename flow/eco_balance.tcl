@@ -545,20 +545,18 @@ proc split_clock_net {name} {
 
 # LATE GATES
 # The tree builder balances the clock gates' branches with chains of delay buffers above the gates, on its own
-# estimate of each gated branch, and nothing above brings a late branch in: in release run 1.2b the registers
-# behind the copies of the heap's count gates came last, at the end of a chain of eight delay buffers, 0.91 ns
-# after the earliest at ss. Each repair round therefore takes, before it balances the early leaves, every gate
-# whose latest register comes more than 0.25 ns after the median, and brings that register in:
+# estimate of each gated branch, and can leave a gated branch late; the early-leaf balance below only delays.
+# Each repair round therefore takes, before it balances the early leaves, every gate whose latest register
+# comes more than 0.25 ns after the median, and brings that register in:
 #   - by hanging the gate from the net one to four tree buffers higher (within 200 um of the gate), the level
 #     that brings the register nearest 0.1 ns after the median and not before it, where the gate's enable has
-#     the time that the gate's clock then loses and 0.05 ns more: in a trial on release run 1.2b's round 1
-#     without that bound, 24 gates were hung higher and the round's repair ended 0.26 ns worse, at the enable
-#     of a count gate copy 600 um from its logic;
+#     the time that the gate's clock then loses and 0.05 ns more, since an enable from far logic cannot take
+#     an earlier gate clock;
 #   - else, where the gate drives a single tree buffer, by taking that buffer out: the gate, at its largest
 #     size, drives the buffer's loads, and its clock stays where it was. Kept where the buffer's own delay does
 #     not bring the gate's earliest register more than 0.1 ns before the median.
 # A tree buffer left with no load goes. The round's repairs follow.
-# The latest register clock pin below a clock net, through the tree's buffers ("" if none), and the earliest:
+# The clock arrivals of the register clock pins below a clock net, through the tree's buffers:
 proc branch_times {net times} {
     set found {}
     set front [list $net]
