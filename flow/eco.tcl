@@ -46,6 +46,7 @@ foreach inst [$block getInsts] {
 }
 # Late clock gates and early clock leaves first, on the extracted parasitics (flow/eco_balance.tcl), so that the
 # repairs see the clock arrivals that will be routed.
+ready_clock "spike_ready clock on extracted parasitics"
 hang_late_gates "late clock gates on extracted parasitics"
 balance_early "clock balance on extracted parasitics"
 # The margins reach the two SRAM outputs that the first ECO stage left 1.2 fF over their 27.56 fF limit, whose

@@ -684,3 +684,71 @@ proc hang_late_gates {label} {
     note "$label: clock gates hung higher: $hung; buffers taken out below late gates: $collapsed"
     return [expr {$hung + $collapsed}]
 }
+
+# SPIKE_READY CLOCK
+# spike_ready's flop takes the timestep pins through the lag compare and drives the spike_ready pin, about 4 mm
+# of wire between the two, and placement leaves the compare next to the flop: on release run 1.3's first
+# extraction its input side read -0.41 ns and its output side +1.80 ns at ss. A delay cell between its gate and
+# its clock pin moves the difference: the size that brings the two sides nearest even, with the clock no later
+# than 0.45 ns after the median, which with the early leaves balanced to within 0.25 ns before the median keeps
+# the spread within the 0.7 ns skew limit. The cell is no tree buffer, so the late-gate rule and the early-leaf
+# balance leave it alone. Nothing happens where the input side has 0.1 ns to spare.
+proc ready_clock {label} {
+    set driver [[[$::block findBTerm spike_ready] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+        set driver [[[input_of [$driver getInst]] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL" || [[$driver getInst] findITerm CLK] eq "NULL"} {
+        error "$label: spike_ready is not driven by a register through buffers"
+    }
+    set register [$driver getInst]
+    set name [string map {\\ ""} [$register getName]]
+    set input_slack [get_property [get_pins $name/D] slack_max]
+    set output_slack [get_property [get_ports spike_ready] slack_max]
+    set times [arrivals]
+    set values [lsort -real [dict values $times]]
+    set median [lindex $values [expr {[llength $values] / 2}]]
+    set clock [$register findITerm CLK]
+    set arrival [pin_arrival $clock]
+    set want [expr {min(($output_slack - $input_slack) / 2.0, $median + 0.45 - $arrival)}]
+    note [format "%s: %s input slack %.3f ns, output slack %.3f ns, clock %.3f ns (median %.3f ns)" \
+        $label $name $input_slack $output_slack $arrival $median]
+    if {$input_slack >= 0.1 || $want < 0.05} {
+        return 0
+    }
+    set cell_name [unique_name "[$register getName]_clock_delay"]
+    set cell [odb::dbInst_create $::block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2] $cell_name]
+    set net [odb::dbNet_create $::block "${cell_name}_net"]
+    $net setSigType CLOCK
+    set source [$clock getNet]
+    $clock disconnect
+    [input_of $cell] connect $source
+    [output_of $cell] connect $net
+    $clock connect $net
+    lassign [$register getLocation] x y
+    place_at $cell $x [expr {$y + 2720}]
+    set best ""
+    foreach master {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+        sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1} {
+        replace_cell [get_cells [string map {\\ ""} $cell_name]] $master
+        set shift [expr {[pin_arrival $clock] - $arrival}]
+        if {$shift > $want + 0.05} {
+            continue
+        }
+        if {$best eq "" || abs($shift - $want) < abs([lindex $best 1] - $want)} {
+            set best [list $master $shift]
+        }
+    }
+    if {$best eq ""} {
+        $clock disconnect
+        $clock connect $source
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        note "$label: no delay cell within [format %.3f $want] ns"
+        return 0
+    }
+    lassign $best master shift
+    replace_cell [get_cells [string map {\\ ""} $cell_name]] $master
+    note [format "%s: %s in front of its clock pin, %.3f ns later (wanted %.3f ns)" $label $master $shift $want]
+    return 1
+}
