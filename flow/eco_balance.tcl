@@ -693,7 +693,7 @@ proc hang_late_gates {label} {
 # than 0.45 ns after the median, which with the early leaves balanced to within 0.25 ns before the median keeps
 # the spread within the 0.7 ns skew limit. The cell is no tree buffer, so the late-gate rule and the early-leaf
 # balance leave it alone. Nothing happens where the input side has 0.1 ns to spare.
-proc ready_clock {label} {
+proc ready_register {label} {
     set driver [[[$::block findBTerm spike_ready] getNet] getFirstOutput]
     while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
         set driver [[[input_of [$driver getInst]] getNet] getFirstOutput]
@@ -701,7 +701,55 @@ proc ready_clock {label} {
     if {$driver eq "NULL" || [[$driver getInst] findITerm CLK] eq "NULL"} {
         error "$label: spike_ready is not driven by a register through buffers"
     }
-    set register [$driver getInst]
+    return [$driver getInst]
+}
+# The flop stands where placement held it, but placement set the compare, which drives its D, 900 um away
+# towards the spike_ready pin (release run 1.3: D wire 0.28 pF at ss, with ten antenna diodes). Where the
+# driver of D stands more than 300 um from the flop, the flop, its clock gate and a delay cell in front of
+# its clock pin move beside that driver, towards both pins. The parasitics read no longer fit the moved nets,
+# so the delay cell waits for the next round's extraction. Returns the names of the cells moved.
+proc ready_beside_driver {label} {
+    set register [ready_register $label]
+    set driver [[[$register findITerm D] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        error "$label: D of [$register getName] has no driver"
+    }
+    set distance [distance [inst_xy $register] [inst_xy [$driver getInst]]]
+    if {$distance <= 300000} {
+        return {}
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set cells [list $register]
+    set source [[$register findITerm CLK] getNet]
+    set above [$source getFirstOutput]
+    if {$above ne "NULL" && [string match *_clock_delay* [[$above getInst] getName]]} {
+        lappend cells [$above getInst]
+        set above [[[input_of [$above getInst]] getNet] getFirstOutput]
+    }
+    if {$above ne "NULL" && [string match sky130_fd_sc_hd__sdlclkp_* [[[$above getInst] getMaster] getName]] &&
+        [llength [loads_of [[[$above getInst] findITerm GCLK] getNet]]] == 1} {
+        lappend cells [$above getInst]
+    }
+    set names {}
+    set row 0
+    foreach cell $cells {
+        $cell setPlacementStatus PLACED
+        $cell setOrient R0
+        $cell setLocation $x [expr {$y + 2720 * (1 + $row)}]
+        incr row
+        lappend names [$cell getName]
+    }
+    set ::ready_moved 1
+    note [format "%s: %s moved %.0f um to %s, its driver of D, with %s" $label [$register getName] \
+        [expr {$distance / 1000.0}] [[$driver getInst] getName] [lrange $names 1 end]]
+    return $names
+}
+proc ready_clock {label} {
+    if {[info exists ::ready_moved]} {
+        note "$label: the flop moved in this round; the delay cell waits for the next extraction"
+        return 0
+    }
+    set register [ready_register $label]
     set name [string map {\\ ""} [$register getName]]
     set input_slack [get_property [get_pins $name/D] slack_max]
     set output_slack [get_property [get_ports spike_ready] slack_max]
