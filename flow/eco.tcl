@@ -46,8 +46,6 @@ foreach inst [$block getInsts] {
 }
 # Late clock gates and early clock leaves first, on the extracted parasitics (flow/eco_balance.tcl), so that the
 # repairs see the clock arrivals that will be routed.
-set ready_cells [ready_beside_driver "spike_ready register"]
-ready_clock "spike_ready clock on extracted parasitics"
 hang_late_gates "late clock gates on extracted parasitics"
 balance_early "clock balance on extracted parasitics"
 # The margins reach the two SRAM outputs that the first ECO stage left 1.2 fF over their 27.56 fF limit, whose
@@ -57,7 +55,6 @@ repair_design -slew_margin 10 -cap_margin 10
 # buffers far from SRAM outputs, and clock-gate enables that run past their gate.
 far_load_buffers 0.45 $out/slew_after_repair.rpt
 set moved [macro_output_loads]
-lappend moved {*}$ready_cells
 enable_copies 0.05
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
