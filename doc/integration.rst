@@ -8,11 +8,14 @@ between the spike router on its west side and the neuron accumulation block,
 which abuts its east edge. These notes give what the chip needs to place it,
 feed it, clock it, reset it and test it.
 
-The block is not signed off. Release run 1.2b (``make signoff THREADS=7`` on a
-clean clone, flow of 24bf711) laid out release 1.2's RTL, and sign-off's
-``--release`` run on it passes; the project's skew check and the timing model
-check fail (Open items). The views and the timing figures in these notes are
-that run's. The pins, the supply and grid tables, scan, idle behaviour and
+The block is not signed off. The current RTL, release 1.3, in which
+``spike_ready`` is one flop, has no closed layout: release run 1.3 missed
+setup by about 6 ns after its ECO rounds (Open items). The views and the
+timing figures in these notes are those of release run 1.2b (``make signoff
+THREADS=7`` on a clean clone, flow of 24bf711), the layout of release 1.2's
+RTL, on which sign-off's ``--release`` run passes and the project's skew
+check and timing model check fail; the ports, their budgets and the cycle
+counts are the same in both releases. The pins, the supply and grid tables, scan, idle behaviour and
 the clock input figures come from earlier runs, named in their sections and
 listed at the end under Figures from earlier runs; the pins, the outline and
 the grid are the same in release run 1.2b, whose floorplan check passes.
@@ -654,12 +657,16 @@ the block's:
   the earliest arrival, so an output's earliest arrival can stay later than
   the block's; the check allows 0.5 ps there, the one place where a model may
   be more optimistic than the block.
-* ``spike_ready`` is the AND of two flops whose clocks arrive about 0.4 ns
-  apart at ss, so its earliest arrival comes from a different flop than its
-  latest, and one table cannot give both. The models give its latest arrival
-  and an earliest one that is too late by the figures below; the check fails
-  there. A chip must time hold at the router's input from the block's own
-  earliest arrival:
+* In release 1.2, ``spike_ready`` is the AND of two flops whose clocks arrive
+  about 0.4 ns apart at ss, so its earliest arrival comes from a different
+  flop than its latest, and one table cannot give both. Release run 1.2b's
+  models give its latest arrival and an earliest one that is too late by the
+  figures below; the check fails there, and a chip that takes those views
+  must time hold at the router's input from the block's own earliest arrival.
+  In release 1.3 ``spike_ready`` is one flop, and on release run 1.3's
+  round-3 database the padded models met every figure of the 170 ports at
+  ss, tt and ff, ``spike_ready``'s earliest arrival within 0.1 ps of the
+  block's:
 
   .. list-table::
      :header-rows: 1
@@ -706,8 +713,13 @@ project's own checks miss the following, each with its row in
   ``u_frontend.u_synapse_bank0`` (0.124 ns) and ``u_heap.u_level1_bank0``
   (0.122 ns) after their SRAM clock pin against 0.1 ns. The capture margin
   rests on the SRAMs' read hold, which the kit does not state.
-* The timing model of ``spike_ready``, whose earliest arrival is too late
-  (Timing models above).
+* The timing model of ``spike_ready`` in release run 1.2b's views, whose
+  earliest arrival is too late (Timing models above); release 1.3's RTL
+  mends it, but has no closed layout yet.
+* A closed layout of release 1.3's RTL. Release run 1.3 (runs/release_1_3.rst)
+  ended its ECO rounds about 6 ns short of setup at ss: the repairs' buffers
+  on the long path from ``ts_count`` to ``spike_ready``'s flop, and a cache
+  clock net that a round's split routed badly.
 
 Outside the pending list:
 

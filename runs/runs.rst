@@ -253,6 +253,16 @@ the macros.
      - none after the ECO stage
      - pass (sign-off)
      - 537,940 cells, 1,919,686 macros
+   * - release run 1.3, ``make signoff THREADS=7`` on a clean clone
+       (`release_1_3`_)
+     - ceff156 (flow brought to 66f93f0 during the run)
+     - GDS and sign-off; not closed
+     - -2.15 (sign-off)
+     - -3,550
+     - -0.143 (tt)
+     - not read
+     - pass (sign-off)
+     - not read
 
 Timing rows up to global route use ideal clocks and estimated parasitics; the
 routed row is sign-off's, with extracted parasitics and propagated clocks. The
@@ -270,6 +280,7 @@ Model checking and mutant runs are recorded in `models`_.
 .. _release_1_1b: release_1_1b.rst
 .. _release_1_2: release_1_2.rst
 .. _release_1_2b: release_1_2b.rst
+.. _release_1_3: release_1_3.rst
 .. _eco_trials_1_2: eco_trials_1_2.rst
 .. _first_routed: first_routed.rst
 .. _signoff: signoff.rst

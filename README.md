@@ -11,36 +11,36 @@ order. It is built on sky130hd at 75 MHz with the new SRAM release, in which the
 
 ![Routed layout](runs/rubythroat_routed.png)
 
-**Status: not signed off.** Release run 1.2b, `make signoff` on a clean clone
-with the flow of 24bf711 (runs/release_1_2b.rst), laid out release 1.2's RTL,
-with both mends of design review rows R4-1 and R4-2. `signoff run --release` on
-that build gave SIGNOFF PASS (29 checks passed, setup +0.004 ns and hold
-+0.070 ns at their worst corners, no electrical miss). Two of the project's own
-scripts fail on it, each with its row in `signoff/pending`: core_clk skew is
-0.910 ns at ss against 0.7 ns, with two read-capture ports 0.12 ns late, and
-the timing model of `spike_ready` is up to 0.42 ns later than the block at its
-earliest arrival (`make views`). The requirements sign off a design only when
-the command passes and those scripts pass too.
+**Status: not signed off.** The current RTL (release 1.3: `spike_ready` from
+one flop, ceff156) has one layout, release run 1.3 (runs/release_1_3.rst),
+which did not close: its ECO rounds left setup about 6 ns short at ss, so it
+is no release candidate and its sign-off was not the goal of the run. On its
+round-3 database the timing model of `spike_ready` meets the block (`make
+views`' steps at ss, tt and ff), which release 1.2's two-flop `spike_ready`
+could not. The last closed layout, release run 1.2b, is of release 1.2's RTL:
+`signoff run --release` gave SIGNOFF PASS there, with core_clk skew (0.910 ns
+at ss) and the `spike_ready` model failing the project's own checks. Each open
+item has its row in `signoff/pending`.
 
 ## Targets and results
 
 Every figure names the run that gave it. The layout figures are those of
-release run 1.2b (flow of 24bf711; runs/release_1_2b.rst gives the commits that
-its stages ran at). The bench figures are those of the mended RTL and its
-bench, from `make ci THREADS=4` on a clean clone of 37ba7a9 with an empty HOME
-("CI of 37ba7a9"; its bench is that of the current commit), and sign-off ran
-the same bench in release run 1.2b. Every figure that rests on the SRAMs'
-typical-only view is an estimate.
+release run 1.2b (release 1.2's RTL, flow of 24bf711; runs/release_1_2b.rst
+gives the commits that its stages ran at), but for the timing model, read on
+release run 1.3's round-3 database (runs/release_1_3.rst). The bench figures
+are those of the current RTL and bench, from `.ci/run` (`make ci THREADS=8`) on
+a clean clone of 66f93f0 with an empty HOME ("CI of 66f93f0"). Every figure
+that rests on the SRAMs' typical-only view is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | setup, every mode, ss_100C_1v60, 5% OCV | slack >= 0 | +0.004 ns (func; the enable of `u_heap.u_cache.g_group[8].u_gate.u_cell` from `u_heap.extract0_neuron[4]`); +4.04 ns in the shift mode | release run 1.2b, `signoff run --release` |
 | hold, every mode, ss, tt and ff | slack >= 0 | +0.070 ns at ff (+0.41 ns at ss, +0.13 ns at tt) | release run 1.2b |
-| ingress to insert issue | <= 7 cycles | 7 (insert issue at 6 + w from the ports, located by the arrival clamp's T; the same on the RTL's own registers) | bench `+test=latency` and `make check-latency-probe`, CI of 37ba7a9 |
-| extract request to egress register | <= 4 cycles | 4 (extract issue located by the flags' T, egress register load by `event_valid`; the request read on the RTL by the probe) | bench `+test=latency` and `make check-latency-probe`, CI of 37ba7a9 |
-| heap slot | 2 cycles | 2 | bench `+test=latency`, CI of 37ba7a9 |
-| spikes in | one per 16 cycles | 16.0 cycles a spike on the workload, 16.000 on pools of three to five neurons across groups | bench `+test=workload` and `+test=forwarding`, CI of 37ba7a9 |
-| events out | one per 2 cycles | 2.0 cycles an event on the workload, 2.000 on the pools | bench `+test=workload` and `+test=forwarding`, CI of 37ba7a9 |
+| ingress to insert issue | <= 7 cycles | 7 (insert issue at 6 + w from the ports, located by the arrival clamp's T; the same on the RTL's own registers) | bench `+test=latency` and `make check-latency-probe`, CI of 66f93f0 |
+| extract request to egress register | <= 4 cycles | 4 (extract issue located by the flags' T, egress register load by `event_valid`; the request read on the RTL by the probe) | bench `+test=latency` and `make check-latency-probe`, CI of 66f93f0 |
+| heap slot | 2 cycles | 2 | bench `+test=latency`, CI of 66f93f0 |
+| spikes in | one per 16 cycles | 16.0 cycles a spike on the workload, 16.000 on pools of three to five neurons across groups | bench `+test=workload` and `+test=forwarding`, CI of 66f93f0 |
+| events out | one per 2 cycles | 2.0 cycles an event on the workload, 2.000 on the pools | bench `+test=workload` and `+test=forwarding`, CI of 66f93f0 |
 | idle standard-cell power | <= 15% of full load | 13.04% (4.065 of 31.177 mW, final netlist, typical SPEF; estimate for the SRAMs) | `make idle-power-final` after release run 1.2b (the run's own step could not read the dumps, see Known weaknesses) |
 | core_clk skew | <= 0.7 ns | 0.910 ns at ss (FAIL), 0.360 ns at ff; read capture registers up to 0.124 ns after their SRAM clock pin (FAIL at 2 ports at ss, none at ff, against 0.1 ns) | `make skew`, release run 1.2b |
 | clock-pin slew at tt, port registers within 500 ps of the mean clock | <= 150 ps, <= 0.5 ns | met (sign-off's clocks check) | release run 1.2b |
@@ -49,14 +49,14 @@ typical-only view is an estimate.
 | static IR drop, 3 mW per SRAM | <= 3% per rail | met (sign-off's ir check) | release run 1.2b |
 | signals on met1 to met4, supply on met4 and met5 | | detailed route with no marker; routing and antenna checks pass | release run 1.2b |
 | DRC and LVS | clean | pass (the kit's KLayout deck; LVS with the SRAMs as the kit's black boxes) | release run 1.2b |
-| timing models | no figure more optimistic than the block | FAIL: `spike_ready`'s earliest arrival 0.387/0.419 ns later than the block at ss, 0.229/0.248 ns at tt, 0.157/0.170 ns at ff (rise/fall); every other figure of the 170 ports met | `make views`, release run 1.2b |
+| timing models | no figure more optimistic than the block | met at ss, tt and ff, 648 figures of 170 ports (`spike_ready` one flop; its earliest arrival in the model within 0.1 ps of the block's) on a layout that misses setup; release 1.2's two-flop `spike_ready` failed by up to 0.42 ns (release run 1.2b) | the model steps of `make views` on release run 1.3's round-3 database with the first mend's extraction |
 | utilization at the start | 45% | 44.95% at the floorplan | `make check-floorplan`, release run 1.2b |
 | outline | 2:1, long side horizontal; die area and aspect goals | die 3,228.74 x 1,615.68 um (5,216,611 um2, 1.998), core 3,188.26 x 1,593.92 um | release run 1.2b |
 | size | about 34,000 cells | 38,370 synthesized cells at NEURONS = 256 (sign-off's count) | release run 1.2b |
 | scan | eight chains, one clock each | 721 x 4, 720 x 3 on core_clk, 88 on reg_clk (5,132 flops); shift passes through every chain on the final netlist | `make check-floorplan scan-shift`, release run 1.2b |
 | four-state reset | no unknown control output after reset | pass | `scripts/reset_xcheck.sh`, release run 1.2b |
-| coverage | 90% lines and branches | 100% lines (456 of 456), 99.6% branches (267 of 268) | CI of 37ba7a9 |
-| mutants | at least 85% of all, 70% of control | 30 of 30, 20 of 20 (no survivor; one caught only by stamps ahead of `ts_count`, see Known weaknesses) | CI of 37ba7a9; sign-off's mutants check passed in release run 1.2b |
+| coverage | 90% lines and branches | 100% lines (452 of 452), 99.6% branches (265 of 266) | CI of 66f93f0 |
+| mutants | at least 85% of all, 70% of control | 30 of 30, 20 of 20 (no survivor; one caught only by stamps ahead of `ts_count`, see Known weaknesses) | CI of 66f93f0 |
 
 Sign-off's other checks passed in release run 1.2b: design, size, structure, equivalence, bench and gate-level simulation on both netlists, coverage, mutants, crossings, grid, antenna, placement, macros, parasitics, corners, clocks, power (90.04 mW at full load on the workload run, tt), IR drop, routing, constrained, exceptions, SDC, RTL, goals, record, DRC and LVS. The placed standard cells take 537,940 um2 beside the macros' 1,919,686 um2, with 3.111 m of signal wire. `runs/signoff.csv` holds the run's figures (`--record`).
 
@@ -68,15 +68,53 @@ from a report, a review finding or a failing test. The outline was fixed at RTL 
 measured then: cells with scan flops 309,380 um2 (38,274 synthesized cells),
 taps 51,465 um2 (41,132 cells), macros 1,919,686 um2, at 45% and 2:1.
 
+## Release 1.3
+
+Release 1.3 is not signed off; its one layout did not close.
+
+- RTL (ceff156). `spike_ready` is one flop in the ingress buffer, behind a clock
+  gate that is always open, loaded at every edge with the buffer's room and
+  the lag test, which the timestep unit forms from the pins. The flop sequence
+  and every cycle count are those of release 1.2; the lag flop and its gate
+  are gone, and the buffer's ready term has left the front-end gate's enable.
+  The bench (16 of 16 runs, the 24 jump cases of `arbiter` among them),
+  coverage, mutants and the latency probe pass (CI of 66f93f0), and the RTL
+  patch that takes the lag from the target again fails the `arbiter` run
+  (`make check-bench-bad`).
+- Flow. Placement holds the `spike_ready` flop 0.6 of the way from its pin
+  towards the timestep pins (14ccd69). Each ECO round, before it balances the
+  early leaves, brings in clock gates whose latest register is more than
+  0.25 ns after the median, by hanging them higher where their enables have
+  the time or by taking the buffer below them out (aeda4bb). Two rules that
+  release run 1.3's rounds 2 and 3 ran, a delay cell in front of the
+  `spike_ready` flop's clock (c0590c4) and a move of the flop and its gate to
+  the driver of its D (66f93f0), were taken out again (9680233): they left the
+  flop's clock 1.13 ns after the port registers' mean at ss.
+- Layout. Release run 1.3 (runs/release_1_3.rst): its rounds went from
+  -0.64 ns to -1.89 ns and -6.35 ns of setup on extraction (the repairs'
+  buffers on the long `ts_count` path to the flop, timed with no wires, and a
+  cache clock net that round 2's split routed at 0.53 pF over 350 um), and
+  its sign-off (`make signoff`) gave SIGNOFF FAIL, 25 passed: setup -2.15 ns at
+  ss, hold -0.14 ns at tt, slew on 69 pins at ss, and the `spike_ready` flop
+  1.13 ns after the port registers' mean clock. DRC and LVS pass. On its
+  round-3 database the timing model passes at every corner; `make skew`'s
+  script on its final database read 1.504 ns at ss, the latest register being
+  that flop.
+- The mends of release 1.2b that the new layout would not need: none was
+  written as an ECO script or metal patch. `flow/eco_skew.tcl`
+  (`make skew-mend-trial`, outside `make signoff` and CI) ran at 6e2811c on
+  the second mend's database of the release 1.2 trials.
+
 ## Release 1.2
 
 - RTL. The due arbiter masks out of its pick the neuron whose registered
   extract result shows an emptied heap or a promoted root that is not due
-  (R4-2). `spike_ready` is one flop, behind a clock gate that is always open,
-  which each edge loads with the ingress buffer's room and the test that the
-  count (`ts_count` at the pins during a strobe, else the captured count) equals
-  T or T + 1, with T + 1 in eight flops of its own (R4-1), so that the port's
-  earliest and latest arrival come from one clock pin. No cycle count changed.
+  (R4-2). `spike_ready` is low from the edge after a strobe that puts
+  `ts_count` two or more steps ahead of T: the lag test compares the count
+  (`ts_count` at the pins during a strobe, else the captured count) with T and
+  T + 1, with T + 1 in eight flops of its own (R4-1). In release 1.2 the test
+  had a flop of its own beside the timestep pins, ANDed with the buffer's ready
+  flop; release 1.3 makes `spike_ready` one flop. No cycle count changed.
 - Bench. The sustained rate over pools of three to five neurons
   (`forwarding`), spikes offered across jumps of `ts_count` of 2 to 100 steps
   with `spike_ready` judged at every edge and every neuron due alone
@@ -209,11 +247,15 @@ after the run) and the four-state reset. The two Murphi models pass (`make
 model`, f982b80). `make ci THREADS=4` on a clean clone of 66ce6bd with an empty
 HOME passed in 20.8 min (`.ci/run` runs the same target at eight threads).
 
-Open, each with its row in `signoff/pending`: core_clk skew (0.910 ns at ss
-against 0.7 ns) and two read-capture ports (up to 0.124 ns against 0.1 ns),
-missed in release runs 1.1, 1.1b and 1.2b and by the skew mend's trial; the
-timing model of `spike_ready` (its earliest arrival up to 0.42 ns later than the
-block's); the timing of `scan_en` at a capture step, which no mode checks
+Closed for release 1.3's RTL: the change of `spike_ready` to one flop and its
+tests (CI of 66f93f0), and its timing model, which meets the block at every
+corner on release run 1.3's round-3 database.
+
+Open, each with its row in `signoff/pending`: a closed layout of release 1.3's
+RTL (`layout_1_3`: release run 1.3 missed setup by about 6 ns after its ECO
+rounds); core_clk skew and read capture (0.910 ns at ss and two ports up to
+0.124 ns against 0.7 and 0.1 ns in release run 1.2b, the last closed layout;
+`skew`); the timing of `scan_en` at a capture step, which no mode checks
 (`scan_en_capture`, with the report figures of `make timing`; Known
 weaknesses).
 
@@ -228,15 +270,24 @@ weaknesses).
   from the cache write broadcast made the broadcast 0.22 ns later once routed
   (runs/eco_trials_1_2.rst); a rule that refuses such copies was written and
   not taken into the flow.
-- core_clk skew misses its limit at ss. The latest registers hang behind the
-  count gates' copies at the end of a chain of eight delay buffers that the
-  tree builder made, and the ECO steps only delay early leaves. The skew mend
-  (`make skew-mend-trial`) hangs those gates higher but gives their enables
-  less time (setup -0.03 ns in its trial), so it is outside `make signoff`.
-- The timing models cannot hold both arrivals of `spike_ready`, whose two
-  flops are clocked about 0.4 ns apart at ss: the models give its latest
-  arrival and an earliest one up to 0.42 ns too late, so a chip must time hold
-  at the router's input from the block's own figures (doc/integration.rst).
+- core_clk skew misses its limit at ss. The tree builder balances gated
+  branches with chains of delay buffers on its own estimate; the ECO rounds
+  bring a late gate in only where its enable has the time that its clock
+  loses, or by the buffer below it, and in release run 1.3 the enables of
+  most cache and count gates were already negative, so 15 of 25 late gates
+  stayed. The skew mend (`make skew-mend-trial`) hangs gates higher without
+  that bound and gave their enables less time (setup -0.03 ns in its trial).
+- `spike_ready`'s flop takes `ts_count` from the east end of the south edge
+  through the lag compare and drives its pin on the west edge, about 4 mm of
+  wire in all. Placement holds the flop between the pins but sets the
+  compare where the buffer's ready logic pulls it, 900 um west of the flop in
+  release run 1.3, and the ECO repairs' buffers on those long nets are timed
+  with no wires (EST-0027): the input side went from -0.41 ns to -1.89 ns in
+  one round. The compare would need to stand by the timestep pins.
+- The repair rounds' split of a slow clock net can route worse than the net
+  it replaced: in release run 1.3, round 2's split left the cache group 10
+  gate's first branch net at 0.53 pF over 350 um, 1.80 ns through the buffer
+  below it, and nothing checks a split's routing before the next round.
 - OpenROAD's VCD reader stops on real variables, so `scripts/idle_power.sh`
   leaves them out of the copy that power reads. Release run 1.2b's own step
   ran before that change and could not run; its figure was read afterwards on
