@@ -42,14 +42,14 @@ that rests on the SRAMs' typical-only view is an estimate.
 | spikes in | one per 16 cycles | 16.0 cycles a spike on the workload, 16.000 on pools of three to five neurons across groups | bench `+test=workload` and `+test=forwarding`, CI of 66f93f0 |
 | events out | one per 2 cycles | 2.0 cycles an event on the workload, 2.000 on the pools | bench `+test=workload` and `+test=forwarding`, CI of 66f93f0 |
 | idle standard-cell power | <= 15% of full load | 13.04% (4.065 of 31.177 mW, final netlist, typical SPEF; estimate for the SRAMs) | `make idle-power-final` after release run 1.2b (the run's own step could not read the dumps, see Known weaknesses) |
-| core_clk skew | <= 0.7 ns | 0.910 ns at ss (FAIL), 0.360 ns at ff; read capture registers up to 0.124 ns after their SRAM clock pin (FAIL at 2 ports at ss, none at ff, against 0.1 ns) | `make skew`, release run 1.2b |
+| core_clk skew | <= 0.7 ns | 0.910 ns at ss (FAIL), 0.360 ns at ff; read capture registers up to 0.124 ns after their SRAM clock pin (FAIL at 2 ports at ss, none at ff, against 0.1 ns) | `make skew`, release run 1.2b; release run 1.3 (not closed, flow of 66f93f0 for its rounds 2 and 3): 1.504 ns at ss, 0.558 ns at ff, `scripts/clock_skew.tcl` on its final database |
 | clock-pin slew at tt, port registers within 500 ps of the mean clock | <= 150 ps, <= 0.5 ns | met (sign-off's clocks check) | release run 1.2b |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over | release run 1.2b |
 | SRAM output capacitance | Liberty limit, 27.56 fF | worst 8.23 fF at ss | `make timing`, release run 1.2b |
 | static IR drop, 3 mW per SRAM | <= 3% per rail | met (sign-off's ir check) | release run 1.2b |
 | signals on met1 to met4, supply on met4 and met5 | | detailed route with no marker; routing and antenna checks pass | release run 1.2b |
 | DRC and LVS | clean | pass (the kit's KLayout deck; LVS with the SRAMs as the kit's black boxes) | release run 1.2b |
-| timing models | no figure more optimistic than the block | met at ss, tt and ff, 648 figures of 170 ports (`spike_ready` one flop; its earliest arrival in the model within 0.1 ps of the block's) on a layout that misses setup; release 1.2's two-flop `spike_ready` failed by up to 0.42 ns (release run 1.2b) | the model steps of `make views` on release run 1.3's round-3 database with the first mend's extraction |
+| timing models | no figure more optimistic than the block | met at ss, tt and ff, 648 figures of 170 ports (`spike_ready` one flop; its earliest arrival in the model within 0.1 ps of the block's) on a layout that misses setup; release 1.2's two-flop `spike_ready` failed by up to 0.42 ns (release run 1.2b) | the model steps of `make views` on release run 1.3's round-3 database (RTL of ceff156, round 3 at 66f93f0) with the first mend's extraction |
 | utilization at the start | 45% | 44.95% at the floorplan | `make check-floorplan`, release run 1.2b |
 | outline | 2:1, long side horizontal; die area and aspect goals | die 3,228.74 x 1,615.68 um (5,216,611 um2, 1.998), core 3,188.26 x 1,593.92 um | release run 1.2b |
 | size | about 34,000 cells | 38,370 synthesized cells at NEURONS = 256 (sign-off's count) | release run 1.2b |
@@ -237,23 +237,24 @@ capacitance limit, which release 1.1 meets.
 Closed: the specification, models, RTL and testbench, with release 1.2's two
 mends and their tests (the bench passes on the mended RTL and every bench check
 of release 1.2 fails on the RTL patch that undoes it, `make check-bench-bad`);
-the two latencies measured on the RTL (`make check-latency-probe`); scan
+the two latencies measured on the RTL (7 and 4 cycles, CI of 66f93f0) (`make check-latency-probe`); scan
 stitching with its check and shift simulation; the pin order and its check; the
 integration notes and the macro map. For release 1.2's layout, by release run
 1.2b (flow of 24bf711): sign-off's `--release` run passes (setup, hold, slew,
 clocks, DRC, LVS, IR drop, power, routing, record), and so do the floorplan
 and scan check, the scan shift of the final netlist, idle power (13.04%, read
 after the run) and the four-state reset. The two Murphi models pass (`make
-model`, f982b80). `make ci THREADS=4` on a clean clone of 66ce6bd with an empty
-HOME passed in 20.8 min (`.ci/run` runs the same target at eight threads).
+model`, f982b80). `.ci/run` (`make ci THREADS=8`) on a clean clone of 66f93f0
+with an empty HOME passed in 18.3 min.
 
 Closed for release 1.3's RTL: the change of `spike_ready` to one flop and its
 tests (CI of 66f93f0), and its timing model, which meets the block at every
 corner on release run 1.3's round-3 database.
 
 Open, each with its row in `signoff/pending`: a closed layout of release 1.3's
-RTL (`layout_1_3`: release run 1.3 missed setup by about 6 ns after its ECO
-rounds); core_clk skew and read capture (0.910 ns at ss and two ports up to
+RTL (`layout_1_3`: release run 1.3, RTL of ceff156, ended with setup -2.15 ns,
+hold -0.14 ns, 69 slew misses and a 1.13 ns port-register spread in its
+sign-off, after rounds at -0.64, -1.89 and -6.35 ns); core_clk skew and read capture (0.910 ns at ss and two ports up to
 0.124 ns against 0.7 and 0.1 ns in release run 1.2b, the last closed layout;
 `skew`); the timing of `scan_en` at a capture step, which no mode checks
 (`scan_en_capture`, with the report figures of `make timing`; Known
