@@ -96,6 +96,95 @@ foreach inst [$block getInsts] {
     }
     puts "synchronizer [$inst getName]: [llength $buffers] buffers removed, second stage moved beside it"
 }
+
+# LAG COMPARE
+# Left to the placer, in release run 1.3, the gates between the timestep pins and the spike_ready register
+# (the lag compare against T and T + 1, the strobe select and the AND with the buffer's ready term) stood
+# beside T's registers, 922 um west of the register: ts_count crossed the die to them through twelve buffers
+# and D crossed back over 0.28 pF, and the repair rounds' buffers on those nets, timed without wires, took
+# that path from -0.41 to -1.89 ns. Those gates, the ones that both the timestep pins and the register's D
+# reach, are moved here onto the register, and the buffers that timing-driven placement had put among them
+# are taken out, so that only the pins' nets cross to them; design repair below buffers those nets, and
+# legalization spreads the gates around the register. T's registers reach them over a whole clock period.
+proc is_register {inst} {
+    if {[[$inst getMaster] isBlock]} {
+        return 1
+    }
+    foreach pin {CLK CLK_N GATE GATE_N} {
+        if {[$inst findITerm $pin] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+proc cone {nets direction} {
+    set found [dict create]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+                    continue
+                }
+                if {[dict exists $found $inst] || [is_register $inst]} {
+                    continue
+                }
+                dict set found $inst 1
+                foreach other [$inst getITerms] {
+                    if {($direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]) &&
+                        [$other getNet] ne "NULL" && [[$other getNet] getSigType] ni {POWER GROUND}} {
+                        lappend next [$other getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+set pin_nets {}
+foreach name {ts_strobe ts_count[0] ts_count[1] ts_count[2] ts_count[3] ts_count[4] ts_count[5] ts_count[6] ts_count[7]} {
+    lappend pin_nets [[$block findBTerm $name] getNet]
+}
+set from_pins [cone $pin_nets forward]
+set to_register [cone [list [[$ready_register findITerm D] getNet]] backward]
+set compare {}
+set compare_buffers {}
+dict for {inst _} $to_register {
+    if {[dict exists $from_pins $inst]} {
+        if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+            lappend compare_buffers [$inst getName]
+        } else {
+            lappend compare $inst
+        }
+    }
+}
+if {[llength $compare] < 4} {
+    error "lag compare: [llength $compare] gates between the timestep pins and the spike_ready register"
+}
+# remove_buffers strips every buffer when given no name, so it is called only with some. One that it keeps
+# stays where placement put it: synthesis's buffer of ts_strobe, which the resizer refuses (RSZ-0097), also
+# feeds the pin capture's clock gate and registers.
+set removed 0
+if {[llength $compare_buffers]} {
+    remove_buffers {*}$compare_buffers
+    foreach name $compare_buffers {
+        if {[$block findInst $name] eq "NULL"} {
+            incr removed
+        }
+    }
+}
+set spread 0.0
+lassign [$ready_register getLocation] register_x register_y
+foreach inst $compare {
+    lassign [$inst getLocation] old_x old_y
+    set spread [expr {max($spread, abs($old_x - $register_x) + abs($old_y - $register_y))}]
+    $inst setLocation $register_x $register_y
+}
+puts [format "lag compare: %d cells moved onto the spike_ready register (farthest was %.1f um from it), %d buffers removed" \
+    [llength $compare] [expr {$spread / 1000.0}] $removed]
+
 set out $::env(OUT)
 write_db $out/rubythroat_global.odb
 
