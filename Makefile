@@ -132,9 +132,9 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	@grep -E "Number of violations|antenna" $(BUILD)/route/log.txt | tail -3
 
 # ECO
-# Six steps on the routed database, each routed again before the next: the clock ECO (flow/eco_clock.tcl),
-# three rounds of repair on freshly extracted parasitics of every corner (flow/eco.tcl), and two mends by
-# sizing on the extraction before each (flow/eco_mend.tcl). The first ECO
+# Seven steps on the routed database, each routed again before the next: the clock ECO (flow/eco_clock.tcl),
+# three rounds of repair on freshly extracted parasitics of every corner (flow/eco.tcl), the skew mend
+# (flow/eco_skew.tcl), and two mends by sizing on the extraction before each (flow/eco_mend.tcl). The first ECO
 # stage had one round, after which the new wires left setup 0.10 ns short and 84 pins over the slew limit;
 # with two rounds, the second round's own edits went unchecked: in one trial its extraction read a net of the
 # register port gate's enable rerouted from 89 to 438 fF, at -2.09 ns, and its repair ended at -1.15 ns.
@@ -194,13 +194,29 @@ $(BUILD)/eco/round3/$(DESIGN).odb: $(BUILD)/eco/round3/inputs.sha
 # Two mends on the extraction of the routing before them (flow/eco_mend.tcl): sizes, and a cell beside a
 # driver that no size brings within the slew bar. In a trial from release run 1.2's round 1, one mend left a
 # net at 0.59 ns that its own routing had made: the second mend reads the first one's routing.
-$(BUILD)/eco/mend1/inputs.sha: $(BUILD)/eco/round3/$(DESIGN).odb FORCE
-	$(call stamp,flow/eco_mend.tcl flow/eco_routing.tcl $(ECO_TCL) $(BUILD)/eco/round3/$(DESIGN).odb)
+# The skew mend (flow/eco_skew.tcl) on the extraction of round 3's routing: late clock gates hung higher where
+# the design's slack allows, then the early leaves and read captures balanced again, after the last round's
+# clock-net splits. The two mends after it read its routing and mend by sizing what it costs setup.
+$(BUILD)/eco/skew/inputs.sha: $(BUILD)/eco/round3/$(DESIGN).odb FORCE
+	$(call stamp,flow/eco_skew.tcl flow/eco_routing.tcl $(ECO_TCL) $(BUILD)/eco/round3/$(DESIGN).odb)
+
+$(BUILD)/eco/skew/$(DESIGN).odb: $(BUILD)/eco/skew/inputs.sha
+	IN=$(BUILD)/eco/round3/$(DESIGN).odb OUT=$(BUILD)/eco/skew $(OPENROAD) flow/extract.tcl \
+		> $(BUILD)/eco/skew/extract.txt 2>&1 || (tail -20 $(BUILD)/eco/skew/extract.txt; false)
+	IN=$(BUILD)/eco/round3/$(DESIGN).odb OUT=$(BUILD)/eco/skew SDC=$(SDC) $(OPENROAD) flow/eco_skew.tcl \
+		> $(BUILD)/eco/skew/log.txt 2>&1 || (tail -20 $(BUILD)/eco/skew/log.txt; false)
+	IN=$(BUILD)/eco/skew/placed.odb OUT=$(BUILD)/eco/skew $(OPENROAD) flow/eco_routing.tcl \
+		> $(BUILD)/eco/skew/route.txt 2>&1 || (tail -20 $(BUILD)/eco/skew/route.txt; false)
+	@grep -E "^(skew|eco:)|spread" $(BUILD)/eco/skew/log.txt
+	@grep -E "^eco:" $(BUILD)/eco/skew/route.txt || true
+
+$(BUILD)/eco/mend1/inputs.sha: $(BUILD)/eco/skew/$(DESIGN).odb FORCE
+	$(call stamp,flow/eco_mend.tcl flow/eco_routing.tcl $(ECO_TCL) $(BUILD)/eco/skew/$(DESIGN).odb)
 
 $(BUILD)/eco/mend1/$(DESIGN).odb: $(BUILD)/eco/mend1/inputs.sha
-	IN=$(BUILD)/eco/round3/$(DESIGN).odb OUT=$(BUILD)/eco/mend1 $(OPENROAD) flow/extract.tcl \
+	IN=$(BUILD)/eco/skew/$(DESIGN).odb OUT=$(BUILD)/eco/mend1 $(OPENROAD) flow/extract.tcl \
 		> $(BUILD)/eco/mend1/extract.txt 2>&1 || (tail -20 $(BUILD)/eco/mend1/extract.txt; false)
-	IN=$(BUILD)/eco/round3/$(DESIGN).odb OUT=$(BUILD)/eco/mend1 SDC=$(SDC) $(OPENROAD) flow/eco_mend.tcl \
+	IN=$(BUILD)/eco/skew/$(DESIGN).odb OUT=$(BUILD)/eco/mend1 SDC=$(SDC) $(OPENROAD) flow/eco_mend.tcl \
 		> $(BUILD)/eco/mend1/log.txt 2>&1 || (tail -20 $(BUILD)/eco/mend1/log.txt; false)
 	IN=$(BUILD)/eco/mend1/placed.odb OUT=$(BUILD)/eco/mend1 $(OPENROAD) flow/eco_routing.tcl \
 		> $(BUILD)/eco/mend1/route.txt 2>&1 || (tail -20 $(BUILD)/eco/mend1/route.txt; false)
@@ -219,26 +235,6 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 		> $(BUILD)/eco/route.txt 2>&1 || (tail -20 $(BUILD)/eco/route.txt; false)
 	@grep -E "^(worst slack|tns|eco:|mend:.*drivers)" $(BUILD)/eco/log.txt
 	@grep -E "^eco:" $(BUILD)/eco/route.txt || true
-
-# A trial step outside make signoff and CI: the skew mend (flow/eco_skew.tcl) on the second mend's routed
-# database, routed and extracted again in $(BUILD)/eco/skew_trial/, then the skew check at both corners. The
-# final views do not take it (runs/eco_trials_1_2.rst gives its trial).
-SKEW_TRIAL = $(BUILD)/eco/skew_trial
-.PHONY: skew-mend-trial
-skew-mend-trial: $(BUILD)/eco/$(DESIGN).odb
-	mkdir -p $(SKEW_TRIAL)/after
-	IN=$< OUT=$(SKEW_TRIAL) $(OPENROAD) flow/extract.tcl > $(SKEW_TRIAL)/extract.txt 2>&1
-	IN=$< OUT=$(SKEW_TRIAL) SDC=$(SDC) $(OPENROAD) flow/eco_skew.tcl > $(SKEW_TRIAL)/log.txt 2>&1 \
-		|| (tail -20 $(SKEW_TRIAL)/log.txt; false)
-	@grep -E "^skew|spread|removed" $(SKEW_TRIAL)/log.txt
-	IN=$(SKEW_TRIAL)/placed.odb OUT=$(SKEW_TRIAL) $(OPENROAD) flow/eco_routing.tcl > $(SKEW_TRIAL)/route.txt 2>&1 \
-		|| (tail -20 $(SKEW_TRIAL)/route.txt; false)
-	IN=$(SKEW_TRIAL)/$(DESIGN).odb OUT=$(SKEW_TRIAL)/after $(OPENROAD) flow/extract.tcl > $(SKEW_TRIAL)/after/extract.txt 2>&1
-	status=0; for corner in slow fast; do \
-		DB=$(SKEW_TRIAL)/$(DESIGN).odb SPEF=$(SKEW_TRIAL)/after/routed_$$corner.spef SDC=$(SDC) CORNER=$$corner \
-		openroad -exit -no_splash scripts/clock_skew.tcl > $(SKEW_TRIAL)/skew_$$corner.log 2>&1 || status=1; \
-		grep -v "^\[" $(SKEW_TRIAL)/skew_$$corner.log; \
-	done; exit $$status
 
 # FINAL VIEWS
 # The database, DEF, netlist and extracted parasitics at both corners. With ECO=0 they come straight from

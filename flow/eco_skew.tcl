@@ -1,12 +1,15 @@
-# Skew mend, a trial step that make signoff does not run (make skew-mend-trial): on the extraction of the
-# second mend's routing. In its trial it brought core_clk skew at ss from 0.936 to 0.729 ns once routed, but
-# setup to -0.03 ns (runs/eco_trials_1_2.rst), so the final views do not take it. The repair rounds balance
-# early clock leaves against the median (flow/eco_balance.tcl), but nothing brings in the late ones: in a trial
-# from release run 1.2's round 1, the registers behind the copies of the heap's count gates (u_cell_1,
-# u_cell_2) came last, at the end of a chain of eight delay buffers that the tree builder had put in, 0.94 ns
-# after the earliest register at ss against the 0.7 ns limit on core_clk skew. This step hangs each such gate
-# one or more buffers higher in its chain, then balances the early leaves again and aligns the read captures,
-# as each repair round does. It adds delay cells, removes a buffer left with no load, and moves no old cell.
+# Skew mend, the ECO stage between the third repair round and the two mends by sizing, on the extraction of
+# round 3's routing. The repair rounds balance early clock leaves against the median and hang late gates
+# higher where the enable has room (flow/eco_balance.tcl), but the last round's clock-net splits make new early
+# leaves that no round balances: in a trial on release run 1.2b's round 1 they left core_clk skew at 1.013 ns.
+# In release run 1.2's trial, the registers behind the copies of the heap's count gates (u_cell_1, u_cell_2)
+# came last, at the end of a chain of eight delay buffers that the tree builder had put in, 0.94 ns after the
+# earliest register at ss against the 0.7 ns limit on core_clk skew; run on that trial's final database, this
+# step brought skew to 0.729 ns once routed, and setup to -0.03 ns at the enables of three gates it had hung
+# higher (runs/eco_trials_1_2.rst), which is why the mends by sizing follow it. It hangs each late gate one or
+# more buffers higher in its chain where the design's slack allows, then balances the early leaves again and
+# aligns the read captures, as each repair round does. It adds delay cells, removes a buffer left with no load,
+# and moves no old cell.
 source flow/corners.tcl
 read_db $::env(IN)
 set ::clock_tree_built 1
@@ -76,11 +79,6 @@ proc branch_latest {net times} {
         set front $next
     }
     return $latest
-}
-
-proc pin_arrival {iterm} {
-    set pin [get_pins [sta_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-    return [get_property $pin arrival_max_rise]
 }
 
 # LATE GATES
