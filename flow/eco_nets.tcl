@@ -36,7 +36,10 @@ proc unroute_changed {before} {
 # Legalizes the cells that are new or resized against $old (instance names to master names) while every other
 # cell stays locked. A resized cell that the placement stage fixed (the SRAM capture registers) is freed for
 # this and fixed again after it: a trial with a larger setup margin upsized one such register in its row and
-# stopped on the overlap (DPL-0033).
+# stopped on the overlap (DPL-0033). Tie cells stay movable: the legalizer does not keep a new cell out of a
+# locked cell's padding, and a trial of the skew mend on release run 1.3b's routed database put a delay cell
+# beside the tie cell of an SRAM pin, which check_placement then failed (DPL-0033, padding). The legalizer moves
+# a tie cell only where a new cell needs its sites, and that tie cell's net is routed again.
 proc place_new_cells {old} {
     set locked {}
     set fixed {}
@@ -44,7 +47,7 @@ proc place_new_cells {old} {
         set name [$inst getName]
         set same [expr {[dict exists $old $name] && [dict get $old $name] eq [[$inst getMaster] getName]}]
         set status [$inst getPlacementStatus]
-        if {$same && $status eq "PLACED"} {
+        if {$same && $status eq "PLACED" && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         } elseif {!$same && $status eq "FIRM"} {
