@@ -44,6 +44,174 @@ set report [open $out/balance.txt w]
 set balance_estimate 0
 source flow/eco_balance.tcl
 
+# NESTED EARLY LEAVES
+# The early-leaf balance (flow/eco_balance.tcl) takes every clock buffer that drives registers as a leaf, and
+# tries each delay size in all early leaves at once. Where a leaf hangs below another early leaf, both get a
+# cell and each is sized as if the other had the same size: in a trial of this step on release run 1.3b's
+# routed database, the SRAM bank clock's clkbuf_1_0_0 took a clkdlybuf4s50_1 and clkbuf_leaf_9 below it a
+# clkbuf_2, and the level-2 bank's port and capture registers came out 0.37 ns after the latest register before
+# the step. Here a leaf below another early leaf waits for the next pass, and is taken then only if it is still
+# early with the delay above it in place; the balance runs up to three passes.
+# The clock buffers, delay cells and clock gates above a cell, up to the root.
+proc tree_ancestors {inst} {
+    set names {}
+    set input [input_of $inst]
+    while {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set above [$driver getInst]
+        set master [[$above getMaster] getName]
+        if {[string match sky130_fd_sc_hd__sdlclkp_* $master]} {
+            set input [$above findITerm CLK]
+        } elseif {[is_tree_cell $above] || [string match sky130_fd_sc_hd__clkdlybuf* $master]} {
+            set input [input_of $above]
+        } else {
+            break
+        }
+        lappend names [$above getName]
+    }
+    return $names
+}
+set ::deferred_leaves {}
+# The early families ({family members earliest}) with no member below a member of another early family.
+proc defer_nested {early} {
+    set members {}
+    foreach entry $early {
+        foreach member [lindex $entry 1] {
+            dict set members [[lindex $member 0] getName] [lindex $entry 0]
+        }
+    }
+    set kept {}
+    foreach entry $early {
+        set below ""
+        foreach member [lindex $entry 1] {
+            foreach name [tree_ancestors [lindex $member 0]] {
+                if {[dict exists $members $name] && [dict get $members $name] ne [lindex $entry 0]} {
+                    set below $name
+                }
+            }
+        }
+        if {$below eq ""} {
+            lappend kept $entry
+        } else {
+            lappend ::deferred_leaves [lrange $entry 0 1]
+            note [format "early leaf %s: below the early leaf %s; left for the next pass" [lindex $entry 0] $below]
+        }
+    }
+    return $kept
+}
+# The latest register or SRAM clock pin below a clock net, through clock buffers, delay cells and clock gates.
+# A buffer that drives registers can also drive buffers further down: in the same trial, the bank clock's
+# clkbuf_1_0_0 drove an SRAM clock pin at 3.903 ns and the branch of the level-2 bank 0, and the delay cell
+# chosen by its own loads alone put that bank's port and capture registers at 5.99 ns, 0.24 ns after the latest
+# before the step. A delay size is therefore judged by the latest register of the whole subtree.
+proc subtree_latest {net times} {
+    set latest ""
+    set front [list $net]
+    while {[llength $front]} {
+        set next {}
+        foreach n $front {
+            foreach load [loads_of $n] {
+                set inst [$load getInst]
+                set master [[$inst getMaster] getName]
+                set output ""
+                if {[string match sky130_fd_sc_hd__sdlclkp_* $master] && [[$load getMTerm] getName] eq "CLK"} {
+                    set output [$inst findITerm GCLK]
+                } elseif {[is_tree_cell $inst] || [string match sky130_fd_sc_hd__clkdlybuf* $master]} {
+                    set output [output_of $inst]
+                }
+                if {$output ne ""} {
+                    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                    continue
+                }
+                set name [string map {\\ ""} "[$inst getName]/[[$load getMTerm] getName]"]
+                if {[dict exists $times $name]} {
+                    set time [dict get $times $name]
+                    if {$latest eq "" || $time > $latest} {
+                        set latest $time
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $latest
+}
+# Delay cells of one family taken out again: each cell's loads go back to the net that feeds it.
+proc remove_delay_cells {names} {
+    foreach name $names {
+        set cell [$::block findInst $name]
+        set source [[input_of $cell] getNet]
+        set net [[output_of $cell] getNet]
+        foreach load [loads_of $net] {
+            $load disconnect
+            $load connect $source
+        }
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        touch $source
+    }
+}
+# The deferred families that are still early on the current arrivals.
+proc recheck_deferred {early_limit} {
+    set times [arrivals]
+    set early {}
+    foreach entry $::deferred_leaves {
+        lassign $entry family members
+        set earliest [tcl::mathfunc::min {*}[lmap member $members {leaf_earliest [[output_of [lindex $member 0]] getNet] $times}]]
+        if {$earliest < $early_limit} {
+            lappend early [list $family $members $earliest]
+        }
+    }
+    set ::deferred_leaves {}
+    return $early
+}
+set body [info body balance_early]
+# The pass loop's head, written with escapes, since its open brace has no partner here.
+set old_loop "    for \{set stage 0\} \{\$stage < 2 && \[llength \$early\]\} \{incr stage\} \{\n"
+set new_loop [join [list \
+    "    set early \[defer_nested \$early\]" \
+    "    for \{set stage 0\} \{\$stage < 3 && (\[llength \$early\] || \[llength \$::deferred_leaves\])\} \{incr stage\} \{" \
+    "        if \{\$stage > 0\} \{" \
+    "            set early \[defer_nested \[concat \$early \[recheck_deferred \$early_limit\]\]\]" \
+    "        \}" \
+    "        if \{!\[llength \$early\]\} \{" \
+    "            break" \
+    "        \}" \
+    ""] \n]
+if {[string first $old_loop $body] < 0} {
+    error "skew: the early-leaf balance of flow/eco_balance.tcl has no pass loop to change"
+}
+set old_latest {[lmap net $nets {leaf_latest $net $times}]}
+set new_latest {[lmap net $nets {subtree_latest $net $times}]}
+if {[string first $old_latest $body] < 0} {
+    error "skew: the early-leaf balance of flow/eco_balance.tcl has no latest-register figure to change"
+}
+# Where no delay size keeps the subtree's latest register within the limit, the family gets no cell: the
+# balance itself takes the size that leaves the latest register earliest, which in the same trial put the
+# level-2 bank 0 branch 0.17 ns after the latest in a second and third pass.
+set old_fallback [join [list \
+    "            if \{\$best eq \"\"\} \{" \
+    "                set best \$fallback" \
+    "            \}" \
+    ""] \n]
+set new_fallback [join [list \
+    "            if \{\$best eq \"\"\} \{" \
+    "                remove_delay_cells \$names" \
+    "                incr delays -\[llength \$names\]" \
+    "                note \[format \"early leaf %s (%d): %.3f ns; no delay size keeps its subtree within %.3f ns: no cell\" \$family \[llength \$members\] \$earliest \$latest_limit\]" \
+    "                continue" \
+    "            \}" \
+    ""] \n]
+if {[string first $old_fallback $body] < 0} {
+    error "skew: the early-leaf balance of flow/eco_balance.tcl has no fallback size to change"
+}
+proc balance_early {label} [string map [list $old_loop $new_loop $old_latest $new_latest $old_fallback $new_fallback] $body]
+
 remove_fillers
 set before [net_shapes]
 set masters {}
