@@ -153,7 +153,7 @@ $(BUILD)/eco/clock/$(DESIGN).odb: $(BUILD)/eco/clock/inputs.sha
 		$(BUILD)/eco/clock/clock_eco.txt
 
 $(BUILD)/eco/round1/inputs.sha: $(BUILD)/eco/clock/$(DESIGN).odb FORCE
-	$(call stamp,flow/eco.tcl flow/eco_routing.tcl $(ECO_TCL) $(BUILD)/eco/clock/$(DESIGN).odb)
+	$(call stamp,flow/eco.tcl flow/eco_data.tcl flow/eco_routing.tcl $(ECO_TCL) $(BUILD)/eco/clock/$(DESIGN).odb)
 
 $(BUILD)/eco/round1/$(DESIGN).odb: $(BUILD)/eco/round1/inputs.sha
 	IN=$(BUILD)/eco/clock/$(DESIGN).odb OUT=$(BUILD)/eco/round1 $(OPENROAD) flow/extract.tcl \
@@ -166,7 +166,7 @@ $(BUILD)/eco/round1/$(DESIGN).odb: $(BUILD)/eco/round1/inputs.sha
 	@grep -E "^eco:" $(BUILD)/eco/round1/route.txt || true
 
 $(BUILD)/eco/round2/inputs.sha: $(BUILD)/eco/round1/$(DESIGN).odb FORCE
-	$(call stamp,flow/eco.tcl flow/eco_routing.tcl $(ECO_TCL) $(BUILD)/eco/round1/$(DESIGN).odb)
+	$(call stamp,flow/eco.tcl flow/eco_data.tcl flow/eco_routing.tcl $(ECO_TCL) $(BUILD)/eco/round1/$(DESIGN).odb)
 
 $(BUILD)/eco/round2/$(DESIGN).odb: $(BUILD)/eco/round2/inputs.sha
 	IN=$(BUILD)/eco/round1/$(DESIGN).odb OUT=$(BUILD)/eco/round2 $(OPENROAD) flow/extract.tcl \
@@ -179,7 +179,7 @@ $(BUILD)/eco/round2/$(DESIGN).odb: $(BUILD)/eco/round2/inputs.sha
 	@grep -E "^eco:" $(BUILD)/eco/round2/route.txt || true
 
 $(BUILD)/eco/round3/inputs.sha: $(BUILD)/eco/round2/$(DESIGN).odb FORCE
-	$(call stamp,flow/eco.tcl flow/eco_routing.tcl $(ECO_TCL) $(BUILD)/eco/round2/$(DESIGN).odb)
+	$(call stamp,flow/eco.tcl flow/eco_data.tcl flow/eco_routing.tcl $(ECO_TCL) $(BUILD)/eco/round2/$(DESIGN).odb)
 
 $(BUILD)/eco/round3/$(DESIGN).odb: $(BUILD)/eco/round3/inputs.sha
 	IN=$(BUILD)/eco/round2/$(DESIGN).odb OUT=$(BUILD)/eco/round3 $(OPENROAD) flow/extract.tcl \
@@ -198,7 +198,7 @@ $(BUILD)/eco/round3/$(DESIGN).odb: $(BUILD)/eco/round3/inputs.sha
 # the design's slack allows, then the early leaves and read captures balanced again, after the last round's
 # clock-net splits. The two mends after it read its routing and mend by sizing what it costs setup.
 $(BUILD)/eco/skew/inputs.sha: $(BUILD)/eco/round3/$(DESIGN).odb FORCE
-	$(call stamp,flow/eco_skew.tcl flow/eco_routing.tcl $(ECO_TCL) $(BUILD)/eco/round3/$(DESIGN).odb)
+	$(call stamp,flow/eco_skew.tcl flow/eco_data.tcl flow/eco_routing.tcl $(ECO_TCL) $(BUILD)/eco/round3/$(DESIGN).odb)
 
 $(BUILD)/eco/skew/$(DESIGN).odb: $(BUILD)/eco/skew/inputs.sha
 	IN=$(BUILD)/eco/round3/$(DESIGN).odb OUT=$(BUILD)/eco/skew $(OPENROAD) flow/extract.tcl \

@@ -30,6 +30,55 @@ source flow/eco_repair.tcl
 set report [open $out/balance.txt w]
 set balance_estimate 0
 source flow/eco_balance.tcl
+
+# LATE GATES AND THEIR REGISTERS
+# Both ways in which a round brings a late gate in (flow/eco_balance.tcl) clock the registers below it earlier by
+# the saving, which every path into those registers loses; the rule weighs only the gate's enable. In release
+# run 1.3b, round 1's extraction read the heap's broadcast into the cache and count registers at -1.0 ns, and
+# the rule took the first buffer out below eight cache gates and six count gates (0.35 to 0.62 ns each). Here
+# a gate is brought in only where the worst setup slack at the data pins of the registers below it also has
+# the saving and 0.05 ns more.
+source flow/eco_data.tcl
+set body [info body hang_late_gates]
+# The lines to change, written with escapes, since their braces have no partners here.
+set edits [list \
+    [join [list \
+        "        set enable_slack \[get_property \[get_pins \$gate_name/GATE\] slack_max\]" \
+        "" \
+    ] \n] \
+    [join [list \
+        "        set enable_slack \[get_property \[get_pins \$gate_name/GATE\] slack_max\]" \
+        "        set data_slack \[below_data_slack \[\$gclk getNet\]\]" \
+        "" \
+    ] \n] \
+    [join [list \
+        "            if \{\$new_latest >= \$median && \$saving + 0.05 <= \$enable_slack\} \{" \
+        "" \
+    ] \n] \
+    [join [list \
+        "            if \{\$new_latest >= \$median && \$saving + 0.05 <= \$enable_slack && \$saving + 0.05 <= \$data_slack\} \{" \
+        "" \
+    ] \n] \
+    [join [list \
+        "        set buffer_net \[\[output_of \$buffer\] getNet\]" \
+        "" \
+    ] \n] \
+    [join [list \
+        "        if \{\$saving + 0.05 > \$data_slack\} \{" \
+        "            note \[format \"late gate %s: latest register %.3f ns, enable slack %.3f ns: without %s (%.3f ns) its registers' data would read %.3f ns; left\" \\" \
+        "                \[\$gate getName\] \$latest \$enable_slack \[\$buffer getName\] \$saving \[expr \{\$data_slack - \$saving\}\]\]" \
+        "            continue" \
+        "        \}" \
+        "        set buffer_net \[\[output_of \$buffer\] getNet\]" \
+        "" \
+    ] \n] \
+]
+foreach {old new} $edits {
+    if {[string first $old $body] < 0} {
+        error "eco: the late-gate rule of flow/eco_balance.tcl has no line '[string trim $old]' to change"
+    }
+}
+proc hang_late_gates {label} [string map $edits $body]
 # Clock nets over the slew bars on the extracted parasitics, split at the end of the round.
 set slow_clocks [slow_clock_nets 0.45 0.140]
 foreach entry $slow_clocks {

@@ -43,6 +43,7 @@ source flow/eco_repair.tcl
 set report [open $out/balance.txt w]
 set balance_estimate 0
 source flow/eco_balance.tcl
+source flow/eco_data.tcl
 
 # NESTED EARLY LEAVES
 # The early-leaf balance (flow/eco_balance.tcl) takes every clock buffer that drives registers as a leaf, and
@@ -253,8 +254,8 @@ proc branch_latest {net times} {
 # A clock gate whose latest register is more than 0.3 ns after the median is hung from the net above one of
 # the clock buffers that lead to it (up to four, within 200 um of the gate), the one that brings that register
 # nearest 0.15 ns after the median and not before it. A move that makes the worst setup or hold slack of the
-# design or the setup slack of the gate's enable negative, or worse than before where it already was, is taken
-# back.
+# design, the setup slack of the gate's enable or that at the data pins of the registers below it negative, or
+# worse than before where it already was, is taken back.
 set times [arrivals]
 set median [summary "skew mend, before" $times]
 set moved_gates 0
@@ -266,7 +267,8 @@ foreach gate [$block getInsts] {
     if {[$gclk getNet] eq "NULL"} {
         continue
     }
-    set latest [branch_latest [$gclk getNet] $times]
+    set gclk_net [$gclk getNet]
+    set latest [branch_latest $gclk_net $times]
     if {$latest eq "" || $latest <= $median + 0.3} {
         continue
     }
@@ -305,21 +307,24 @@ foreach gate [$block getInsts] {
     lassign $best miss target level new_latest
     set enable_pin [get_pins [sta_name "[$gate getName]/GATE"]]
     set enable_before [get_property $enable_pin slack_max]
+    set data_before [below_data_slack $gclk_net]
     set old [$clk getNet]
     $clk disconnect
     $clk connect $target
     set setup [worst_slack_of max]
     set hold [worst_slack_of min]
     set enable [get_property $enable_pin slack_max]
-    # The design's worst slack alone lets a move through that breaks the gate's own enable while a worse path
-    # stands elsewhere: in a trial on the routed database of release run 1.3b, before its repair rounds, every
-    # move passed at the design's -1.175 ns. The enable must therefore stay met, or no worse than before.
+    set data [below_data_slack $gclk_net]
+    # The design's worst slack alone lets a move through that breaks the gate's own enable, or the paths into
+    # the registers below it, which the move clocks earlier, while a worse path stands elsewhere: in a trial on
+    # the routed database of release run 1.3b, before its repair rounds, every move passed at the design's
+    # -1.175 ns. The enable and the registers' data must therefore stay met, or no worse than before.
     if {($setup < 0 && $setup < $setup_before) || ($hold < 0 && $hold < $hold_before) ||
-        ($enable < 0 && $enable < $enable_before)} {
+        ($enable < 0 && $enable < $enable_before) || ($data < 0 && $data < $data_before)} {
         $clk disconnect
         $clk connect $old
-        note [format "late gate %s: latest register %.3f ns; hung %d level(s) higher it would read %.3f ns, but setup %.3f ns, hold %.3f ns and enable %.3f ns: taken back" \
-            [$gate getName] $latest $level $new_latest $setup $hold $enable]
+        note [format "late gate %s: latest register %.3f ns; hung %d level(s) higher it would read %.3f ns, but setup %.3f ns, hold %.3f ns, enable %.3f ns and data below %.3f ns: taken back" \
+            [$gate getName] $latest $level $new_latest $setup $hold $enable $data]
         continue
     }
     # A buffer left with no load goes, with what then drives nothing behind it: routing stops on a driver pin
