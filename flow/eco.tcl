@@ -35,7 +35,8 @@ source flow/eco_balance.tcl
 # Both ways in which a round brings a late gate in (flow/eco_balance.tcl) clock the registers below it earlier by
 # the saving, which every path into those registers loses; the rule weighs only the gate's enable. In release
 # run 1.3b, round 1's extraction read the heap's broadcast into the cache and count registers at -1.0 ns, and
-# the rule took the first buffer out below eight cache gates and six count gates (0.35 to 0.62 ns each). Here
+# the rule took the first buffer out below 13 gates (0.35 to 0.62 ns each), five of them cache gates whose
+# registers' data read -0.40 to -0.67 ns. Here
 # a gate is brought in only where the worst setup slack at the data pins of the registers below it also has
 # the saving and 0.05 ns more.
 source flow/eco_data.tcl
