@@ -10,7 +10,8 @@ feed it, clock it, reset it and test it.
 
 The block is not signed off. The current RTL, release 1.3, in which
 ``spike_ready`` is one flop, has no closed layout: release run 1.3 missed
-setup by about 6 ns after its ECO rounds (Open items). The views and the
+setup by about 6 ns after its ECO rounds, and release run 1.3b was stopped
+before a final database (Open items). The views and the
 timing figures in these notes are those of release run 1.2b (``make signoff
 THREADS=7`` on a clean clone, flow of 24bf711), the layout of release 1.2's
 RTL, on which sign-off's ``--release`` run passes and the project's skew
@@ -719,7 +720,9 @@ project's own checks miss the following, each with its row in
 * A closed layout of release 1.3's RTL. Release run 1.3 (runs/release_1_3.rst)
   ended its ECO rounds about 6 ns short of setup at ss: the repairs' buffers
   on the long path from ``ts_count`` to ``spike_ready``'s flop, and a cache
-  clock net that a round's split routed badly.
+  clock net that a round's split routed badly. Release run 1.3b
+  (runs/release_1_3b.rst), with the lag compare placed beside the flop, was
+  stopped during round 3 of its ECO stage, before a final database.
 
 Outside the pending list:
 

@@ -103,9 +103,11 @@ alignment.
   had hung higher (``u_heap.u_counts.g_group[2].u_gate.u_cell_1`` -0.033 ns),
   whose clock now comes earlier.
 
-It misses the skew limit still and breaks setup, so ``make signoff`` does not
-run it; ``make skew-mend-trial`` runs it on the second mend's database,
-outside the final views.
+It missed the skew limit still and broke setup, so ``make signoff`` of the
+time did not run it; the target ``make skew-mend-trial`` of 6e2811c ran it on
+the second mend's database, outside the final views. Since b278993 it is an
+ECO stage between round 3 and the two mends by sizing, and the trial target
+is gone.
 
 What was not tried in a run
 ---------------------------

@@ -6,7 +6,7 @@ flop). ``make signoff THREADS=14`` ran on a clean clone of main with an empty
 ``build/`` on a machine of 15 cores (AMD EPYC at 2.0 GHz), with nothing else
 running but the trials below and, during placement, clock trees and global
 route, one CI run at the lowest priority. The run was stopped when the
-session ended, in @STOPPED@; it reached no final database, no sign-off and no
+session ended, during round 3 of the ECO stage; it reached no final database, no sign-off and no
 project check on a final layout. It is recorded for what its stages and the
 trials on its databases showed.
 
@@ -89,8 +89,16 @@ Stages
    * - round 2
      - on extraction: setup -1.81 ns, TNS -3,503 ns, hold 0.00 ns; the worst
        endpoints the cache registers of groups 15 and 9 and the cache stamps
-       (-1.61 to -1.81 ns); no late gate brought in
-     - 86 s extraction
+       (-1.61 to -1.81 ns); no late gate brought in. Repair: 237 cells
+       added, 1,236 resized, 34 slow clock nets split, 2,702 nets changed;
+       on the placement estimate after it -0.87 ns, TNS -545 ns, hold
+       -0.62 ns. Its routing, too, found the guides congested at every
+       relaxation, three times over
+     - 86 s extraction, 1,357 s repair, 1,494 s routing
+   * - round 3
+     - on extraction: setup -2.09 ns, TNS -4,904 ns, hold +0.02 ns; no late
+       gate brought in. The run was stopped during this round's repair
+     -
 
 Why round 1 began at -1.17 ns
 -----------------------------

@@ -263,6 +263,16 @@ the macros.
      - not read
      - pass (sign-off)
      - not read
+   * - release run 1.3b, ``make signoff THREADS=14`` on a clean clone
+       (`release_1_3b`_)
+     - ceff156 (flow of b278993 to a37a07b)
+     - ECO round 3; stopped at the end of its session
+     - -2.09 (round 3's extraction)
+     - -4,904
+     - +0.02
+     - not read
+     - detailed route: no violation
+     - not read
 
 Timing rows up to global route use ideal clocks and estimated parasitics; the
 routed row is sign-off's, with extracted parasitics and propagated clocks. The
@@ -281,6 +291,7 @@ Model checking and mutant runs are recorded in `models`_.
 .. _release_1_2: release_1_2.rst
 .. _release_1_2b: release_1_2b.rst
 .. _release_1_3: release_1_3.rst
+.. _release_1_3b: release_1_3b.rst
 .. _eco_trials_1_2: eco_trials_1_2.rst
 .. _first_routed: first_routed.rst
 .. _signoff: signoff.rst

@@ -11,16 +11,18 @@ order. It is built on sky130hd at 75 MHz with the new SRAM release, in which the
 
 ![Routed layout](runs/rubythroat_routed.png)
 
-**Status: not signed off.** The current RTL (release 1.3: `spike_ready` from
-one flop, ceff156) has one layout, release run 1.3 (runs/release_1_3.rst),
-which did not close: its ECO rounds left setup about 6 ns short at ss, so it
-is no release candidate and its sign-off was not the goal of the run. On its
-round-3 database the timing model of `spike_ready` meets the block (`make
-views`' steps at ss, tt and ff), which release 1.2's two-flop `spike_ready`
-could not. The last closed layout, release run 1.2b, is of release 1.2's RTL:
-`signoff run --release` gave SIGNOFF PASS there, with core_clk skew (0.910 ns
-at ss) and the `spike_ready` model failing the project's own checks. Each open
-item has its row in `signoff/pending`.
+**Status: not signed off.** No layout of the current RTL (release 1.3:
+`spike_ready` from one flop, ceff156) has closed. Release run 1.3
+(runs/release_1_3.rst) ended with setup -2.15 ns at ss; release run 1.3b
+(runs/release_1_3b.rst), with the lag compare placed beside the flop and the
+ECO rules mended, was stopped at the end of its session during round 3 of its ECO stage. On
+release run 1.3's round-3 database the timing model of `spike_ready` meets
+the block (`make views`' steps at ss, tt and ff), which release 1.2's two-flop
+`spike_ready` could not. The last closed layout, release run 1.2b, is of
+release 1.2's RTL: `signoff run --release` gave SIGNOFF PASS there, with
+core_clk skew (0.910 ns at ss) and the `spike_ready` model failing the
+project's own checks. The picture above is release run 1.2b's. Each open item
+has its row in `signoff/pending`.
 
 ## Targets and results
 
@@ -29,18 +31,18 @@ release run 1.2b (release 1.2's RTL, flow of 24bf711; runs/release_1_2b.rst
 gives the commits that its stages ran at), but for the timing model, read on
 release run 1.3's round-3 database (runs/release_1_3.rst). The bench figures
 are those of the current RTL and bench, from `.ci/run` (`make ci THREADS=8`) on
-a clean clone of 66f93f0 with an empty HOME ("CI of 66f93f0"). Every figure
+a clean clone of b278993 with an empty HOME ("CI of b278993"). Every figure
 that rests on the SRAMs' typical-only view is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | setup, every mode, ss_100C_1v60, 5% OCV | slack >= 0 | +0.004 ns (func; the enable of `u_heap.u_cache.g_group[8].u_gate.u_cell` from `u_heap.extract0_neuron[4]`); +4.04 ns in the shift mode | release run 1.2b, `signoff run --release` |
 | hold, every mode, ss, tt and ff | slack >= 0 | +0.070 ns at ff (+0.41 ns at ss, +0.13 ns at tt) | release run 1.2b |
-| ingress to insert issue | <= 7 cycles | 7 (insert issue at 6 + w from the ports, located by the arrival clamp's T; the same on the RTL's own registers) | bench `+test=latency` and `make check-latency-probe`, CI of 66f93f0 |
-| extract request to egress register | <= 4 cycles | 4 (extract issue located by the flags' T, egress register load by `event_valid`; the request read on the RTL by the probe) | bench `+test=latency` and `make check-latency-probe`, CI of 66f93f0 |
-| heap slot | 2 cycles | 2 | bench `+test=latency`, CI of 66f93f0 |
-| spikes in | one per 16 cycles | 16.0 cycles a spike on the workload, 16.000 on pools of three to five neurons across groups | bench `+test=workload` and `+test=forwarding`, CI of 66f93f0 |
-| events out | one per 2 cycles | 2.0 cycles an event on the workload, 2.000 on the pools | bench `+test=workload` and `+test=forwarding`, CI of 66f93f0 |
+| ingress to insert issue | <= 7 cycles | 7 (insert issue at 6 + w from the ports, located by the arrival clamp's T; the same on the RTL's own registers) | bench `+test=latency` and `make check-latency-probe`, CI of b278993 |
+| extract request to egress register | <= 4 cycles | 4 (extract issue located by the flags' T, egress register load by `event_valid`; the request read on the RTL by the probe) | bench `+test=latency` and `make check-latency-probe`, CI of b278993 |
+| heap slot | 2 cycles | 2 | bench `+test=latency`, CI of b278993 |
+| spikes in | one per 16 cycles | 16.0 cycles a spike on the workload, 16.000 on pools of three to five neurons across groups | bench `+test=workload` and `+test=forwarding`, CI of b278993 |
+| events out | one per 2 cycles | 2.0 cycles an event on the workload, 2.000 on the pools | bench `+test=workload` and `+test=forwarding`, CI of b278993 |
 | idle standard-cell power | <= 15% of full load | 13.04% (4.065 of 31.177 mW, final netlist, typical SPEF; estimate for the SRAMs) | `make idle-power-final` after release run 1.2b (the run's own step could not read the dumps, see Known weaknesses) |
 | core_clk skew | <= 0.7 ns | 0.910 ns at ss (FAIL), 0.360 ns at ff; read capture registers up to 0.124 ns after their SRAM clock pin (FAIL at 2 ports at ss, none at ff, against 0.1 ns) | `make skew`, release run 1.2b; release run 1.3 (not closed, flow of 66f93f0 for its rounds 2 and 3): 1.504 ns at ss, 0.558 ns at ff, `scripts/clock_skew.tcl` on its final database |
 | clock-pin slew at tt, port registers within 500 ps of the mean clock | <= 150 ps, <= 0.5 ns | met (sign-off's clocks check) | release run 1.2b |
@@ -55,22 +57,14 @@ that rests on the SRAMs' typical-only view is an estimate.
 | size | about 34,000 cells | 38,370 synthesized cells at NEURONS = 256 (sign-off's count) | release run 1.2b |
 | scan | eight chains, one clock each | 721 x 4, 720 x 3 on core_clk, 88 on reg_clk (5,132 flops); shift passes through every chain on the final netlist | `make check-floorplan scan-shift`, release run 1.2b |
 | four-state reset | no unknown control output after reset | pass | `scripts/reset_xcheck.sh`, release run 1.2b |
-| coverage | 90% lines and branches | 100% lines (452 of 452), 99.6% branches (265 of 266) | CI of 66f93f0 |
-| mutants | at least 85% of all, 70% of control | 30 of 30, 20 of 20 (no survivor; one caught only by stamps ahead of `ts_count`, see Known weaknesses) | CI of 66f93f0 |
+| coverage | 90% lines and branches | 100% lines (452 of 452), 99.6% branches (265 of 266) | CI of b278993 |
+| mutants | at least 85% of all, 70% of control | 30 of 30, 20 of 20 (no survivor; one caught only by stamps ahead of `ts_count`, see Known weaknesses) | CI of b278993 |
 
 Sign-off's other checks passed in release run 1.2b: design, size, structure, equivalence, bench and gate-level simulation on both netlists, coverage, mutants, crossings, grid, antenna, placement, macros, parasitics, corners, clocks, power (90.04 mW at full load on the workload run, tt), IR drop, routing, constrained, exceptions, SDC, RTL, goals, record, DRC and LVS. The placed standard cells take 537,940 um2 beside the macros' 1,919,686 um2, with 3.111 m of signal wire. `runs/signoff.csv` holds the run's figures (`--record`).
 
-The RTL was frozen at 345e48b. Release 1.2 changes it at two faults that
-tests at the ports found after the freeze: the due arbiter's empty slots after
-a stale due bit (R4-2) and `spike_ready` after a strobe that moves `ts_count`
-ahead (R4-1), with no cycle count changed. Later RTL changes need a reason
-from a report, a review finding or a failing test. The outline was fixed at RTL freeze (345e48b) from the areas
-measured then: cells with scan flops 309,380 um2 (38,274 synthesized cells),
-taps 51,465 um2 (41,132 cells), macros 1,919,686 um2, at 45% and 2:1.
-
 ## Release 1.3
 
-Release 1.3 is not signed off; its one layout did not close.
+Release 1.3 is not signed off: no layout of its RTL has closed.
 
 - RTL (ceff156). `spike_ready` is one flop in the ingress buffer, behind a clock
   gate that is always open, loaded at every edge with the buffer's room and
@@ -78,113 +72,65 @@ Release 1.3 is not signed off; its one layout did not close.
   and every cycle count are those of release 1.2; the lag flop and its gate
   are gone, and the buffer's ready term has left the front-end gate's enable.
   The bench (16 of 16 runs, the 24 jump cases of `arbiter` among them),
-  coverage, mutants and the latency probe pass (CI of 66f93f0), and the RTL
+  coverage, mutants and the latency probe pass (CI of b278993), and the RTL
   patch that takes the lag from the target again fails the `arbiter` run
   (`make check-bench-bad`).
-- Flow. Placement holds the `spike_ready` flop 0.6 of the way from its pin
-  towards the timestep pins (14ccd69). Each ECO round, before it balances the
-  early leaves, brings in clock gates whose latest register is more than
-  0.25 ns after the median, by hanging them higher where their enables have
-  the time or by taking the buffer below them out (aeda4bb). Two rules that
-  release run 1.3's rounds 2 and 3 ran, a delay cell in front of the
-  `spike_ready` flop's clock (c0590c4) and a move of the flop and its gate to
-  the driver of its D (66f93f0), were taken out again (9680233): they left the
-  flop's clock 1.13 ns after the port registers' mean at ss.
-- Layout. Release run 1.3 (runs/release_1_3.rst): its rounds went from
-  -0.64 ns to -1.89 ns and -6.35 ns of setup on extraction (the repairs'
-  buffers on the long `ts_count` path to the flop, timed with no wires, and a
-  cache clock net that round 2's split routed at 0.53 pF over 350 um), and
-  its sign-off (`make signoff`) gave SIGNOFF FAIL, 25 passed: setup -2.15 ns at
-  ss, hold -0.14 ns at tt, slew on 69 pins at ss, and the `spike_ready` flop
-  1.13 ns after the port registers' mean clock. DRC and LVS pass. On its
-  round-3 database the timing model passes at every corner; `make skew`'s
-  script on its final database read 1.504 ns at ss, the latest register being
-  that flop.
-- The mends of release 1.2b that the new layout would not need: none was
-  written as an ECO script or metal patch. `flow/eco_skew.tcl`
-  (`make skew-mend-trial`, outside `make signoff` and CI) ran at 6e2811c on
-  the second mend's database of the release 1.2 trials.
+- Placement holds the `spike_ready` flop 0.6 of the way from its pin towards
+  the timestep pins, and after global placement moves the lag compare's gates
+  (those that both the timestep pins and the flop's D reach, 35 in the current
+  netlist) onto it, so that only the pins' nets cross the die to it.
+- The ECO stage (`make eco`) is seven steps, each routed before the next: the
+  clock step on the placement estimate; three repair rounds on the extraction
+  of every corner, each of which first brings in clock gates whose latest
+  register is more than 0.25 ns after the median (by hanging them higher, or
+  by taking the buffer below them out, only where the gate's enable and the
+  data of the registers below it have the time that those registers' clock
+  loses) and then balances the early leaves; the skew mend
+  (`flow/eco_skew.tcl`), which hangs late gates higher where the design's,
+  the enable's and those registers' slack allow and balances the early leaves
+  again after the last round's clock-net splits; and two mends by sizing. New
+  cells are legalized around locked old ones, with tie cells left movable.
+- Layouts. Release run 1.3 (runs/release_1_3.rst, flow of 66f93f0 for its
+  rounds 2 and 3) did not close: setup -2.15 ns at ss at sign-off, after
+  rounds at -0.64, -1.89 and -6.35 ns on extraction (the repairs' buffers on
+  the long path from `ts_count` through a lag compare placed 922 um beyond
+  the flop, and a cache clock net that round 2's split routed at 0.53 pF).
+  Its timing model meets the block at every corner on its round-3 database.
+  Release run 1.3b (runs/release_1_3b.rst, flow of b278993 to a37a07b) was
+  stopped at the end of its session during round 3 of its ECO stage, before any final database:
+  at global route `spike_ready`'s input side had +3.42 ns at ss, but the
+  heap's broadcast began round 1 at -1.17 ns on extraction, round 2 at
+  -1.81 ns and round 3 at -2.09 ns (each round's repair buffers on long nets,
+  timed with no wires and routed on congested guides).
+- No functional ECO script or metal patch was written for releases 1.2 and
+  1.3: each RTL change was laid out by a new run, so none stays in the tree.
 
-## Release 1.2
+## Earlier releases
 
-- RTL. The due arbiter masks out of its pick the neuron whose registered
-  extract result shows an emptied heap or a promoted root that is not due
-  (R4-2). `spike_ready` is low from the edge after a strobe that puts
-  `ts_count` two or more steps ahead of T: the lag test compares the count
-  (`ts_count` at the pins during a strobe, else the captured count) with T and
-  T + 1, with T + 1 in eight flops of its own (R4-1). In release 1.2 the test
-  had a flop of its own beside the timestep pins, ANDed with the buffer's ready
-  flop; release 1.3 makes `spike_ready` one flop. No cycle count changed.
-- Bench. The sustained rate over pools of three to five neurons
-  (`forwarding`), spikes offered across jumps of `ts_count` of 2 to 100 steps
-  with `spike_ready` judged at every edge and every neuron due alone
-  (`arbiter`), the two latencies measured from the ports (`latency`), and the
-  source clamp's bounds in both ingress entries (`registers`).
-  `make check-latency-probe` reads the latencies off the RTL's own registers,
-  and `make check-bench-bad` shows the bench failing on 14 RTL patches, among
-  them both mends undone.
-- Constraints. Both modes hold `scan_en` and `scan_mode` by case analysis, and
-  the interface gives them no budget (Known weaknesses). `make timing` reports
-  those paths at the shift period.
-- Flow. The ECO stage is the clock step, three repair rounds and two mends, each
-  routed before the next. A mend sizes drivers on the extraction before it,
-  puts a `buf_8` beside a signal driver that no size brings within the slew
-  bar and splits such a clock driver's net; the ECO routing makes its guides
-  again after each antenna repair. Placement removes a buffer that
-  timing-driven placement leaves between a synchronizer's stages.
-- Layout. Release run 1.2b (runs/release_1_2b.rst): the rounds went from
-  -0.26 ns to -0.13 ns of setup on extraction, the first mend from -0.07 ns to
-  0.00 ns, with no slew miss left; sign-off then read +0.004 ns. The trials on
-  the database of release run 1.2, which stopped in its second round, are in
-  runs/eco_trials_1_2.rst, among them a skew mend that `make signoff` does not
-  run (`make skew-mend-trial`): it brought skew to 0.729 ns but broke setup.
-- The mends were laid out by a new run, so no functional ECO script or metal
-  patch was written for them, and none stays in the tree.
+Release 1.2 changed the RTL at two faults that tests at the ports found after
+the RTL freeze (345e48b): the due arbiter masks out of its pick the neuron
+whose registered extract result shows an emptied heap or a promoted root that
+is not due (R4-2), and `spike_ready` is low from the edge after a strobe that
+puts `ts_count` two or more steps ahead of T, the lag test comparing the count
+(`ts_count` at the pins during a strobe, else the captured count) with T and
+T + 1 (R4-1). Its bench added the sustained rate over pools of three to five
+neurons (`forwarding`), spikes offered across jumps of `ts_count` of 2 to 100
+steps with `spike_ready` judged at every edge (`arbiter`), the two latencies
+measured from the ports (`latency`) and the source clamp's bounds
+(`registers`); `make check-bench-bad` shows the bench failing on 14 RTL
+patches, among them both mends undone. Later RTL changes need a reason from a
+report, a review finding or a failing test. The outline was fixed at RTL freeze
+from the areas measured then: cells with scan flops 309,380 um2 (38,274
+synthesized cells), taps 51,465 um2 (41,132 cells), macros 1,919,686 um2, at
+45% and 2:1.
 
-## Release 1.1
+Each release run, what it changed and what it gave is in runs/runs.rst and
+the run records it names: release 1.0 (runs/release.rst), release runs 1.1 and
+1.1b, 1.2 and 1.2b, 1.3 and 1.3b.
 
-Release 1.1 is not signed off. It was run twice from a clean clone; both
-verdicts were SIGNOFF FAIL.
+## Hand-off views
 
-### Release run 1.1b
-
-- Flow commit: 781c8c6; the records of the run were committed after it (from
-  bd70859 on). `make signoff THREADS=8` ran on a clean clone of main (to GDS,
-  the ECO stage, the views and every project script) on a machine of 15 cores.
-  The clone was made at ae62fd0 and `make route THREADS=8` took it to detailed
-  routing in 51 min, beside another run; it was then brought to 781c8c6 and `make signoff` took
-  1 h 23 min (ECO 51 min, sign-off 19 min); the stages up to detailed routing
-  kept their stamps (runs/release_1_1b.rst). Then `signoff run
-  signoff/rubythroat.toml --release` on that build: SIGNOFF FAIL, 27 passed
-  (the record check passes); failed: slack, electrical.
-- What changed against release run 1.1 (all in the ECO stage and the models'
-  pad step; runs/eco_trials_1_1.rst gives the trials): a wide clock branch is
-  split in parallel before a level is tried, judged by its own latest register
-  as well; a third repair round; each round splits the clock nets that
-  extraction reads over 0.45 ns at ss or 140 ps at tt, sizing up a clock gate
-  that drives the net above; SRAM leaf families are aligned to their SRAM
-  clock pin; an output's model table moves down where its earliest arrival is
-  the later.
-- Signed off: nothing, since the verdict is not SIGNOFF PASS. Every check but
-  slack and electrical passes, among them clocks (the tt clock-pin slew of
-  release run 1.1 is met), DRC, LVS, equivalence, gate-level simulation, IR
-  drop, power and routing.
-- Not signed off, each with its row in `signoff/pending`:
-  - setup at ss: -0.427 ns on 17 endpoints. The worst is the enable of
-    `u_reg_port.u_core.u_port_gate.u_cell_1`: its last logic stands in the
-    south-west corner, about 500 um from this gate clone, and the path reaches
-    it over about 2,450 um of buffers; the third repair round stalled at
-    -0.139 ns on extraction, and its own routing left -0.427 ns.
-  - slew on 5 pins at ss, up to 0.577 ns, on cells that the third round
-    added and that no extraction read before sign-off.
-- Project scripts that fail on this build: `scripts/clock_skew.tcl` (`make
-  skew`), core_clk skew 0.756 ns at ss against 0.7 ns, and the read capture
-  registers of port 1 of `u_heap.u_root_bank` (0.184 ns) and
-  `u_heap.u_level2_bank0` (0.136 ns) after their SRAM clock pin at ss, against
-  0.1 ns. The views (with the models' check at every corner), the floorplan
-  and scan check, the scan shift, idle power (9.50%) and the four-state reset
-  pass.
-- Views, from the final database, by `make views` into `build/rubythroat/views/`:
+From the final database, by `make views` into `build/rubythroat/views/`:
 
 | view | file | make target |
 |---|---|---|
@@ -201,64 +147,36 @@ The models and their read-back are recorded in runs/handoff_views.rst
 (Timing models of release run 1.1b), and the notes for chip integration, with
 the margin that each model carries, are in doc/integration.rst.
 
-The next attempt would copy the late enable's last logic beside the gate
-clone, fed by a new buffer chain from where the enable leaves the middle of
-the die, and let no edit of the last round reach sign-off unread
-(runs/release_1_1b.rst, What the next run would change). a55e396, committed
-after the run, names the delay cells that a split copies so that a later round
-finds them; no run has used it yet.
-
-### Release run 1.1 (e8eeba7)
-
-`make signoff THREADS=8` on a clean clone that ended at e8eeba7, 4 h 20 min
-of stages on 8 threads: SIGNOFF FAIL, 25 passed; failed: slack (-0.325 ns on
-215 endpoints), electrical (6 pins over 0.5 ns at ss) and clocks (153.7 ps at
-tt on 13 clock pins); `--release` FAIL, 26 passed. Its skew and read-capture
-check failed at 0.705 ns and 0.635 ns (runs/release_1_1.rst). Its worst setup
-path launched through a level buffer that the ECO clock step's wide-branch
-rule added, which carried the worst clock slew too; release run 1.1b splits
-that branch in parallel instead. A later clean clone of b25c155 repeated its
-stage figures to detailed routing (runs/rerun_b25c155.rst).
-
-## Release 1.0
-
-Release commit b3b8407, run as `make signoff THREADS=8` on a clean clone, then
-`signoff run --release` on that build: SIGNOFF FAIL, 26 passed; failed: slack,
-clocks, electrical (runs/release.rst). Setup missed by 0.104 ns on 3
-endpoints; core_clk skew was 1.165 ns at ss, the clock-pin slew 607 ps at tt
-on 137 pins and the port registers 0.755 ns from the mean; slew was over on
-84 pins at ss and capacitance on two SRAM outputs. Closure runs 2 and 3
-(runs/clock_eco.rst) then met the clock, setup and slew misses on that
-release's routed database, leaving one SRAM output 0.84 fF over its
-capacitance limit, which release 1.1 meets.
+The models and their read-back are recorded in runs/handoff_views.rst
+(timing models of release run 1.1b) and runs/models.rst, and the notes for
+chip integration, with the margin that each model carries, are in
+doc/integration.rst.
 
 ## Closed and open
 
 Closed: the specification, models, RTL and testbench, with release 1.2's two
-mends and their tests (the bench passes on the mended RTL and every bench check
-of release 1.2 fails on the RTL patch that undoes it, `make check-bench-bad`);
-the two latencies measured on the RTL (7 and 4 cycles, CI of 66f93f0) (`make check-latency-probe`); scan
-stitching with its check and shift simulation; the pin order and its check; the
+mends and release 1.3's one-flop `spike_ready`, and their tests (the bench
+passes on the RTL and every bench check of those mends fails on the RTL patch
+that undoes it, `make check-bench-bad`); the two latencies measured on the RTL
+(7 and 4 cycles, `make check-latency-probe`, CI of b278993); scan stitching
+with its check and shift simulation; the pin order and its check; the
 integration notes and the macro map. For release 1.2's layout, by release run
 1.2b (flow of 24bf711): sign-off's `--release` run passes (setup, hold, slew,
 clocks, DRC, LVS, IR drop, power, routing, record), and so do the floorplan
 and scan check, the scan shift of the final netlist, idle power (13.04%, read
-after the run) and the four-state reset. The two Murphi models pass (`make
-model`, f982b80). `.ci/run` (`make ci THREADS=8`) on a clean clone of 66f93f0
-with an empty HOME passed in 18.3 min.
-
-Closed for release 1.3's RTL: the change of `spike_ready` to one flop and its
-tests (CI of 66f93f0), and its timing model, which meets the block at every
-corner on release run 1.3's round-3 database.
+after the run) and the four-state reset. The timing model of release 1.3's
+`spike_ready` meets the block at every corner on release run 1.3's round-3
+database. The two Murphi models pass (`make model`, f982b80). `.ci/run`
+(`make ci THREADS=8`) on a clean clone of b278993 with an empty HOME passed
+(36.2 min, at the lowest priority beside release run 1.3b).
 
 Open, each with its row in `signoff/pending`: a closed layout of release 1.3's
-RTL (`layout_1_3`: release run 1.3, RTL of ceff156, ended with setup -2.15 ns,
-hold -0.14 ns, 69 slew misses and a 1.13 ns port-register spread in its
-sign-off, after rounds at -0.64, -1.89 and -6.35 ns); core_clk skew and read capture (0.910 ns at ss and two ports up to
-0.124 ns against 0.7 and 0.1 ns in release run 1.2b, the last closed layout;
-`skew`); the timing of `scan_en` at a capture step, which no mode checks
-(`scan_en_capture`, with the report figures of `make timing`; Known
-weaknesses).
+RTL (`layout_1_3`: release run 1.3 ended with setup -2.15 ns at sign-off;
+release run 1.3b was stopped during round 3 of its ECO stage); core_clk skew and read capture
+(0.910 ns at ss and two ports up to 0.124 ns against 0.7 and 0.1 ns in
+release run 1.2b, the last closed layout; `skew`); the timing of `scan_en` at
+a capture step, which no mode checks (`scan_en_capture`, with the report
+figures of `make timing`; Known weaknesses).
 
 ## Known weaknesses
 
@@ -271,20 +189,24 @@ weaknesses).
   from the cache write broadcast made the broadcast 0.22 ns later once routed
   (runs/eco_trials_1_2.rst); a rule that refuses such copies was written and
   not taken into the flow.
-- core_clk skew misses its limit at ss. The tree builder balances gated
-  branches with chains of delay buffers on its own estimate; the ECO rounds
-  bring a late gate in only where its enable has the time that its clock
-  loses, or by the buffer below it, and in release run 1.3 the enables of
-  most cache and count gates were already negative, so 15 of 25 late gates
-  stayed. The skew mend (`make skew-mend-trial`) hangs gates higher without
-  that bound and gave their enables less time (setup -0.03 ns in its trial).
-- `spike_ready`'s flop takes `ts_count` from the east end of the south edge
-  through the lag compare and drives its pin on the west edge, about 4 mm of
-  wire in all. Placement holds the flop between the pins but sets the
-  compare where the buffer's ready logic pulls it, 900 um west of the flop in
-  release run 1.3, and the ECO repairs' buffers on those long nets are timed
-  with no wires (EST-0027): the input side went from -0.41 ns to -1.89 ns in
-  one round. The compare would need to stand by the timestep pins.
+- core_clk skew misses its limit at ss in every closed layout. The tree
+  builder balances gated branches with chains of delay buffers on its own
+  estimate; the ECO rounds bring a late gate in only where its enable and the
+  data of the registers below it have the time that their clock loses, and the
+  heap's cache and count gates had neither in release runs 1.3 and 1.3b. The
+  skew mend, now an ECO stage, ran only as trials: 0.729 ns once routed on
+  release 1.2's trial database (with setup -0.03 ns), and on release run
+  1.3b's routed database before any ECO step 1.845 to 1.285 ns on the
+  estimate. No layout shows core_clk skew at or under 0.756 ns with setup met.
+- The heap's broadcast into the cache and count registers is the block's
+  critical path, and the tree builder's balancing can clock its launch late:
+  in release run 1.3b the extract registers hung below six delay buffers at
+  5.44 ns while the cache group 15 registers were clocked at 4.44 ns, and round
+  1 began at -1.17 ns on extraction, against -0.26 ns in release run 1.2b.
+- The lag compare's gates follow `spike_ready`'s flop only through placement:
+  after global placement they are moved onto it. Repairs and the ECO rounds
+  may place new buffers among them anywhere. In release run 1.3b the input
+  side kept +3.42 ns at ss at global route.
 - The repair rounds' split of a slow clock net can route worse than the net
   it replaced: in release run 1.3, round 2's split left the cache group 10
   gate's first branch net at 0.53 pF over 350 um, 1.80 ns through the buffer
@@ -313,14 +235,19 @@ weaknesses).
   sets no bar for core_clk skew; the repair rounds' splits and balancing move
   SRAM clock pins and their capture registers apart again (read capture at
   two ports at ss in release runs 1.1b and 1.2b).
-- The repair rounds did not close the register port gate's enable. The
-  enable copy rule copies the last logic of a late enable only where a point
-  of its path stands nearer the gate than that logic; for the clone
-  `u_cell_1` none did (517 against 501 um), although a copy fed from the
-  middle of the die would save about 900 um of path (runs/release_1_1b.rst).
+- The ECO rounds route with congestion allowed: release run 1.3b's round 1
+  changed 3,072 nets, its guides stayed congested at every relaxation, and
+  setup went from -0.91 ns on the round's estimate to -1.81 ns on the next
+  extraction.
 - A rerouted net in an ECO round can detour: in release run 1.1b, round 1's
   routing took the enable's net from `wire40364` to `place27881` from 89 to
   427 fF over the same 290 um, and round 2 began at -1.63 ns.
+- `make signoff` runs longer than a working session on a slow machine of the
+  kind: release run 1.3b (14 threads, AMD EPYC at 2.0 GHz) took 23 min for
+  placement, 17 for the clock trees, 44 for global route, 44 for detailed
+  route and 29 for the ECO clock step, and was stopped before the end of the
+  ECO stage; release run 1.3 took about 4.5 h to its sign-off on 7 threads on
+  a faster one. A build does not outlive the machine.
 - The ECO stage was repeated at four threads, on closure run 3's routed
   database. Release run 1.2b (seven threads) repeated release run 1.2's
   stages (six threads) exactly up to detailed routing, but its ECO clock step
@@ -413,12 +340,13 @@ padded model's figures and fails those of the model as written).
 
 A stage is redone when the content of its inputs changes. `build/` is the
 only output folder. The thread count is pinned by `THREADS` (default 8).
-`make signoff` takes about two hours on 8 threads on a machine of 15 cores,
-most of it in placement, detailed routing, the ECO stage and sign-off's DRC
-(release run 1.1b, flow of 781c8c6: placement 11 min, clock trees 3, global route 7, detailed
-route 22, ECO stage 51, final views and GDS 1, sign-off 19 with the
-`--release` run beside it, then the views and project scripts 12; release run
-1.1, e8eeba7, on another machine of the kind, took about 4 h 20 min).
+`make signoff` takes from about two hours to more than a session on a machine of 15
+cores, most of it in placement, global and detailed routing, the ECO stage
+and sign-off's DRC, and the time differs from machine to machine of the kind:
+release run 1.1b (flow of 781c8c6, 8 threads) took about two hours, release
+run 1.3 (7 threads) about 4.5 h to its sign-off, and release run 1.3b (14
+threads) 2 h 20 min to detailed routing alone (placement 23 min, clock trees
+17, global route 44, detailed route 44), then 29 min for the ECO clock step.
 
 ## Layout of the repository
 
