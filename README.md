@@ -74,7 +74,8 @@ Release 1.3 is not signed off: no layout of its RTL has closed.
   The bench (16 of 16 runs, the 24 jump cases of `arbiter` among them),
   coverage, mutants and the latency probe pass (CI of b278993), and the RTL
   patch that takes the lag from the target again fails the `arbiter` run
-  (`make check-bench-bad`).
+  (`make check-bench-bad`, run at 66f93f0; the RTL and bench are unchanged
+  since).
 - Placement holds the `spike_ready` flop 0.6 of the way from its pin towards
   the timestep pins, and after global placement moves the lag compare's gates
   (those that both the timestep pins and the flop's D reach, 35 in the current
@@ -142,10 +143,6 @@ From the final database, by `make views` into `build/rubythroat/views/`:
 | constraints as applied after the clock tree | `rubythroat_func.sdc`, `rubythroat_shift.sdc` | `make views` |
 | pin order | `constraints/rubythroat_pins.csv` (committed) | |
 | macro map | `doc/macro_map.rst` (committed) | |
-
-The models and their read-back are recorded in runs/handoff_views.rst
-(Timing models of release run 1.1b), and the notes for chip integration, with
-the margin that each model carries, are in doc/integration.rst.
 
 The models and their read-back are recorded in runs/handoff_views.rst
 (timing models of release run 1.1b) and runs/models.rst, and the notes for
