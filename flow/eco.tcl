@@ -14,6 +14,11 @@ set block [ord::get_db_block]
 # ROUTED PARASITICS
 # The first routed run missed setup by 1.61 ns on the cache write broadcast, whose routed wires came out far
 # heavier than the estimate. Repair here works on the extracted parasitics of every corner.
+# The placement estimate goes in first, so that the resizer estimates each net that it makes or changes from
+# its placement: with only the extraction read, it timed those nets with no wires at all (EST-0027), and in
+# release run 1.3b round 1's buffers on the heap's broadcast drove 0.22 pF once routed, 0.6 ns each. The
+# extraction read after it replaces the estimate of every routed net.
+estimate_parasitics -placement
 read_spef -corner slow $::env(OUT)/routed_slow.spef
 read_spef -corner fast $::env(OUT)/routed_fast.spef
 read_spef -corner typical $::env(OUT)/routed_typical.spef
@@ -98,6 +103,14 @@ foreach inst [$block getInsts] {
 # repairs see the clock arrivals that will be routed.
 hang_late_gates "late clock gates on extracted parasitics"
 balance_early "clock balance on extracted parasitics"
+# Then the gates of the registers that launch setup misses, while the paths into those registers and into
+# the gates' enables have the time (flow/eco_data.tcl), down to 0.2 ns before the median register, so that
+# the next round's early-leaf balance, which starts 0.25 ns before it, leaves them. On release run 1.3b's
+# clock-step database and round 1's extraction, three such moves (the extract gate two levels, the insert
+# gate one) took setup from -1.17 to -0.70 ns and TNS from -1,511 to -355 ns before any repair.
+set launch_times [lsort -real [dict values [arrivals]]]
+set launch_median [lindex $launch_times [expr {[llength $launch_times] / 2}]]
+pull_launch_gates "launch gates on extracted parasitics" [expr {$launch_median - 0.2}] 0.1 40
 # The margins reach the two SRAM outputs that the first ECO stage left 1.2 fF over their 27.56 fF limit, whose
 # wires the extraction had read just under it before they were routed again.
 repair_design -slew_margin 10 -cap_margin 10
