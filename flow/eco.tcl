@@ -14,14 +14,15 @@ set block [ord::get_db_block]
 # ROUTED PARASITICS
 # The first routed run missed setup by 1.61 ns on the cache write broadcast, whose routed wires came out far
 # heavier than the estimate. Repair here works on the extracted parasitics of every corner.
-# The placement estimate goes in first, so that the resizer estimates each net that it makes or changes from
-# its placement: with only the extraction read, it timed those nets with no wires at all (EST-0027), and in
-# release run 1.3b round 1's buffers on the heap's broadcast drove 0.22 pF once routed, 0.6 ns each. The
-# extraction read after it replaces the estimate of every routed net.
-estimate_parasitics -placement
 read_spef -corner slow $::env(OUT)/routed_slow.spef
 read_spef -corner fast $::env(OUT)/routed_fast.spef
 read_spef -corner typical $::env(OUT)/routed_typical.spef
+# The resizer estimates each net that it makes or changes from its placement, while every other net keeps its
+# extraction: with no source of estimates set, it timed those nets with no wires at all (EST-0027), and in
+# release run 1.3b round 1's buffers on the heap's broadcast drove 0.22 pF once routed, 0.6 ns each. A full
+# placement estimate before the extraction is no way there: the round's own edits to the clock tree then leave
+# the estimator's record of changed nets behind, and repair_design stops on it (EST-0104).
+est::set_parasitics_src placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
@@ -111,6 +112,16 @@ balance_early "clock balance on extracted parasitics"
 set launch_times [lsort -real [dict values [arrivals]]]
 set launch_median [lindex $launch_times [expr {[llength $launch_times] / 2}]]
 pull_launch_gates "launch gates on extracted parasitics" [expr {$launch_median - 0.2}] 0.1 40
+# The clock nets that these edits changed lost their extraction; each gets its placement estimate.
+set estimated 0
+foreach name [dict keys $::touched] {
+    set net [sta::find_net [sta_name $name]]
+    if {$net ne "NULL" && $net ne ""} {
+        est::estimate_parasitic_net $net
+        incr estimated
+    }
+}
+note "clock nets estimated from placement after the clock edits: $estimated"
 # The margins reach the two SRAM outputs that the first ECO stage left 1.2 fF over their 27.56 fF limit, whose
 # wires the extraction had read just under it before they were routed again.
 repair_design -slew_margin 10 -cap_margin 10
