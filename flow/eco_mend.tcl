@@ -15,6 +15,9 @@ set block [ord::get_db_block]
 read_spef -corner slow $out/routed_slow.spef
 read_spef -corner fast $out/routed_fast.spef
 read_spef -corner typical $out/routed_typical.spef
+# Nets that the step resizes or makes are estimated from their placement, every other net keeps its extraction
+# (as in the repair rounds, flow/eco.tcl): with no source of estimates set, the resizer times them with no wires.
+est::set_parasitics_src placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

@@ -24,6 +24,9 @@ set block [ord::get_db_block]
 read_spef -corner slow $out/routed_slow.spef
 read_spef -corner fast $out/routed_fast.spef
 read_spef -corner typical $out/routed_typical.spef
+# Nets that the step resizes or makes are estimated from their placement, every other net keeps its extraction
+# (as in the repair rounds, flow/eco.tcl): with no source of estimates set, the resizer times them with no wires.
+est::set_parasitics_src placement
 # The worst slack of the design, met or not.
 proc worst_slack_of {kind} {
     set path [lindex [find_timing_paths -path_delay $kind -sort_by_slack -slack_max 1e30] 0]
@@ -342,6 +345,145 @@ note "skew mend: clock gates hung higher: $moved_gates"
 
 # EARLY LEAVES AND READ CAPTURES
 balance_early "skew mend"
+
+# WINDOW
+# The early-leaf balance works against the median, but core_clk skew is the spread from the earliest register
+# to the latest. A leaf whose earliest register is more than 0.62 ns before the latest register of the design
+# (with the SDC's derates, about 0.59 ns without them) gets one delay cell in front of it, the size that
+# brings that register nearest 0.59 ns before the latest. The delay is bounded by the setup slack of the
+# paths that its registers launch, less 0.05 ns, since they launch later by it; a leaf whose registers
+# launch with less than 0.1 ns, that drives anything but registers, or whose subtree would pass the latest
+# register gets none. The hold misses that the later clocks make are repaired after it.
+set ::window_other {}
+proc launch_slack {net} {
+    set worst inf
+    foreach load [loads_of $net] {
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        # The tree builder's dummy loads drive nothing.
+        if {[is_tree_cell $inst] && [is_dummy $inst]} {
+            dict incr ::window_other $master
+            continue
+        }
+        if {[[$inst getMaster] isBlock] || [string match sky130_fd_sc_hd__sdlclkp_* $master] ||
+            [is_tree_cell $inst] || [string match sky130_fd_sc_hd__clkdlybuf* $master]} {
+            return ""
+        }
+        if {[[$load getMTerm] getName] ne "CLK" || [$inst findITerm Q] eq "NULL"} {
+            dict incr ::window_other $master
+            continue
+        }
+        set slack [get_property [get_pins [sta_name "[$inst getName]/Q"]] slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+proc balance_window {label width} {
+    set delay_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+        sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+    set times [arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $times]]
+    set bottom [expr {$latest - $width}]
+    set target [expr {$latest - $width + 0.03}]
+    set families {}
+    foreach inst [$::block getInsts] {
+        if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [output_of $inst]
+        if {$output eq "NULL" || ![is_clock_net [$output getNet]]} {
+            continue
+        }
+        set earliest [leaf_earliest [$output getNet] $times]
+        if {$earliest ne ""} {
+            dict lappend families [regsub {_split[0-9]+$} [$inst getName] ""] [list $inst $earliest]
+        }
+    }
+    set chosen {}
+    dict for {family members} $families {
+        set earliest [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
+        if {$earliest >= $bottom} {
+            continue
+        }
+        set slack inf
+        foreach member $members {
+            set member_slack [launch_slack [[output_of [lindex $member 0]] getNet]]
+            if {$member_slack eq ""} {
+                set slack ""
+                break
+            }
+            set slack [expr {min($slack, $member_slack)}]
+        }
+        if {$slack eq ""} {
+            note [format "window: leaf %s (%d) at %.3f ns drives more than registers; left" $family [llength $members] $earliest]
+            continue
+        }
+        if {$target - $earliest < 0.05} {
+            continue
+        }
+        set allowed [expr {min($target - $earliest, $slack - 0.05)}]
+        if {$allowed < 0.05} {
+            note [format "window: leaf %s (%d) at %.3f ns: its registers launch with %.3f ns; left" $family [llength $members] $earliest $slack]
+            continue
+        }
+        set names {}
+        foreach member $members {
+            set leaf [lindex $member 0]
+            lappend names [insert_delay $leaf "[$leaf getName]_window" [lindex $delay_cells 0]]
+        }
+        lappend chosen [list $family $members $earliest $allowed $names]
+    }
+    # Every size in all the new cells at once, one timing update a size.
+    set trials {}
+    foreach master $delay_cells {
+        foreach entry $chosen {
+            foreach name [lindex $entry 4] {
+                replace_cell [get_cells $name] $master
+            }
+        }
+        set times [arrivals]
+        foreach entry $chosen {
+            lassign $entry family members
+            set nets [lmap member $members {[output_of [lindex $member 0]] getNet}]
+            dict set trials $family $master [list \
+                [tcl::mathfunc::min {*}[lmap net $nets {leaf_earliest $net $times}]] \
+                [tcl::mathfunc::max {*}[lmap net $nets {subtree_latest $net $times}]]]
+        }
+    }
+    set added 0
+    foreach entry $chosen {
+        lassign $entry family members earliest allowed names
+        set best ""
+        dict for {master figures} [dict get $trials $family] {
+            lassign $figures time subtree
+            if {$time - $earliest > $allowed + 0.03 || $subtree > $latest} {
+                continue
+            }
+            if {$best eq "" || $time > [lindex $best 1]} {
+                set best [list $master $time]
+            }
+        }
+        if {$best eq ""} {
+            remove_delay_cells $names
+            note [format "window: leaf %s (%d) at %.3f ns: no delay size within %.3f ns and the latest register; no cell" \
+                $family [llength $members] $earliest $allowed]
+            continue
+        }
+        lassign $best master time
+        foreach name $names {
+            replace_cell [get_cells $name] $master
+        }
+        incr added [llength $names]
+        note [format "window: leaf %s (%d) at %.3f ns, with %s %.3f ns (bottom %.3f, allowed %.3f ns)" \
+            $family [llength $members] $earliest $master $time $bottom $allowed]
+    }
+    note "$label: delay cells added below the window: $added; other loads on the leaves: $::window_other"
+    return $added
+}
+balance_window "skew window" 0.62
+repair_timing -hold -hold_margin 0.1
 set times [arrivals]
 summary "skew mend, after" $times
 close $report
