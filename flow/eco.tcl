@@ -80,6 +80,22 @@ set edits [list \
         "" \
     ] \n] \
 ]
+# Nor is the buffer right below a late gate taken out any more: in the continued release run 1.3b, round 1
+# took clkbuf_0_u_heap.insert_clk out below the insert gate, whose sdlclkp_4 then drove its eight branch
+# buffers over 330 um, 0.17 pF with a 0.79 ns slew at ss once routed, and launched the insert registers 0.4 ns
+# later than the estimate had put them: round 2 began at -2.10 ns on extraction.
+lappend edits \
+    [join [list \
+        "        # The buffer right below the gate." \
+        "" \
+    ] \n] \
+    [join [list \
+        "        note \[format \"late gate %s: latest register %.3f ns, enable slack %.3f ns: no level within reach and room; left\" \\" \
+        "            \[\$gate getName\] \$latest \$enable_slack\]" \
+        "        continue" \
+        "        # The buffer right below the gate." \
+        "" \
+    ] \n]
 foreach {old new} $edits {
     if {[string first $old $body] < 0} {
         error "eco: the late-gate rule of flow/eco_balance.tcl has no line '[string trim $old]' to change"
