@@ -111,7 +111,7 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 groute: $(BUILD)/groute/$(DESIGN).odb
 
 $(BUILD)/groute/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
-	$(call stamp,flow/groute.tcl flow/macro_caps.tcl flow/eco_repair.tcl flow/eco_balance.tcl flow/eco_data.tcl flow/corners.tcl flow/rc_corners.tcl $(SDC) $(BUILD)/cts/$(DESIGN).odb)
+	$(call stamp,flow/groute.tcl flow/macro_caps.tcl flow/corners.tcl flow/rc_corners.tcl $(SDC) $(BUILD)/cts/$(DESIGN).odb)
 
 $(BUILD)/groute/$(DESIGN).odb: $(BUILD)/groute/inputs.sha
 	IN=$(BUILD)/cts/$(DESIGN).odb OUT=$(BUILD)/groute SDC=$(SDC) $(OPENROAD) flow/groute.tcl \

@@ -74,41 +74,8 @@ global_route -end_incremental -allow_congestion
 # extraction.
 # The repaired design is then legalized and routed again whole: an incremental route over the timing
 # repair's moves crashed in detailed placement (signal 11 in GlobalRouter::addDirtyNet).
-# LAUNCH GATES
-# The gates of the registers that launch setup misses are hung higher in the tree while the paths into those
-# registers and into the gates' enables have the time (flow/eco_data.tcl), here where the moved clock nets are
-# still to be routed: in release run 1.3b the extract gate's registers launched 3,219 of the 3,310 misses of
-# round 1's extraction from 1.0 ns after the capture side's clock, with 2.7 ns of slack at their own D pins.
-# Made here, a move is routed with the rest of the design rather than by an ECO round. Arrivals are read on
-# the placement estimate, made again after each move, with the SDC's derates.
-set report [open $out/launch.txt w]
-set balance_estimate 0
-source flow/eco_repair.tcl
-source flow/eco_balance.tcl
-source flow/eco_data.tcl
-proc arrivals {} {
-    estimate_parasitics -placement
-    set times {}
-    foreach pin [sink_pins] {
-        set time [get_property $pin arrival_max_rise]
-        if {$time eq "" || $time eq "INF" || $time eq "-INF"} {
-            error "launch gates: no clock arrival at [get_full_name $pin]"
-        }
-        dict set times [get_full_name $pin] $time
-    }
-    return $times
-}
-set launch_times [lsort -real [dict values [arrivals]]]
-set launch_median [lindex $launch_times [expr {[llength $launch_times] / 2}]]
-pull_launch_gates "launch gates on the placement estimate" [expr {$launch_median - 0.2}] 0.1 40
-close $report
-
-# The repair works to 0.4 ns beyond the limit on the placement estimate: in release run 1.3b it ended at
-# +0.01 ns here, and the heap's broadcast read -1.17 ns on the first extraction after the clock ECO, with
-# 0.5 ns more in its data path (wires that the estimate had put straight) and its launch clock 0.7 ns later
-# (the tree's long wires), which the ECO rounds on the routed database then failed to win back.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.4 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 legalize
 global_route -congestion_report_file $out/congestion.rpt -allow_congestion
