@@ -43,8 +43,22 @@ make_guides $out congestion ""
 set route_options [list -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1]
 # The detailed router can stop on a pin that it finds no access point for (DRT-1231), on a net that the edit
 # did not touch: the release run 1.1's clock step stopped so on the reset pin of a heap register. The net of
-# that pin loses its wires, and the router runs again, up to three times.
+# that pin loses its wires, and the router runs again, up to three times. The stopped attempt leaves the wires
+# that it had drawn, shorts among them, which the next attempt then keeps as they are: in round 2 of the
+# continued release run 1.3b the second attempt ended with the first one's 1,146 shorts. Every net that had no
+# wires before the first attempt therefore loses them again before the next.
+proc open_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" &&
+            [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
 proc eco_detailed_route {options} {
+    set open [open_nets]
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route {*}$options} message]
@@ -68,10 +82,70 @@ proc eco_detailed_route {options} {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        puts "eco: no access point on $pin; the wires of [$net getName] removed, detailed routing again (attempt [expr {$attempt + 1}])"
+        set cleared 0
+        foreach open_net $open {
+            if {[$open_net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$open_net getWire]
+                incr cleared
+            }
+        }
+        puts "eco: no access point on $pin; the wires of [$net getName] and of the $cleared nets that the stopped attempt had drawn removed, detailed routing again (attempt [expr {$attempt + 1}])"
     }
 }
-eco_detailed_route $route_options
+# The nets that a detailed-route report names. Every line of it is read: a line of another form stops the step.
+proc violation_nets {file} {
+    set nets {}
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*$|^violation type: |^\s*bbox = } $line]} {
+            continue
+        }
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            close $channel
+            error "eco: unread line in $file: $line"
+        }
+        foreach source [split [string trim $sources]] {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                dict set nets $name 1
+            }
+        }
+    }
+    close $channel
+    return [dict keys $nets]
+}
+# A detailed route that ends with violations has the wires of every signal or clock net that its report names
+# removed, and routes them again, twice at most; what is then left stops the step.
+proc eco_route_clean {options file} {
+    file delete -force $file
+    eco_detailed_route $options
+    if {![file exists $file]} {
+        error "eco: detailed routing wrote no report $file"
+    }
+    for {set pass 1} {[file size $file] > 0} {incr pass} {
+        set names [violation_nets $file]
+        if {$pass > 2} {
+            error "eco: detailed routing left violations on [llength $names] nets ($file)"
+        }
+        set cleared 0
+        foreach name $names {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        if {!$cleared} {
+            error "eco: detailed routing left violations on no signal or clock net that could be routed again ($file)"
+        }
+        puts "eco: detailed routing left violations; the wires of $cleared nets removed, routed again (pass $pass)"
+        file delete -force $file
+        eco_detailed_route $options
+        if {![file exists $file]} {
+            error "eco: detailed routing wrote no report $file"
+        }
+    }
+}
+eco_route_clean $route_options $out/drc.rpt
 # repair_antennas routes the nets that it gives a diode again by itself, and marks the guides of a gcell that
 # stays over as congested; the detailed router then refuses them (DRT-0352). A trial of round 2 from release
 # run 1.2's round 1 stopped so, after its first detailed route had ended with no violation around one gcell one
@@ -79,7 +153,7 @@ eco_detailed_route $route_options
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2
     make_guides $out congestion_antenna[expr {$round + 1}] " after antenna repair [expr {$round + 1}]"
-    eco_detailed_route $route_options
+    eco_route_clean $route_options $out/drc.rpt
 }
 check_antennas -report_file $out/antenna.rpt
 
