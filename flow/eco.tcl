@@ -148,6 +148,18 @@ set moved [macro_output_loads]
 enable_copies 0.05
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
+# The repair times every net that it changes on its placement estimate, a resized cell's nets included, and a
+# detour in routing then makes that optimistic: on round 2's placed database of release run 1.3c, setup read
+# -0.34 ns on the placement estimate, -0.75 ns with round 2's extraction read again, and -1.17 ns on the next
+# extraction. The extraction is therefore read again, which gives each net whose pins stayed its routed wires
+# (a net that a buffer split keeps the whole routed tree on its driver), and the repair runs once more on it.
+foreach corner {slow fast typical} {
+    read_spef -corner $corner $::env(OUT)/routed_$corner.spef
+}
+est::set_parasitics_src placement
+note [format "setup %.3f ns after the first repair, on the extraction read again" [expr {[sta::worst_slack_cmd max] * 1e9}]]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.1
 # The resizer times the nets that it makes with no wires (EST-0027): closure run 2's second round put
 # clkbuf_1 cells on wires of 300 um and more, at 1.24 ns at ss once routed. Its repair runs once more on the
 # placement estimate of every net, which read those nets as the extraction did.

@@ -166,8 +166,21 @@ puts "mend: $buffered buffers added beside drivers at their largest size"
 close $report
 
 # SETUP
-repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap" -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -repair_tns 100
+# A sizing pass times the nets of the cells that it resizes on their placement estimate, which a detour in
+# routing makes optimistic: on round 2's placed database of release run 1.3c, setup read -0.34 ns on the
+# placement estimate, -0.75 ns with round 2's extraction read again, and -1.17 ns on the next extraction. Since
+# sizing keeps every net's pins, the extraction read again after a pass gives each resized net back its routed
+# wires, and a second pass works on that.
+foreach pass {1 2} {
+    repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap" -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal -repair_tns 100
+    foreach corner {slow fast typical} {
+        read_spef -corner $corner $out/routed_$corner.spef
+    }
+    est::set_parasitics_src placement
+    puts [format "mend: setup %.3f ns after sizing pass %d, on the extraction read again" \
+        [expr {[sta::worst_slack_cmd max] * 1e9}] $pass]
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
