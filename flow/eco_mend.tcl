@@ -165,6 +165,58 @@ foreach entry [slew_violators $out/mend_slew_last.rpt] {
 puts "mend: $buffered buffers added beside drivers at their largest size"
 close $report
 
+# LONG WIRES
+# Sizing cannot shorten a wire. A net on a failing setup path whose wire takes more than 0.3 ns from its driver
+# to the path's load on the extraction, over more than 100 um, gets a buf_8 half way between the two, driving
+# that load alone. In release run 1.3c the input net of rebuffer46396, 457 um between its pins in the logic band
+# between the SRAM rows, came out at 0.33 to 0.35 pF in two rounds and took 1.17 to 1.20 ns, and each round's
+# repair, which timed it on its placement estimate, left it.
+set wires {}
+foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0] {
+    set previous ""
+    set previous_time ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set time [get_property $point arrival]
+        if {$previous ne "" && ![get_property $pin is_port] && ![get_property $previous is_port] &&
+            [get_property $pin direction] eq "input" && [get_property $previous direction] eq "output" &&
+            $time - $previous_time > 0.3} {
+            dict set wires [get_full_name $pin] [list [get_full_name $previous] [expr {$time - $previous_time}]]
+        }
+        set previous $pin
+        set previous_time $time
+    }
+}
+set repeaters 0
+dict for {load_name figures} $wires {
+    lassign $figures driver_name delay
+    set load_inst [$block findInst [db_name [regsub {/[^/]+$} $load_name ""]]]
+    set driver_inst [$block findInst [db_name [regsub {/[^/]+$} $driver_name ""]]]
+    if {$load_inst eq "NULL" || $driver_inst eq "NULL" || [[$driver_inst getMaster] isBlock]} {
+        continue
+    }
+    set load [get_pins $load_name]
+    set net [get_nets -of_objects $load]
+    set dnet [$block findNet [db_name [get_full_name $net]]]
+    if {$dnet eq "NULL" || [$dnet getSigType] ne "SIGNAL"} {
+        continue
+    }
+    lassign [inst_xy $driver_inst] dx dy
+    lassign [inst_xy $load_inst] lx ly
+    set length [expr {(abs($dx - $lx) + abs($dy - $ly)) / 1000.0}]
+    if {$length < 100} {
+        puts [format "mend: wire from %s to %s takes %.3f ns over %.0f um: no repeater" $driver_name $load_name $delay $length]
+        continue
+    }
+    set base [unique_name "mend_wire_"]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net -load_pins [list $load] \
+        -location [list [expr {($dx + $lx) / 2000.0}] [expr {($dy + $ly) / 2000.0}]] -buffer_name $base -net_name "${base}_net"
+    incr buffered
+    incr repeaters
+    puts [format "mend: wire from %s to %s takes %.3f ns over %.0f um: %s half way" $driver_name $load_name $delay $length $base]
+}
+puts "mend: $repeaters repeaters added on long wires"
+
 # SETUP
 # A sizing pass times the nets of the cells that it resizes on their placement estimate, which a detour in
 # routing makes optimistic: on round 2's placed database of release run 1.3c, setup read -0.34 ns on the
