@@ -43,10 +43,12 @@ make_guides $out congestion ""
 set route_options [list -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1]
 # The detailed router can stop on a pin that it finds no access point for (DRT-1231), on a net that the edit
 # did not touch: the release run 1.1's clock step stopped so on the reset pin of a heap register. The net of
-# that pin loses its wires, and the router runs again, up to three times. The stopped attempt leaves the wires
-# that it had drawn, shorts among them, which the next attempt then keeps as they are: in round 2 of the
-# continued release run 1.3b the second attempt ended with the first one's 1,146 shorts. Every net that had no
-# wires before the first attempt therefore loses them again before the next.
+# that pin loses its wires, and the database is routed again, up to three times. Routed again in the same
+# session, every such attempt ended with violations that no iteration cleared: 453 in release run 1.3b's
+# clock step, 1,146 in round 2 and 305 in the skew mend of release run 1.3c, against none in every step
+# without the stop. The attempt after a stop therefore runs in a new session (flow/eco_routing.tcl), on the
+# database written with that net and every net that had no wires before the stopped attempt unrouted, and
+# this session ends with it.
 proc open_nets {} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
@@ -59,38 +61,44 @@ proc open_nets {} {
 }
 proc eco_detailed_route {options} {
     set open [open_nets]
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$options} message]
-        set text [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        if {$attempt > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-            error $message
-        }
-        set slash [string last / $pin]
-        set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            error "eco: no instance for the pin $pin that the router found no access point for"
-        }
-        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "eco: no net on the pin $pin that the router found no access point for"
-        }
-        set net [$iterm getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        set cleared 0
-        foreach open_net $open {
-            if {[$open_net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$open_net getWire]
-                incr cleared
-            }
-        }
-        puts "eco: no access point on $pin; the wires of [$net getName] and of the $cleared nets that the stopped attempt had drawn removed, detailed routing again (attempt [expr {$attempt + 1}])"
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$options} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+        return
     }
+    set retry [expr {[info exists ::env(ECO_ROUTE_RETRY)] ? $::env(ECO_ROUTE_RETRY) : 0}]
+    if {$retry >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+        error $message
+    }
+    set slash [string last / $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        error "eco: no instance for the pin $pin that the router found no access point for"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: no net on the pin $pin that the router found no access point for"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set cleared 0
+    foreach open_net $open {
+        if {[$open_net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$open_net getWire]
+            incr cleared
+        }
+    }
+    incr retry
+    set db $::out/route_retry$retry.odb
+    write_db $db
+    puts "eco: no access point on $pin; the wires of [$net getName] and of $cleared nets that the stopped attempt had drawn removed; routed again in a new session from $db (attempt [expr {$retry + 1}])"
+    set ::env(IN) $db
+    set ::env(ECO_ROUTE_RETRY) $retry
+    exec openroad -exit -no_splash flow/eco_routing.tcl >@ stdout 2>@ stderr
+    exit 0
 }
 # The nets that a detailed-route report names. Every line of it is read: a line of another form stops the step.
 proc violation_nets {file} {

@@ -82,15 +82,25 @@ Release 1.3 is not signed off: no layout of its RTL has closed.
   netlist) onto it, so that only the pins' nets cross the die to it.
 - The ECO stage (`make eco`) is seven steps, each routed before the next: the
   clock step on the placement estimate; three repair rounds on the extraction
-  of every corner, each of which first brings in clock gates whose latest
-  register is more than 0.25 ns after the median (by hanging them higher, or
-  by taking the buffer below them out, only where the gate's enable and the
-  data of the registers below it have the time that those registers' clock
-  loses) and then balances the early leaves; the skew mend
-  (`flow/eco_skew.tcl`), which hangs late gates higher where the design's,
-  the enable's and those registers' slack allow and balances the early leaves
-  again after the last round's clock-net splits; and two mends by sizing. New
-  cells are legalized around locked old ones, with tie cells left movable.
+  of every corner; the skew mend (`flow/eco_skew.tcl`); and two mends. Each
+  round first hangs clock gates whose latest register is more than 0.25 ns
+  after the median one or more buffers higher, only where the gate's enable
+  and the data of the registers below it have the time that those registers'
+  clock loses, balances the early leaves, and hangs the gates of registers
+  that launch setup misses higher while the same holds, down to 0.2 ns before
+  the median (`pull_launch_gates`, `flow/eco_data.tcl`). It then repairs on
+  the extraction, timing each net that it changes on its placement estimate,
+  reads the extraction again and repairs once more. The skew mend hangs late
+  gates higher where the design's, the enable's and the registers' slack
+  allow, balances the early leaves, gives each leaf more than 0.62 ns before
+  the latest register a delay cell bounded by the slack of the paths that its
+  registers launch, and repairs hold. Each mend sizes drivers up for slew,
+  puts a repeater half way along a wire that takes more than 0.3 ns on a
+  failing path, and sizes for setup in two passes, the second on the
+  extraction read again. New cells are legalized around locked old ones, with
+  tie cells left movable. The routing of every step reads timing, removes the
+  wires that a stopped attempt drew before trying again, and routes the nets
+  that a final report names again, or stops.
 - Layouts. Release run 1.3 (runs/release_1_3.rst, flow of 66f93f0 for its
   rounds 2 and 3) did not close: setup -2.15 ns at ss at sign-off, after
   rounds at -0.64, -1.89 and -6.35 ns on extraction (the repairs' buffers on
