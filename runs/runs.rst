@@ -273,6 +273,17 @@ the macros.
      - not read
      - detailed route: no violation
      - not read
+   * - release run 1.3c, the ECO stage of release run 1.3b's clone again
+       from its clock step (`release_1_3c`_)
+     - ceff156 (ECO steps at 6752f8b to f7b3287)
+     - mend 1 (skew mend's routing and the mends by hand); mend 2 not
+       recorded
+     - -0.83 (mend 1's routed database, extraction)
+     - -370
+     - +0.07
+     - not read
+     - each ECO step routed with no violation in the end
+     - not read
 
 Timing rows up to global route use ideal clocks and estimated parasitics; the
 routed row is sign-off's, with extracted parasitics and propagated clocks. The
@@ -292,6 +303,7 @@ Model checking and mutant runs are recorded in `models`_.
 .. _release_1_2b: release_1_2b.rst
 .. _release_1_3: release_1_3.rst
 .. _release_1_3b: release_1_3b.rst
+.. _release_1_3c: release_1_3c.rst
 .. _eco_trials_1_2: eco_trials_1_2.rst
 .. _first_routed: first_routed.rst
 .. _signoff: signoff.rst

@@ -14,8 +14,11 @@ order. It is built on sky130hd at 75 MHz with the new SRAM release, in which the
 **Status: not signed off.** No layout of the current RTL (release 1.3:
 `spike_ready` from one flop, ceff156) has closed. Release run 1.3
 (runs/release_1_3.rst) ended with setup -2.15 ns at ss; release run 1.3b
-(runs/release_1_3b.rst), with the lag compare placed beside the flop and the
-ECO rules mended, was stopped at the end of its session during round 3 of its ECO stage. On
+(runs/release_1_3b.rst) was stopped during round 3 of its ECO stage; release
+run 1.3c (runs/release_1_3c.rst), the ECO stage of release run 1.3b's clone
+again from its clock step with the ECO rules mended, ran its rounds, the skew
+mend and mend 1, and reached no final database: setup -0.83 ns and TNS
+-370 ns at ss on mend 1's extraction, core_clk skew 0.916 ns at ss. On
 release run 1.3's round-3 database the timing model of `spike_ready` meets
 the block (`make views`' steps at ss, tt and ff), which release 1.2's two-flop
 `spike_ready` could not. The last closed layout, release run 1.2b, is of
@@ -113,6 +116,18 @@ Release 1.3 is not signed off: no layout of its RTL has closed.
   heap's broadcast began round 1 at -1.17 ns on extraction, round 2 at
   -1.81 ns and round 3 at -2.09 ns (each round's repair buffers on long nets,
   timed with no wires and routed on congested guides).
+  Release run 1.3c (runs/release_1_3c.rst) ran that clone's ECO stage again
+  from its clock step with the rules above: round 1 began at -1.17 ns, round
+  2 at -2.10 ns (a clock gate left driving its branch at a 0.79 ns slew by the
+  rule that took a buffer out below it, since taken out, and a repair buffer's
+  net routed at 0.35 pF over 457 um), round 3 at -1.17 ns and the skew mend
+  at -0.99 ns on extraction, with core_clk skew at 0.916 ns at ss on the skew
+  mend's database; mend 1, with a repeater on a long wire and its sizing on
+  the extraction read again, left -0.83 ns and TNS -370 ns. Three routings that stopped on a pin without
+  access point (DRT-1231) and went on in the same session left 453, 1,146
+  and 305 violations that no iteration cleared; the attempt after such a
+  stop now runs in a new session, and a routing that ends with violations
+  stops the step.
 - No functional ECO script or metal patch was written for releases 1.2 and
   1.3: each RTL change was laid out by a new run, so none stays in the tree.
 
@@ -137,7 +152,7 @@ synthesized cells), taps 51,465 um2 (41,132 cells), macros 1,919,686 um2, at
 
 Each release run, what it changed and what it gave is in runs/runs.rst and
 the run records it names: release 1.0 (runs/release.rst), release runs 1.1 and
-1.1b, 1.2 and 1.2b, 1.3 and 1.3b.
+1.1b, 1.2 and 1.2b, 1.3, 1.3b and 1.3c.
 
 ## Hand-off views
 
@@ -187,10 +202,16 @@ figures of `make timing`; Known weaknesses).
 
 ## Known weaknesses
 
-- The repair rounds and the mends time the nets that they make with no wires
-  (EST-0027) until the next extraction. The second mend reads the first one's
-  routing, but its own edits reach sign-off unread; in release run 1.2b it
-  had nothing to change. Setup closed there with 0.004 ns to spare.
+- The repair rounds, the skew mend and the mends time each net that they
+  change, a resized cell's nets included, on its placement estimate until the
+  next extraction. Reading the extraction again after a first pass gives
+  every net whose pins stayed its routed wires back, but a net that routing
+  then detours is seen only at the next extraction: in release run 1.3c the
+  input net of a repair buffer, 457 um between its pins in the logic band
+  between the SRAM rows, came out at 0.33 to 0.35 pF in two rounds (1.2 ns),
+  and round 2's repair, which read -0.11 ns on its own view, was followed by
+  -1.17 ns on the next extraction. The mends' repeater rule reaches such a
+  wire only once it is on a failing path.
 - An enable copy puts new wires on every net that it reads, which the round
   times as none. In a trial on release run 1.2's database, three copies fed
   from the cache write broadcast made the broadcast 0.22 ns later once routed
@@ -198,18 +219,27 @@ figures of `make timing`; Known weaknesses).
   not taken into the flow.
 - core_clk skew misses its limit at ss in every closed layout. The tree
   builder balances gated branches with chains of delay buffers on its own
-  estimate; the ECO rounds bring a late gate in only where its enable and the
-  data of the registers below it have the time that their clock loses, and the
-  heap's cache and count gates had neither in release runs 1.3 and 1.3b. The
-  skew mend, now an ECO stage, ran only as trials: 0.729 ns once routed on
-  release 1.2's trial database (with setup -0.03 ns), and on release run
-  1.3b's routed database before any ECO step 1.845 to 1.285 ns on the
-  estimate. No layout shows core_clk skew at or under 0.756 ns with setup met.
+  estimate, and its long trunk wires came out slower once routed (0.84 ns
+  against 0.38 ns on the estimate through one leaf in release run 1.3b). The
+  ECO rounds bring a late gate in only where its enable and the data of the
+  registers below it have the time that their clock loses, and the heap's
+  cache and count gates, which capture the broadcast, had neither in release
+  runs 1.3, 1.3b and 1.3c; the skew mend's window step raises early leaves
+  only where their registers' launches have the time, and in release run
+  1.3c left the earliest register where it was. On release run 1.3c's skew
+  mend database core_clk skew read 0.916 ns at ss (0.334 ns at ff), and one
+  read capture 0.172 ns after its SRAM pin. No layout shows core_clk skew at
+  or under 0.756 ns with setup met.
 - The heap's broadcast into the cache and count registers is the block's
   critical path, and the tree builder's balancing can clock its launch late:
   in release run 1.3b the extract registers hung below six delay buffers at
   5.44 ns while the cache group 15 registers were clocked at 4.44 ns, and round
-  1 began at -1.17 ns on extraction, against -0.26 ns in release run 1.2b.
+  1 began at -1.17 ns on extraction, against -0.26 ns in release run 1.2b;
+  3,219 of the 3,310 failing endpoints were launched by the eight
+  `extract0_neuron` registers. On the placement estimate the same registers
+  stood at the median (4.70 ns), so the launch-gate rule finds them only on
+  extraction, where it can move them no further than 0.2 ns before the median
+  register without the early-leaf balance taking them back.
 - The lag compare's gates follow `spike_ready`'s flop only through placement:
   after global placement they are moved onto it. Repairs and the ECO rounds
   may place new buffers among them anywhere. In release run 1.3b the input
@@ -245,7 +275,11 @@ figures of `make timing`; Known weaknesses).
 - The ECO rounds route with congestion allowed: release run 1.3b's round 1
   changed 3,072 nets, its guides stayed congested at every relaxation, and
   setup went from -0.91 ns on the round's estimate to -1.81 ns on the next
-  extraction.
+  extraction. Release run 1.3c's rounds changed 1,645, 695 and 248 nets; the
+  skew mend's routing and mend 1's still found the guides congested.
+- The detailed-route stage (`flow/route.tcl`) does not read its own report:
+  a route that ended with violations would reach the ECO stage, and only
+  sign-off's checks would stop it. The ECO steps' routing stops on them.
 - A rerouted net in an ECO round can detour: in release run 1.1b, round 1's
   routing took the enable's net from `wire40364` to `place27881` from 89 to
   427 fF over the same 290 um, and round 2 began at -1.63 ns.
