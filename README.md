@@ -47,7 +47,7 @@ that rests on the SRAMs' typical-only view is an estimate.
 | spikes in | one per 16 cycles | 16.0 cycles a spike on the workload, 16.000 on pools of three to five neurons across groups | bench `+test=workload` and `+test=forwarding`, CI of b278993 |
 | events out | one per 2 cycles | 2.0 cycles an event on the workload, 2.000 on the pools | bench `+test=workload` and `+test=forwarding`, CI of b278993 |
 | idle standard-cell power | <= 15% of full load | 13.04% (4.065 of 31.177 mW, final netlist, typical SPEF; estimate for the SRAMs) | `make idle-power-final` after release run 1.2b (the run's own step could not read the dumps, see Known weaknesses) |
-| core_clk skew | <= 0.7 ns | 0.910 ns at ss (FAIL), 0.360 ns at ff; read capture registers up to 0.124 ns after their SRAM clock pin (FAIL at 2 ports at ss, none at ff, against 0.1 ns) | `make skew`, release run 1.2b; release run 1.3 (not closed, flow of 66f93f0 for its rounds 2 and 3): 1.504 ns at ss, 0.558 ns at ff, `scripts/clock_skew.tcl` on its final database |
+| core_clk skew | <= 0.7 ns | 0.910 ns at ss (FAIL), 0.360 ns at ff; read capture registers up to 0.124 ns after their SRAM clock pin (FAIL at 2 ports at ss, none at ff, against 0.1 ns) | `make skew`, release run 1.2b; release run 1.3 (not closed, flow of 66f93f0 for its rounds 2 and 3): 1.504 ns at ss, 0.558 ns at ff, `scripts/clock_skew.tcl` on its final database; release run 1.3c (not closed, skew mend at be8fba7): 0.916 ns at ss, 0.334 ns at ff, one read capture 0.172 ns late, `scripts/clock_skew.tcl` on its skew mend database with mend 1's extraction |
 | clock-pin slew at tt, port registers within 500 ps of the mean clock | <= 150 ps, <= 0.5 ns | met (sign-off's clocks check) | release run 1.2b |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over | release run 1.2b |
 | SRAM output capacitance | Liberty limit, 27.56 fF | worst 8.23 fF at ss | `make timing`, release run 1.2b |
@@ -190,13 +190,20 @@ after the run) and the four-state reset. The timing model of release 1.3's
 `spike_ready` meets the block at every corner on release run 1.3's round-3
 database. The two Murphi models pass (`make model`, f982b80). `.ci/run`
 (`make ci THREADS=8`) on a clean clone of b278993 with an empty HOME passed
-(36.2 min, at the lowest priority beside release run 1.3b).
+(36.2 min, at the lowest priority beside release run 1.3b). The ECO steps'
+routing stops on leftover violations and routes again in a new session after
+a pin without access point (be8fba7, f7b3287; release run 1.3c's skew mend
+routed so with no violation).
 
 Open, each with its row in `signoff/pending`: a closed layout of release 1.3's
 RTL (`layout_1_3`: release run 1.3 ended with setup -2.15 ns at sign-off;
-release run 1.3b was stopped during round 3 of its ECO stage); core_clk skew and read capture
-(0.910 ns at ss and two ports up to 0.124 ns against 0.7 and 0.1 ns in
-release run 1.2b, the last closed layout; `skew`); the timing of `scan_en` at
+release run 1.3b was stopped during round 3 of its ECO stage; release run
+1.3c, its ECO stage again with the flow of 6752f8b to f7b3287, left setup
+-0.83 ns and TNS -370 ns at ss on mend 1's extraction and reached no final
+database); core_clk skew and read capture (0.910 ns at ss and two ports up to
+0.124 ns against 0.7 and 0.1 ns in release run 1.2b, the last closed layout;
+0.916 ns at ss and one port 0.172 ns late on release run 1.3c's skew mend
+database, `scripts/clock_skew.tcl` run by hand; `skew`); the timing of `scan_en` at
 a capture step, which no mode checks (`scan_en_capture`, with the report
 figures of `make timing`; Known weaknesses).
 
